@@ -22,7 +22,7 @@ Port                Dir    Width  Function
 ==================  =====  =====  =================================================
 ``clk``             in     1      core clock, 1,066 MHz (0.938 ns)
 ``clk_ctrl_phase``  in     1      high in every core cycle that ends on a rising
-                                  edge of the control clock (section 9)
+                                  edge of the control clock (section 8)
 ``core_rst_n``      in     1      core reset, asynchronous, active low
 ``ctrl_rst_n``      in     1      control reset, asynchronous, active low
 ``scan_mode``       in     1      test mode, held high through shift and capture
@@ -38,7 +38,7 @@ Port                  Dir    Width  Function
 ====================  =====  =====  ===============================================
 ``s_splat_tvalid``    in     1      beat valid
 ``s_splat_tready``    out    1      beat accepted when both are high at a clk edge
-``s_splat_tdata``     in     128    header or splat record (section 3)
+``s_splat_tdata``     in     128    header or splat record (section 2)
 ``s_splat_tuser``     in     1      1 for a tile header, 0 for a splat record
 ``s_splat_tlast``     in     1      last beat of a tile
 ====================  =====  =====  ===============================================
@@ -50,33 +50,33 @@ Port                  Dir    Width  Function
 ====================  =====  =====  ===============================================
 ``m_pix_tvalid``      out    1      beat valid
 ``m_pix_tready``      in     1      beat taken when both are high at a clk edge
-``m_pix_tdata``       out    256    eight RGBA8 pixels (section 6)
+``m_pix_tdata``       out    256    eight RGBA8 pixels (section 5)
 ``m_pix_tuser``       out    16     tile coordinates, ``{tile_y, tile_x}``
 ``m_pix_tlast``       out    1      last (32nd) beat of a tile
 ====================  =====  =====  ===============================================
 
 The control port is an AXI4-Lite slave on the control clock ``clk_ctrl``
-(section 9), with 8-bit addresses and 32-bit data.
+(section 8), with 8-bit addresses and 32-bit data.
 
-=======================================  =====  =====  ============================
-Port                                     Dir    Width  Function
-=======================================  =====  =====  ============================
-``s_axil_awvalid``, ``s_axil_awready``   in/out 1      write address handshake
-``s_axil_awaddr``                        in     8      write byte address
-``s_axil_awprot``                        in     3      ignored
-``s_axil_wvalid``, ``s_axil_wready``     in/out 1      write data handshake
-``s_axil_wdata``                         in     32     write data
-``s_axil_wstrb``                         in     4      byte enables
-``s_axil_bvalid``, ``s_axil_bready``     out/in 1      write response handshake
-``s_axil_bresp``                         out    2      OKAY (00) or SLVERR (10)
-``s_axil_arvalid``, ``s_axil_arready``   in/out 1      read address handshake
-``s_axil_araddr``                        in     8      read byte address
-``s_axil_arprot``                        in     3      ignored
-``s_axil_rvalid``, ``s_axil_rready``     out/in 1      read data handshake
-``s_axil_rdata``                         out    32     read data
-``s_axil_rresp``                         out    2      OKAY (00) or SLVERR (10)
-``irq``                                  out    1      interrupt, active high, level
-=======================================  =====  =====  ============================
+=======================================  =======  =====  ==========================
+Port                                     Dir      Width  Function
+=======================================  =======  =====  ==========================
+``s_axil_awvalid``, ``s_axil_awready``   in/out   1      write address handshake
+``s_axil_awaddr``                        in       8      write byte address
+``s_axil_awprot``                        in       3      ignored
+``s_axil_wvalid``, ``s_axil_wready``     in/out   1      write data handshake
+``s_axil_wdata``                         in       32     write data
+``s_axil_wstrb``                         in       4      byte enables
+``s_axil_bvalid``, ``s_axil_bready``     out/in   1      write response handshake
+``s_axil_bresp``                         out      2      OKAY (00) or SLVERR (10)
+``s_axil_arvalid``, ``s_axil_arready``   in/out   1      read address handshake
+``s_axil_araddr``                        in       8      read byte address
+``s_axil_arprot``                        in       3      ignored
+``s_axil_rvalid``, ``s_axil_rready``     out/in   1      read data handshake
+``s_axil_rdata``                         out      32     read data
+``s_axil_rresp``                         out      2      OKAY (00) or SLVERR (10)
+``irq``                                  out      1      interrupt, active high, level
+=======================================  =======  =====  ==========================
 
 Splat input
 ===========
@@ -144,7 +144,7 @@ The block recovers from two stream errors without losing alignment.
   tile starts, and ``STATUS.ERR_HEADER`` is set.
 * A splat record that arrives while no tile is open is accepted and
   discarded, and ``STATUS.ERR_ORPHAN`` is set. Its ``s_splat_tlast`` has no
-  effect.
+  effect. No tile is open after a core reset.
 
 Pixel evaluation
 ================
@@ -283,7 +283,7 @@ Case                                          Outcome
 ============================================  ============================================
 Same pixel updated by splats 1, 2, 3 or 4     Each update sees every earlier update of
 cycles apart                                  the pixel. The result equals the
-                                              sequential rules of section 5.
+                                              sequential rules of section 4.
 Drain in the cycle after its tile's last      The drain sees every update of the tile.
 update
 Tile reusing the slot of a drained tile       The new tile starts from empty pixels. No
@@ -335,12 +335,14 @@ Unlisted bits read as 0. The fields behave as follows.
 
 * ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset.
   ``STATUS.BUSY`` is 1 while any accepted tile has not left the pixel
-  output. ``ERR_HEADER`` and ``ERR_ORPHAN`` are sticky (section 3.4) and are
+  output. ``ERR_HEADER`` and ``ERR_ORPHAN`` are sticky (section 2.4) and are
   cleared by ``CLEAR_ERRORS`` or a core reset.
 * The five counters count core events exactly, wrap at 2^32, and are
   cleared by ``CLEAR_COUNTERS`` or a core reset. A read returns the number
   of events counted before the core edge at which the read address was
-  accepted, and reads as 0 while the core is in reset.
+  accepted, and reads as 0 while the core is in reset. ``GROUP_UPDATES``
+  counts every group of a splat's mask, whether or not a pixel takes an
+  insert.
 * ``IRQ_STATUS.TILE_DONE`` is set when a tile's last beat is taken.
   ``IRQ_STATUS.ERROR`` is set when ``ERR_HEADER`` or ``ERR_ORPHAN`` sets.
   Events that arrive while a bit is already set merge into it. Writing 1
@@ -377,7 +379,7 @@ needs a synchronizer. The transfer rule between them is this.
 
 * A core event is counted or held in the core domain until the control
   domain has sampled it at a control edge. No event is lost or seen twice.
-* A control command acts in exactly one core cycle (section 8).
+* A control command acts in exactly one core cycle (section 7).
 * Static control settings are read by the core directly.
 
 Resets
