@@ -1,0 +1,350 @@
+// ============================================================================
+// kbr_sequencer.sv
+// Group walk, tile slots and drain issue
+// ============================================================================
+
+module kbr_sequencer (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               splat_valid,
+  output logic               splat_take,
+  input  logic               splat_header,
+  input  logic               splat_last,
+  input  logic               splat_none,
+  input  logic [1:0]         splat_gx_lo,
+  input  logic [1:0]         splat_gx_hi,
+  input  logic [1:0]         splat_gy_lo,
+  input  logic [1:0]         splat_gy_hi,
+  input  logic signed [39:0] splat_q,
+  input  logic signed [39:0] splat_gx,
+  input  logic signed [39:0] splat_sx,
+  input  logic signed [39:0] splat_sy,
+  input  logic signed [39:0] splat_y1,
+  input  logic signed [39:0] splat_y2,
+  input  logic signed [39:0] splat_y3,
+  input  logic [15:0]        splat_conic_a,
+  input  logic signed [15:0] splat_conic_b,
+  input  logic [15:0]        splat_conic_c,
+  input  logic signed [17:0] splat_conic_b3,
+  input  logic [17:0]        splat_conic_c3,
+  input  logic [7:0]         splat_opacity,
+  input  logic [23:0]        splat_color,
+  input  logic [15:0]        splat_depth,
+
+  output logic               op_valid,
+  output logic               op_drain,
+  output logic               op_first,
+  output logic [5:0]         op_addr,
+  output logic signed [39:0] op_q,
+  output logic signed [39:0] op_gx,
+  output logic signed [39:0] op_y1,
+  output logic signed [39:0] op_y2,
+  output logic signed [39:0] op_y3,
+  output logic [15:0]        op_conic_a,
+  output logic signed [15:0] op_conic_b,
+  output logic signed [17:0] op_conic_b3,
+  output logic [7:0]         op_opacity,
+  output logic [23:0]        op_color,
+  output logic [15:0]        op_depth,
+
+  output logic               drain_issue,
+  output logic               drain_tile_start,
+  output logic [15:0]        drain_tile_coord,
+  input  logic               drain_room,
+
+  output logic               ev_group_update,
+  output logic               ev_drain_stall
+);
+
+  // ==========================================================================
+  // Issue decision
+  // ==========================================================================
+
+  logic [2:0] busy_count_q;
+  logic [2:0] closed_count_q;
+  logic       drain_last_q;
+  logic       started_q;
+  logic [1:0] walk_x_q;
+  logic [1:0] walk_y_q;
+  logic [1:0] group_x;
+  logic [1:0] group_y;
+  logic       last_group;
+  logic       update_ready;
+  logic       update_issue;
+  logic       slot_free;
+  logic       header_take;
+
+  // Drains are spaced by at least one cycle, so the flush writes each
+  // drain's two beats before the next one arrives.
+  assign drain_issue = (closed_count_q != 3'd0) & drain_room & ~drain_last_q;
+
+  assign group_x    = started_q ? walk_x_q : splat_gx_lo;
+  assign group_y    = started_q ? walk_y_q : splat_gy_lo;
+  assign last_group = (group_x == splat_gx_hi) & (group_y == splat_gy_hi);
+
+  assign update_ready = splat_valid & ~splat_header & ~splat_none;
+  assign update_issue = update_ready & ~drain_issue;
+  assign slot_free    = ~busy_count_q[2];
+  assign header_take  = splat_valid & splat_header & slot_free;
+
+  // A splat with no groups and a header use no lanes, so they pass even in
+  // a drain cycle.
+  assign splat_take = header_take | (splat_valid & ~splat_header & splat_none) | (update_issue & last_group);
+
+  assign ev_group_update = update_issue;
+  assign ev_drain_stall  = drain_issue & update_ready;
+
+  // ==========================================================================
+  // Tile slots
+  // ==========================================================================
+
+  logic        tile_open_q;
+  logic [1:0]  open_slot_q;
+  logic [1:0]  alloc_slot_q;
+  logic [1:0]  drain_slot_q;
+  logic [3:0]  drain_group_q;
+  logic [63:0] touched_q;
+  logic [15:0] tile_coord_q [4];
+  logic        close_open;
+  logic        close_last;
+  logic        drain_done;
+  logic [5:0]  update_addr;
+  logic [5:0]  drain_addr;
+
+  // A header that finds a tile open closes that tile at once, even while the
+  // header still waits for a free slot, so the tile's drains can start.
+  assign close_open = splat_valid & splat_header & tile_open_q;
+  assign close_last = splat_take & splat_last;
+  assign drain_done = drain_issue & (drain_group_q == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_open_q    <= 1'b0;
+      open_slot_q    <= 2'd0;
+      alloc_slot_q   <= 2'd0;
+      drain_slot_q   <= 2'd0;
+      drain_group_q  <= 4'd0;
+      busy_count_q   <= 3'd0;
+      closed_count_q <= 3'd0;
+      drain_last_q   <= 1'b0;
+    end else begin
+      if (header_take) begin
+        tile_open_q <= ~splat_last;
+        open_slot_q <= alloc_slot_q;
+      end else if (close_open | close_last) begin
+        tile_open_q <= 1'b0;
+      end
+      alloc_slot_q   <= alloc_slot_q + 2'(header_take);
+      drain_slot_q   <= drain_slot_q + 2'(drain_done);
+      drain_group_q  <= drain_group_q + 4'(drain_issue);
+      busy_count_q   <= busy_count_q + 3'(header_take) - 3'(drain_done);
+      closed_count_q <= closed_count_q + 3'(close_open) + 3'(close_last) - 3'(drain_done);
+      drain_last_q   <= drain_issue;
+    end
+  end
+
+  assign update_addr = {open_slot_q, group_y, group_x};
+  assign drain_addr  = {drain_slot_q, drain_group_q};
+
+  // A slot's first-touch bits clear when a header takes it. Nothing else
+  // reads a free slot's bits, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (header_take) begin
+      touched_q[{alloc_slot_q, 4'd0} +: 16] <= 16'd0;
+      tile_coord_q[alloc_slot_q]            <= splat_depth;
+    end
+    if (update_issue) begin
+      touched_q[update_addr] <= 1'b1;
+    end
+  end
+
+  assign drain_tile_start = drain_issue & (drain_group_q == 4'd0);
+  assign drain_tile_coord = tile_coord_q[drain_slot_q];
+
+  // ==========================================================================
+  // Group terms
+  // ==========================================================================
+
+  // The splat's own terms serve its first group and its first row start.
+  // Later groups step from registers by additions only.
+  logic               lower_row_q;
+  logic signed [39:0] cur_q_q;
+  logic signed [39:0] cur_sx_q;
+  logic signed [39:0] cur_gx_q;
+  logic signed [39:0] cur_y1_q;
+  logic signed [39:0] cur_y2_q;
+  logic signed [39:0] cur_y3_q;
+  logic signed [39:0] row_q_q;
+  logic signed [39:0] row_sx_q;
+  logic signed [39:0] row_gx_q;
+  logic signed [39:0] row_sy_q;
+  logic signed [39:0] row_y1_q;
+  logic signed [39:0] row_y2_q;
+  logic signed [39:0] row_y3_q;
+
+  logic signed [39:0] term_q;
+  logic signed [39:0] term_sx;
+  logic signed [39:0] term_gx;
+  logic signed [39:0] term_y1;
+  logic signed [39:0] term_y2;
+  logic signed [39:0] term_y3;
+  logic signed [39:0] base_q;
+  logic signed [39:0] base_sx;
+  logic signed [39:0] base_gx;
+  logic signed [39:0] base_sy;
+  logic signed [39:0] base_y1;
+  logic signed [39:0] base_y2;
+  logic signed [39:0] base_y3;
+
+  assign term_q  = started_q ? cur_q_q  : splat_q;
+  assign term_sx = started_q ? cur_sx_q : splat_sx;
+  assign term_gx = started_q ? cur_gx_q : splat_gx;
+  assign term_y1 = started_q ? cur_y1_q : splat_y1;
+  assign term_y2 = started_q ? cur_y2_q : splat_y2;
+  assign term_y3 = started_q ? cur_y3_q : splat_y3;
+
+  assign base_q  = lower_row_q ? row_q_q  : splat_q;
+  assign base_sx = lower_row_q ? row_sx_q : splat_sx;
+  assign base_gx = lower_row_q ? row_gx_q : splat_gx;
+  assign base_sy = lower_row_q ? row_sy_q : splat_sy;
+  assign base_y1 = lower_row_q ? row_y1_q : splat_y1;
+  assign base_y2 = lower_row_q ? row_y2_q : splat_y2;
+  assign base_y3 = lower_row_q ? row_y3_q : splat_y3;
+
+  // step constants
+  logic signed [39:0] a_wide;
+  logic signed [39:0] b_wide;
+  logic signed [39:0] c_wide;
+  logic signed [39:0] b3_wide;
+  logic signed [39:0] c3_wide;
+
+  assign a_wide  = {24'd0, splat_conic_a};
+  assign b_wide  = 40'(splat_conic_b);
+  assign c_wide  = {24'd0, splat_conic_c};
+  assign b3_wide = 40'(splat_conic_b3);
+  assign c3_wide = {22'd0, splat_conic_c3};
+
+  // four pixels right
+  logic signed [39:0] right_q;
+  logic signed [39:0] right_sx;
+  logic signed [39:0] right_gx;
+  logic signed [39:0] right_y1;
+  logic signed [39:0] right_y2;
+  logic signed [39:0] right_y3;
+
+  assign right_q  = term_q + term_sx;
+  assign right_sx = term_sx + (a_wide <<< 13);
+  assign right_gx = term_gx + (a_wide <<< 11);
+  assign right_y1 = term_y1 + (b_wide <<< 10);
+  assign right_y2 = term_y2 + (b_wide <<< 11);
+  assign right_y3 = term_y3 + (b3_wide <<< 10);
+
+  // four pixels down from the row start
+  logic signed [39:0] down_q;
+  logic signed [39:0] down_sx;
+  logic signed [39:0] down_gx;
+  logic signed [39:0] down_sy;
+  logic signed [39:0] down_y1;
+  logic signed [39:0] down_y2;
+  logic signed [39:0] down_y3;
+
+  assign down_q  = base_q + base_sy;
+  assign down_sx = base_sx + (b_wide <<< 12);
+  assign down_gx = base_gx + (b_wide <<< 10);
+  assign down_sy = base_sy + (c_wide <<< 13);
+  assign down_y1 = base_y1 + (c_wide <<< 11);
+  assign down_y2 = base_y2 + (c_wide <<< 12);
+  assign down_y3 = base_y3 + (c3_wide <<< 11);
+
+  logic step_right;
+  logic step_down;
+
+  assign step_right = update_issue & ~last_group & (group_x != splat_gx_hi);
+  assign step_down  = update_issue & ~last_group & (group_x == splat_gx_hi);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_q   <= 1'b0;
+      lower_row_q <= 1'b0;
+    end else if (splat_take) begin
+      started_q   <= 1'b0;
+      lower_row_q <= 1'b0;
+    end else if (update_issue) begin
+      started_q   <= 1'b1;
+      lower_row_q <= lower_row_q | step_down;
+    end
+  end
+
+  // step clocks
+  logic walk_clk;
+  logic row_clk;
+
+  kbr_clock_gate u_gate_walk (
+    .clk         (clk),
+    .enable      (step_right | step_down),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  kbr_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (step_down),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (step_down) begin
+      walk_x_q <= splat_gx_lo;
+      walk_y_q <= group_y + 2'd1;
+      cur_q_q  <= down_q;
+      cur_sx_q <= down_sx;
+      cur_gx_q <= down_gx;
+      cur_y1_q <= down_y1;
+      cur_y2_q <= down_y2;
+      cur_y3_q <= down_y3;
+    end else begin
+      walk_x_q <= group_x + 2'd1;
+      walk_y_q <= group_y;
+      cur_q_q  <= right_q;
+      cur_sx_q <= right_sx;
+      cur_gx_q <= right_gx;
+      cur_y1_q <= right_y1;
+      cur_y2_q <= right_y2;
+      cur_y3_q <= right_y3;
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    row_q_q  <= down_q;
+    row_sx_q <= down_sx;
+    row_gx_q <= down_gx;
+    row_sy_q <= down_sy;
+    row_y1_q <= down_y1;
+    row_y2_q <= down_y2;
+    row_y3_q <= down_y3;
+  end
+
+  // ==========================================================================
+  // Operation to the broadcast
+  // ==========================================================================
+
+  assign op_valid    = drain_issue | update_issue;
+  assign op_drain    = drain_issue;
+  assign op_first    = drain_issue ? ~touched_q[drain_addr] : (update_issue & ~touched_q[update_addr]);
+  assign op_addr     = drain_issue ? drain_addr : update_addr;
+  assign op_q        = term_q;
+  assign op_gx       = term_gx;
+  assign op_y1       = term_y1;
+  assign op_y2       = term_y2;
+  assign op_y3       = term_y3;
+  assign op_conic_a  = splat_conic_a;
+  assign op_conic_b  = splat_conic_b;
+  assign op_conic_b3 = splat_conic_b3;
+  assign op_opacity  = splat_opacity;
+  assign op_color    = splat_color;
+  assign op_depth    = splat_depth;
+
+endmodule

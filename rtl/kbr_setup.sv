@@ -1,0 +1,375 @@
+// ============================================================================
+// kbr_setup.sv
+// Group box and quadratic terms of each splat
+// ============================================================================
+
+module kbr_setup (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               rec_valid,
+  output logic               rec_take,
+  input  logic [125:0]       rec_data,
+  input  logic               rec_user,
+  input  logic               rec_last,
+
+  output logic               splat_valid,
+  input  logic               splat_take,
+  output logic               splat_header,
+  output logic               splat_last,
+  output logic               splat_none,
+  output logic [1:0]         splat_gx_lo,
+  output logic [1:0]         splat_gx_hi,
+  output logic [1:0]         splat_gy_lo,
+  output logic [1:0]         splat_gy_hi,
+  output logic signed [39:0] splat_q,
+  output logic signed [39:0] splat_gx,
+  output logic signed [39:0] splat_sx,
+  output logic signed [39:0] splat_sy,
+  output logic signed [39:0] splat_y1,
+  output logic signed [39:0] splat_y2,
+  output logic signed [39:0] splat_y3,
+  output logic [15:0]        splat_conic_a,
+  output logic signed [15:0] splat_conic_b,
+  output logic [15:0]        splat_conic_c,
+  output logic signed [17:0] splat_conic_b3,
+  output logic [17:0]        splat_conic_c3,
+  output logic [7:0]         splat_opacity,
+  output logic [23:0]        splat_color,
+  output logic [15:0]        splat_depth
+);
+
+  // Fields that ride along the pipeline. On a header, depth holds the tile
+  // coordinates {tile_y, tile_x}.
+  typedef struct packed {
+    logic               header;
+    logic               last;
+    logic               none;
+    logic [1:0]         gx_lo;
+    logic [1:0]         gx_hi;
+    logic [1:0]         gy_lo;
+    logic [1:0]         gy_hi;
+    logic [15:0]        conic_a;
+    logic signed [15:0] conic_b;
+    logic [15:0]        conic_c;
+    logic [7:0]         opacity;
+    logic [23:0]        color;
+    logic [15:0]        depth;
+  } splat_fields_t;
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  // The whole pipeline moves together. The last stage holds its splat until
+  // the sequencer takes it, which is when the splat's last group issues.
+  logic       advance;
+  logic [5:1] valid_q;
+  logic [5:1] stage_load;
+  logic [5:1] stage_clk;
+
+  assign advance  = ~valid_q[5] | splat_take;
+  assign rec_take = advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 5'd0;
+    end else if (advance) begin
+      valid_q <= {valid_q[4:1], rec_valid};
+    end
+  end
+
+  // stage clocks
+  assign stage_load = {valid_q[4:1], rec_valid} & {5{advance}};
+
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_stage
+    kbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  // ==========================================================================
+  // Stage 1: bounding box and first group origin
+  // ==========================================================================
+
+  logic signed [11:0] center_x;
+  logic signed [11:0] center_y;
+  logic signed [7:0]  pixel_x;
+  logic signed [7:0]  pixel_y;
+  logic [5:0]         radius;
+  logic signed [9:0]  x_min;
+  logic signed [9:0]  x_max;
+  logic signed [9:0]  y_min;
+  logic signed [9:0]  y_max;
+  logic               outside;
+  logic [1:0]         gx_lo;
+  logic [1:0]         gx_hi;
+  logic [1:0]         gy_lo;
+  logic [1:0]         gy_hi;
+  logic signed [12:0] dx0_next;
+  logic signed [12:0] dy0_next;
+  splat_fields_t      fields_next;
+
+  assign center_x = rec_data[11:0];
+  assign center_y = rec_data[23:12];
+  assign pixel_x  = center_x[11:4];
+  assign pixel_y  = center_y[11:4];
+  assign radius   = rec_data[125:120];
+
+  // box in whole pixels
+  assign x_min = 10'(pixel_x) - 10'(radius);
+  assign x_max = 10'(pixel_x) + 10'(radius);
+  assign y_min = 10'(pixel_y) - 10'(radius);
+  assign y_max = 10'(pixel_y) + 10'(radius);
+
+  assign outside = x_max[9] | y_max[9] | (~x_min[9] & (x_min[8:4] != 5'd0)) | (~y_min[9] & (y_min[8:4] != 5'd0));
+
+  // clamp to the tile
+  assign gx_lo = x_min[9] ? 2'd0 : x_min[3:2];
+  assign gy_lo = y_min[9] ? 2'd0 : y_min[3:2];
+  assign gx_hi = (x_max[8:4] != 5'd0) ? 2'd3 : x_max[3:2];
+  assign gy_hi = (y_max[8:4] != 5'd0) ? 2'd3 : y_max[3:2];
+
+  // offsets of the first group origin in 1/16 pixel
+  logic signed [12:0] dx_left;
+  logic signed [12:0] dy_top;
+
+  assign dx_left  = 13'sd8 - 13'(center_x);
+  assign dy_top   = 13'sd8 - 13'(center_y);
+  assign dx0_next = dx_left + $signed({5'd0, gx_lo, 6'd0});
+  assign dy0_next = dy_top + $signed({5'd0, gy_lo, 6'd0});
+
+  assign fields_next.header  = rec_user;
+  assign fields_next.last    = rec_last;
+  assign fields_next.none    = outside;
+  assign fields_next.gx_lo   = gx_lo;
+  assign fields_next.gx_hi   = gx_hi;
+  assign fields_next.gy_lo   = gy_lo;
+  assign fields_next.gy_hi   = gy_hi;
+  assign fields_next.conic_a = rec_data[39:24];
+  assign fields_next.conic_b = rec_data[55:40];
+  assign fields_next.conic_c = rec_data[71:56];
+  assign fields_next.opacity = rec_data[79:72];
+  assign fields_next.color   = rec_data[103:80];
+  assign fields_next.depth   = rec_user ? rec_data[15:0] : rec_data[119:104];
+
+  splat_fields_t      fields1_q;
+  logic signed [12:0] dx0_1_q;
+  logic signed [12:0] dy0_1_q;
+
+  always_ff @(posedge stage_clk[1]) begin
+    fields1_q <= fields_next;
+    dx0_1_q   <= dx0_next;
+    dy0_1_q   <= dy0_next;
+  end
+
+  // ==========================================================================
+  // Stage 2: conic times offsets
+  // ==========================================================================
+
+  logic signed [29:0] ax_next;
+  logic signed [28:0] by_next;
+  logic signed [28:0] bx_next;
+  logic signed [29:0] cy_next;
+
+  assign ax_next = $signed({1'b0, fields1_q.conic_a}) * dx0_1_q;
+  assign by_next = $signed(fields1_q.conic_b) * dy0_1_q;
+  assign bx_next = $signed(fields1_q.conic_b) * dx0_1_q;
+  assign cy_next = $signed({1'b0, fields1_q.conic_c}) * dy0_1_q;
+
+  splat_fields_t      fields2_q;
+  logic signed [12:0] dx0_2_q;
+  logic signed [12:0] dy0_2_q;
+  logic signed [29:0] ax_2_q;
+  logic signed [28:0] by_2_q;
+  logic signed [28:0] bx_2_q;
+  logic signed [29:0] cy_2_q;
+
+  always_ff @(posedge stage_clk[2]) begin
+    fields2_q <= fields1_q;
+    dx0_2_q   <= dx0_1_q;
+    dy0_2_q   <= dy0_1_q;
+    ax_2_q    <= ax_next;
+    by_2_q    <= by_next;
+    bx_2_q    <= bx_next;
+    cy_2_q    <= cy_next;
+  end
+
+  // ==========================================================================
+  // Stage 3: gradients
+  // ==========================================================================
+
+  // u = a*dx0 + b*dy0, gx = 16*(2*a*dx0 + b*dy0), gy = 16*(b*dx0 + 2*c*dy0)
+  logic signed [30:0] u_next;
+  logic signed [30:0] gx_sum;
+  logic signed [30:0] gy_sum;
+
+  assign u_next = 31'(ax_2_q) + 31'(by_2_q);
+  assign gx_sum = (31'(ax_2_q) <<< 1) + 31'(by_2_q);
+  assign gy_sum = 31'(bx_2_q) + (31'(cy_2_q) <<< 1);
+
+  splat_fields_t      fields3_q;
+  logic signed [12:0] dx0_3_q;
+  logic signed [12:0] dy0_3_q;
+  logic signed [30:0] u_3_q;
+  logic signed [29:0] v_3_q;
+  logic signed [39:0] gx_3_q;
+  logic signed [39:0] gy_3_q;
+
+  always_ff @(posedge stage_clk[3]) begin
+    fields3_q <= fields2_q;
+    dx0_3_q   <= dx0_2_q;
+    dy0_3_q   <= dy0_2_q;
+    u_3_q     <= u_next;
+    v_3_q     <= cy_2_q;
+    gx_3_q    <= 40'(gx_sum) <<< 4;
+    gy_3_q    <= 40'(gy_sum) <<< 4;
+  end
+
+  // ==========================================================================
+  // Stage 4: partial products and steps
+  // ==========================================================================
+
+  // The origin value dx0*u + dy0*v (v = c*dy0) is formed modulo 2^40. That
+  // is exact because |E| < 2^39 at every evaluated pixel and the origin is
+  // one of them. Each product is cut into three by offset bits 3:0, 7:4 and
+  // 12:8 to meet the cycle, and a part keeps only the bits that reach bit 39.
+  logic signed [34:0] pu_part0_next;
+  logic signed [34:0] pu_part1_next;
+  logic signed [31:0] pu_part2_next;
+  logic signed [33:0] pv_part0_next;
+  logic signed [33:0] pv_part1_next;
+  logic signed [31:0] pv_part2_next;
+
+  assign pu_part0_next = u_3_q * $signed({1'b0, dx0_3_q[3:0]});
+  assign pu_part1_next = u_3_q * $signed({1'b0, dx0_3_q[7:4]});
+  assign pu_part2_next = u_3_q * $signed(dx0_3_q[12:8]);
+  assign pv_part0_next = v_3_q * $signed({1'b0, dy0_3_q[3:0]});
+  assign pv_part1_next = v_3_q * $signed({1'b0, dy0_3_q[7:4]});
+  assign pv_part2_next = v_3_q * $signed(dy0_3_q[12:8]);
+
+  logic signed [39:0] conic_a_wide;
+  logic signed [39:0] conic_c_wide;
+  logic signed [39:0] sx_next;
+  logic signed [39:0] sy_next;
+  logic signed [39:0] y1_next;
+  logic signed [39:0] y2_next;
+  logic signed [39:0] y3_next;
+
+  assign conic_a_wide = {24'd0, fields3_q.conic_a};
+  assign conic_c_wide = {24'd0, fields3_q.conic_c};
+
+  // E(x0+4, y0) - E(x0, y0) and E(x0, y0+4) - E(x0, y0)
+  assign sx_next = (gx_3_q <<< 2) + (conic_a_wide <<< 12);
+  assign sy_next = (gy_3_q <<< 2) + (conic_c_wide <<< 12);
+
+  // E(x0, y0+p) - E(x0, y0) = p*gy + 256*p*p*c
+  assign y1_next = gy_3_q + (conic_c_wide <<< 8);
+  assign y2_next = (gy_3_q <<< 1) + (conic_c_wide <<< 10);
+  assign y3_next = gy_3_q + (gy_3_q <<< 1) + (conic_c_wide <<< 11) + (conic_c_wide <<< 8);
+
+  splat_fields_t      fields4_q;
+  logic signed [34:0] pu_part0_4_q;
+  logic signed [34:0] pu_part1_4_q;
+  logic signed [31:0] pu_part2_4_q;
+  logic signed [33:0] pv_part0_4_q;
+  logic signed [33:0] pv_part1_4_q;
+  logic signed [31:0] pv_part2_4_q;
+  logic signed [39:0] gx_4_q;
+  logic signed [39:0] sx_4_q;
+  logic signed [39:0] sy_4_q;
+  logic signed [39:0] y1_4_q;
+  logic signed [39:0] y2_4_q;
+  logic signed [39:0] y3_4_q;
+
+  always_ff @(posedge stage_clk[4]) begin
+    fields4_q    <= fields3_q;
+    pu_part0_4_q <= pu_part0_next;
+    pu_part1_4_q <= pu_part1_next;
+    pu_part2_4_q <= pu_part2_next;
+    pv_part0_4_q <= pv_part0_next;
+    pv_part1_4_q <= pv_part1_next;
+    pv_part2_4_q <= pv_part2_next;
+    gx_4_q       <= gx_3_q;
+    sx_4_q       <= sx_next;
+    sy_4_q       <= sy_next;
+    y1_4_q       <= y1_next;
+    y2_4_q       <= y2_next;
+    y3_4_q       <= y3_next;
+  end
+
+  // ==========================================================================
+  // Stage 5: origin value
+  // ==========================================================================
+
+  logic signed [39:0] q_low;
+  logic signed [39:0] q_middle;
+  logic signed [39:0] q_high;
+  logic signed [39:0] q_next;
+  logic signed [17:0] b3_next;
+  logic [17:0]        c3_next;
+
+  assign q_low    = 40'(pu_part0_4_q) + 40'(pv_part0_4_q);
+  assign q_middle = (40'(pu_part1_4_q) + 40'(pv_part1_4_q)) <<< 4;
+  assign q_high   = {pu_part2_4_q + pv_part2_4_q, 8'd0};
+  assign q_next   = q_low + q_middle + q_high;
+  assign b3_next = 18'($signed(fields4_q.conic_b)) + (18'($signed(fields4_q.conic_b)) <<< 1);
+  assign c3_next = 18'(fields4_q.conic_c) + (18'(fields4_q.conic_c) << 1);
+
+  splat_fields_t      fields5_q;
+  logic signed [39:0] q_5_q;
+  logic signed [39:0] gx_5_q;
+  logic signed [39:0] sx_5_q;
+  logic signed [39:0] sy_5_q;
+  logic signed [39:0] y1_5_q;
+  logic signed [39:0] y2_5_q;
+  logic signed [39:0] y3_5_q;
+  logic signed [17:0] b3_5_q;
+  logic [17:0]        c3_5_q;
+
+  always_ff @(posedge stage_clk[5]) begin
+    fields5_q <= fields4_q;
+    q_5_q     <= q_next;
+    gx_5_q    <= gx_4_q;
+    sx_5_q    <= sx_4_q;
+    sy_5_q    <= sy_4_q;
+    y1_5_q    <= y1_4_q;
+    y2_5_q    <= y2_4_q;
+    y3_5_q    <= y3_4_q;
+    b3_5_q    <= b3_next;
+    c3_5_q    <= c3_next;
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign splat_valid    = valid_q[5];
+  assign splat_header   = fields5_q.header;
+  assign splat_last     = fields5_q.last;
+  assign splat_none     = fields5_q.none;
+  assign splat_gx_lo    = fields5_q.gx_lo;
+  assign splat_gx_hi    = fields5_q.gx_hi;
+  assign splat_gy_lo    = fields5_q.gy_lo;
+  assign splat_gy_hi    = fields5_q.gy_hi;
+  assign splat_q        = q_5_q;
+  assign splat_gx       = gx_5_q;
+  assign splat_sx       = sx_5_q;
+  assign splat_sy       = sy_5_q;
+  assign splat_y1       = y1_5_q;
+  assign splat_y2       = y2_5_q;
+  assign splat_y3       = y3_5_q;
+  assign splat_conic_a  = fields5_q.conic_a;
+  assign splat_conic_b  = fields5_q.conic_b;
+  assign splat_conic_c  = fields5_q.conic_c;
+  assign splat_conic_b3 = b3_5_q;
+  assign splat_conic_c3 = c3_5_q;
+  assign splat_opacity  = fields5_q.opacity;
+  assign splat_color    = fields5_q.color;
+  assign splat_depth    = fields5_q.depth;
+
+endmodule
