@@ -302,8 +302,9 @@ Read and write of one register in one         The read returns the value before 
 control cycle                                 write.
 ============================================  ============================================
 
-Four tiles can be in flight between the splat input and the pixel output. A
-header waits at the input while all four are in use.
+Four tiles can be held in the lanes and the flush buffer at once. Later
+tiles wait in the staging FIFO, which holds 512 beats, and the input stalls
+only while that FIFO is full.
 
 Control registers
 =================
@@ -344,7 +345,8 @@ Unlisted bits read as 0. The fields behave as follows.
   counts every group of a splat's mask, whether or not a pixel takes an
   insert.
 * ``IRQ_STATUS.TILE_DONE`` is set when a tile's last beat is taken.
-  ``IRQ_STATUS.ERROR`` is set when ``ERR_HEADER`` or ``ERR_ORPHAN`` sets.
+  ``IRQ_STATUS.ERROR`` is set by every stream error, whether or not
+  ``ERR_HEADER`` or ``ERR_ORPHAN`` was already set.
   Events that arrive while a bit is already set merge into it. Writing 1
   clears a bit. ``irq`` is high while any bit of ``IRQ_STATUS`` and the same
   bit of ``IRQ_ENABLE`` are both 1.
@@ -410,15 +412,17 @@ Both                     Both of the above.
 =======================  =====================================================
 
 No port accepts a transfer while the logic behind it is in reset. The
-internal reset acts at the second edge of its own clock after the port
-falls. From that edge until the internal reset releases, the ready and
-valid outputs of that domain's ports are low, so no handshake completes.
-A transfer that completed at the first edge is discarded by the reset. The
-internal reset releases at the second edge of its own clock after the port
-rises. From then on the port can accept a transfer in its very first cycle:
-``s_splat_tready`` is high within 8 core cycles of ``core_rst_n`` rising, and
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` within 4 control
-cycles of ``ctrl_rst_n`` rising.
+internal reset is asserted after the second edge of its own clock after the
+port falls, and the logic is cleared at the third. The ready and valid
+outputs of that domain's ports are gated by the asserted internal reset, so
+transfers can complete at the first and second edges after the fall, and
+are then discarded by the reset, but none completes from the third edge
+until the internal reset releases. The internal reset releases after the
+second edge of its own clock after the port rises, and the port can accept
+a transfer at the next edge, its very first cycle out of reset.
+``s_splat_tready`` is high within 8 core cycles of ``core_rst_n`` rising,
+and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` within 4
+control cycles of ``ctrl_rst_n`` rising.
 
 The clock divider has no reset. It follows ``clk_ctrl_phase`` whatever the
 resets do.

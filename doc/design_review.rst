@@ -1,0 +1,176 @@
+==============================================================================
+jalousie-kbr design review
+==============================================================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding was shown
+with a failing case, and the plan was corrected. A second reading of the
+corrected plan found R2-1 to R2-6. The following table gives each finding
+with its failing case, its severity, the fix and the test or run that covers
+it. Testbench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A tile that reuses a slot, or the first tile after reset, drains
+       groups it never touched and sends out the old tile's pixels or
+       unknown values. A header with ``s_splat_tlast`` issues no drain, and
+       four such tiles stop the block.
+     - serious
+     - Drains carry the first-touch bit and an untouched group drains as
+       transparent black. A slot's bits clear when a header takes it, a
+       first-touch update writes all five words in all lanes, and an empty
+       tile issues 16 drains.
+     - ``+test=fresh``
+   * - DR-2
+     - A one-cycle core event ends before the next control edge, so the
+       interrupt never rises and counters read short. A control strobe held
+       for a control cycle acts at two core edges.
+     - serious
+     - Core events are held or counted until the next control edge, and a
+       command acts in exactly one core cycle.
+     - ``+test=control``, ``+test=random``
+   * - DR-3
+     - A registered ``scan_en`` at the partition edge is itself a scan
+       flip-flop. It loads chain data on the first shift edge and a 0 closes
+       the partition's clock gates.
+     - serious
+     - ``scan_en`` crosses the partition edge unregistered, as a buffered
+       net.
+     - scan shift simulation
+   * - DR-4
+     - The divider sits on an early clock tap about 135 ps ahead of the core
+       flip-flops and is also the first register after ``clk_ctrl_phase``,
+       where port registers must lie within 30 to 47 ps of the mean arrival.
+       Its input has about 280 ps for a 390 um route.
+     - serious
+     - A port register at the corner captures the phase, a retiming register
+       beside the divider keeps the parity, and only the divider is on the
+       early tap.
+     - sign-off clocks check, ``+test=control``
+   * - DR-5
+     - ``core_rst_n`` falls just before an edge at which the registered
+       ``s_splat_tready`` is still high, and a record is accepted and lost.
+       A control reset alone lets AWREADY and WREADY take a write whose
+       response never comes.
+     - serious
+     - The ready and valid outputs of each domain are gated by its reset.
+       R2-1 replaced the asynchronous gating with the synchronized reset.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+   * - DR-6
+     - Each register file is 8.36 by 28 um with all pins on one 28 um side.
+       The edges of a 117 um partition hold 7 of the 20 with pins facing
+       inward, and the rest face other files' backs.
+     - serious
+     - The files stand in interior columns of back-to-back mirrored pairs
+       beside their lane's logic, and the outline is derived from that
+       geometry.
+     - partition floorplan script, floorplan check
+   * - DR-7
+     - The two flush SRAMs side by side (66.5 um) do not fit a 60 um spine.
+       The die with channels is about 318 by 246 um, and with the channels
+       counted as top area the top's utilization is near 32%.
+     - serious
+     - The outline is derived from geometry, the spine is as wide as the
+       flush SRAMs and their logic need, and the channels are the
+       partitions' halos, outside the top's utilization.
+     - top floorplan script, utilization script
+   * - DR-8
+     - Small splats evict on one group every cycle, and the next blend needs
+       the new T. With the transmittance multiply pipelined, it blends with
+       a stale T.
+     - serious
+     - The transmittance loop completes in one cycle, the colour term moves
+       to the next stage, and a logarithmic T is the fallback.
+     - ``+test=hazard``, sign-off slack of the loop at SS
+   * - DR-9
+     - The register files' 50 ps hold needs their clocks about 45 ps early
+       at FF and 75 ps at SS. Counted as sinks, they leave about 25 ps of the
+       100 ps skew limit for every flip-flop.
+     - serious
+     - Skew is measured over flip-flops, and the files' offset has a budget
+       of its own, with hold checked at FF and insertion under 595 ps.
+     - skew and insertion script, sign-off slack (hold at FF)
+   * - DR-10
+     - Drains write both flush SRAMs in the same cycles, so tiles of one
+       splat leave at 48 cycles a tile against the output's 32.
+     - minor
+     - One beat per cycle is written into the SRAM that the output is not
+       reading.
+     - ``+test=sparse``
+   * - DR-11
+     - 375 ps over 938.09 ps is 39.975%, and 39.97% is slightly easier than
+       the requirement.
+     - minor
+     - The fractions are rounded up to 39.98%, 50.11% and 54.90%.
+     - sign-off sdc check
+   * - DR-12
+     - Two beats per drain work only if a beat holds two rows of one group,
+       because the flush SRAMs cannot write half a beat. The plan only
+       implies that layout.
+     - minor
+     - The group-order beat layout is given in the interface specification,
+       section 5.
+     - output checker of every run, ``+test=random``
+   * - R2-1
+     - A reset asserted at the port enters synchronous logic and running
+       neighbours unsynchronized. A reset term changes inside the setup
+       window of registers that the other domain reads, and
+       ``s_splat_tready`` drops in mid-cycle.
+     - serious
+     - Both resets are synchronized on assertion and release, and the
+       registered reset gates ready and valid (interface specification,
+       section 9).
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+   * - R2-2
+     - The drain bus has no backpressure. A drain whose beat must go to the
+       SRAM the output is reading finds no room and its pixels are lost.
+     - serious
+     - Beats are banked by entry parity, drains come at most once in two
+       cycles, drains in flight count as occupied, and writes have priority
+       over output reads.
+     - ``+test=backpressure``
+   * - R2-3
+     - The plan gave no timing margin for the 1,100 MHz ECO. The base
+       revision could close with a loop that only the RTL can fix, or with
+       more endpoints in the last 29 ps than 3% of the instances can repair.
+     - serious
+     - Both one-cycle loops must meet 909 ps in placed timing before RTL
+       freeze, and the base sign-off counts endpoints under 29 ps of slack.
+     - placed timing reports, open until placement
+   * - R2-4
+     - The plan did not say at which core edge ``clk_ctrl`` rises against
+       ``clk_ctrl_phase``, so the block's control clock could run one core
+       cycle off the AXI4-Lite master's.
+     - serious
+     - ``clk_ctrl`` rises at the core edges at which ``clk_ctrl_phase`` is
+       sampled high, and two retiming registers keep the parity.
+     - ``+test=control``
+   * - R2-5
+     - A command written to ``CMD`` while only the core is in reset is
+       accepted and lost.
+     - serious
+     - Commands stay pending in the control domain until the core has
+       carried them out.
+     - ``+test=control``
+   * - R2-6
+     - In capture the control domain runs on ``clk`` through the test
+       multiplexer, and neither mode times that path. Mode ``func`` holds
+       ``scan_mode`` low and mode ``shift`` held ``scan_en`` high.
+     - serious
+     - ``scan_mode`` stays high through capture, and the constraints of mode
+       ``shift`` fix only ``scan_mode``, so ``scan_en`` is free and shift and
+       capture paths are both timed.
+     - sign-off slack in mode ``shift``

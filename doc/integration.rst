@@ -1,0 +1,124 @@
+==============================================================================
+jalousie-kbr integration notes
+==============================================================================
+
+.. sectnum::
+
+jalousie-kbr is delivered as one hard macro, ``kbr_top``, for each raster
+unit of the GPU. It contains four copies of the hardened partition
+``kbr_part``, so chip integration sees only ``kbr_top``. The block comes in
+two revisions with the same outline, pins and clock tree: the base revision
+at 1,066 MHz and the ECO revision at 1,100 MHz. Its ports and their
+behaviour are defined in the interface specification, and its floorplan and
+budgets in the block specification. Figures below that are not measured yet
+are targets.
+
+Views
+=====
+
+The views of a revision are built by ``make views`` from a clean checkout and
+written to ``build/kbr_top/views/``. The ECO revision's views are built by
+``make views-eco`` into ``build/kbr_top/eco/views/``. The files are listed
+in the following table.
+
+================  =================================  ==========================================
+View              File                               Notes
+================  =================================  ==========================================
+GDS               ``kbr_top.gds``                    partitions merged in
+LEF               ``kbr_top.lef``                    abstract with pins, blockages on M1 to M7
+Liberty           ``kbr_top_ss.lib``,                SS 0.63 V 100 C, TT 0.70 V, FF 0.77 V
+                  ``kbr_top_tt.lib``,
+                  ``kbr_top_ff.lib``
+Netlist           ``kbr_top.v``                      routed, with ``kbr_part``
+SPEF              ``kbr_top_ss.spef``,               one for each corner
+                  ``kbr_top_tt.spef``,
+                  ``kbr_top_ff.spef``
+SDC               ``kbr_top.func.sdc``,              modes ``func`` and ``shift``
+                  ``kbr_top.shift.sdc``
+================  =================================  ==========================================
+
+The SRAMs inside the block have one timing model for all corners, so
+figures in the Liberty views that rest on them are estimates.
+
+Clock and reset
+===============
+
+The clock ``clk`` enters at the south-west corner of the block, where the
+GPU's clock spine ends. Its insertion delay to every register of the block is
+at most 595 ps, and at most 714 ps to the registers of the divided control
+clock, with at most 100 ps of skew across all of them (targets, at SS). The
+other raster units are balanced to these figures.
+
+``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
+core cycle that ends on a rising edge of the GPU's control clock. The same
+signal goes to all four raster units, and the AXI4-Lite master must launch
+and sample on that control clock. The block divides ``clk`` by two
+internally to that phase, as the interface specification, section 8,
+states.
+
+Both resets are asynchronous and active low, and either can be asserted
+alone. Their minimum lengths follow from the interface specification,
+section 9, and are given in the following table.
+
+===============  ====================  ==============  ==============
+Reset            Minimum length        At 1,066 MHz    At 1,100 MHz
+===============  ====================  ==============  ==============
+``core_rst_n``   4 cycles of ``clk``   3.75 ns         3.64 ns
+``ctrl_rst_n``   4 control cycles      7.50 ns         7.27 ns
+===============  ====================  ==============  ==============
+
+The reset ports are timed as asynchronous inputs, bounded to half a core
+cycle for ``core_rst_n`` and half a control cycle for ``ctrl_rst_n`` from the
+pin to their synchronizers.
+
+Pins and outline
+================
+
+The pins lie on the edges given in the following table.
+
+============================================================  ===============================
+Ports                                                         Edge
+============================================================  ===============================
+``s_splat_*``, ``s_axil_*``, ``irq``                          north, centred on the spine
+``m_pix_*``                                                   south, centred on the spine
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``         south, west of ``m_pix_*``
+``clk``, ``clk_ctrl_phase``, ``core_rst_n``, ``ctrl_rst_n``   south-west corner, on M7
+============================================================  ===============================
+
+The outline is about 384.7 by 209.5 um (estimate, fixed at RTL freeze).
+Signals are routed on M1 to M7. M8 and M9 carry only power.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
+grid ends in a mesh on M8 and M9, and the GPU's upper grid connects to the M9
+straps at feed points no denser than one per rail every 40 um in each
+direction. The block's static drop, counted from those feed points, is at
+most 3% per rail (18.9 mV), of which 1% is inside the partitions and 2% at
+the top (targets).
+
+Port budgets
+============
+
+The block's timing assumes the external delays in the following table,
+counted from the mean clock arrival at the block's port registers. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+==============================  ============  ==============  ==============
+Ports                           Clock         At 1,066 MHz    At 1,100 MHz
+==============================  ============  ==============  ==============
+``s_splat_*``                   ``clk``       375.0 ps        363.5 ps
+``m_pix_*``                     ``clk``       470.0 ps        455.5 ps
+``s_axil_*``, ``irq``           ``clk_ctrl``  1,030.0 ps      998.2 ps
+``clk_ctrl_phase``              ``clk``       469.0 ps        454.5 ps
+==============================  ============  ==============  ==============
+
+ECO revision
+============
+
+The ECO revision runs ``clk`` at 1,100 MHz (909.1 ps) and the control clock
+at 550 MHz. It changes only cells inside the block, so the outline, pins,
+clock entry and power connection stay as in the base revision, and its views
+replace the base views one for one. The port budgets keep the same fractions
+of the period, as in the table above.

@@ -1,0 +1,671 @@
+==============================================================================
+jalousie-kbr specification
+==============================================================================
+
+.. sectnum::
+
+jalousie-kbr is the k-buffer splat resolver of one raster unit of a
+Gaussian-splatting GPU. It takes the projected splats of each 16x16 tile from
+the binning unit, keeps the four nearest splats of each pixel in depth order,
+blends each splat that leaves the k-buffer front to back into the pixel's
+colour and transmittance, and sends the finished tile out as RGBA8. It is
+built in ASAP7 and closes at 1,066 MHz (938 ps) at SS, 0.63 V, 100 C. A timing
+ECO of the routed design lifts it to 1,100 MHz in a second revision.
+
+Ports, formats, pixel arithmetic, ordering rules, registers and the
+behaviour of clocks, resets and scan at the ports are defined in the
+interface specification and are not repeated here.
+
+Design
+======
+
+The block has two levels. The top level ``kbr_top`` holds the four
+partitions and a vertical spine with the ingest, setup, sequencer, broadcast,
+flush, control, and clock and reset units and their four SRAMs. The partition ``kbr_part`` holds four
+pixel lanes and their twenty register files. It is hardened once and placed
+four times. The two levels are summarized in the following table.
+
+============  ============  ===============  =====  ==========  ===========  ========
+Level         Instances     Cells            SRAMs  Signal      Starting     IR drop
+                            (estimate)              layers      utilization  share
+============  ============  ===============  =====  ==========  ===========  ========
+``kbr_part``  4             27,000 each      20     M1 to M5    54%          1%
+``kbr_top``   1             17,000 own       4      M1 to M7    52%          2%
+Block                       125,000 placed   84
+============  ============  ===============  =====  ==========  ===========  ========
+
+Partition ``p`` serves pixel row ``p`` of each 4x4 group, and lane ``i`` of
+a partition serves column ``i``. An aligned 4x4 group therefore uses each
+lane once and retires in one cycle, which gives 16 pixel updates per cycle.
+M8 and M9 carry only power at both levels.
+
+Units and pipeline
+==================
+
+The units, their instances and their work per cycle are listed in the
+following table.
+
+===========================  =====================  ==================  =========  ==================================================
+Unit                         Module                 Instance            Level      Work per cycle
+===========================  =====================  ==================  =========  ==================================================
+Splat ingest                 ``kbr_ingest``         ``u_ingest``        top        one record into the staging FIFO
+Setup                        ``kbr_setup``          ``u_setup``         top        one splat: group mask, E and its steps at the
+                                                                                   first group
+Pixel sequencer              ``kbr_sequencer``      ``u_sequencer``     top        one group update or one drain
+Broadcast                    ``kbr_broadcast``      ``u_broadcast``     top        row terms for all four partitions, drain capture
+Pixel lane                   ``kbr_lane``           ``u_lane0..3``      partition  one pixel of the operation
+Flush                        ``kbr_flush``          ``u_flush``         top        one flush buffer write, one output beat
+Control                      ``kbr_csr``            ``u_csr``           top        AXI4-Lite registers, counters, interrupt
+Clock and reset              ``kbr_clock_reset``    ``u_clock_reset``   top        divider, test clock multiplexer, reset
+                                                                                   synchronizers
+===========================  =====================  ==================  =========  ==================================================
+
+Spine
+-----
+
+The ingest accepts one beat per cycle into a staging FIFO of 512 records,
+held in two single-port 256x128 SRAMs banked by entry parity. A write and a
+read of one bank cannot share a cycle, so the write wins and a short register
+FIFO after the banks keeps the setup fed at one record per cycle. The ingest
+also detects malformed streams and reports its events to the control unit.
+
+The setup takes one splat per cycle. It forms the group mask and the value of
+E with its steps at the splat's first group, in pipelined multipliers and
+without a divider. The sequencer walks the splat's groups in ascending order
+and steps the E terms by additions only.
+
+The broadcast forms three terms for each partition ``p``: ``bc_q``, the value
+of E at lane 0 of row ``p``, ``bc_d``, the step of E from one lane to the
+next (``32*conic_a*dx0 + 16*conic_b*dy``), and ``bc_a`` (``conic_a``). Lane
+``i`` then forms ``E = bc_q + i*bc_d + i*i*(bc_a << 8)``, which equals the
+interface specification's E at its pixel to the bit. The terms, the
+operation and the splat's opacity, colour and depth are registered in one
+bank per partition at the spine edge facing that partition. The broadcast
+also registers the partitions' drain outputs and the partition reset ``rst``
+on the spine side.
+
+Lane
+----
+
+Each lane does the following work for an operation, in pipeline order.
+The number of stages between the steps is set in the RTL.
+
+1. The lane forms E at its pixel from the row terms and, from E and the
+   exponent table, the pixel's alpha. The one multiply is opacity times the
+   table value.
+2. The five register files (four k-buffer slots and the accumulator) are
+   read at ``bc_addr``. Read data are registered before any logic.
+3. Insertion: the depth compare, slot select, shift and the bypass into the
+   next cycle's compare complete in one cycle, register to register.
+4. Blend of the leaving entry: ``w = (T*a) >> 8``, ``T - w`` and the bypass
+   of T complete in one cycle, register to register.
+5. The colour contribution ``(w*colour) >> 7`` is formed in the next stage,
+   so the colour accumulation loop is only an adder.
+6. All five words are written back.
+
+The two one-cycle loops (steps 3 and 4) are shortened by logic design and are
+never pipelined, because a splat that hits the same pixel in the next cycle
+must see the previous insert and the new transmittance. If placed timing
+shows the transmittance loop over budget, T is kept as a logarithm, which
+turns that loop into an adder.
+
+A read of an address that is still inside the pipeline's read-to-write window
+is served by a bypass from the pipeline, never by a stall, and the
+accumulator's read-modify-write follows the same rule. The register files'
+behaviour on a read and a write of one address in one cycle is not relied on.
+A drain rides the same pipeline to pick up the same bypasses, then blends the
+occupied slots nearest first in further stages and returns four RGBA8 pixels
+per partition on ``dr_pixels``.
+
+Tile slots and drains
+---------------------
+
+Four tiles can be in flight, one in each tile slot. The sequencer keeps a
+first-touch bit for each slot and group (64 bits) and clears a slot's 16 bits
+when a header takes the slot. Each operation carries the bit. On a
+first-touch update all four lanes write all five words of their entries,
+lanes whose pixel takes no insert included. A first-touch drain returns
+transparent black without using the read data. The memories therefore need
+no clearing after reset or between tiles.
+
+When a tile ends, the sequencer issues its 16 drains in group order. A drain
+takes the lanes' read port for one cycle, and the next update waits (the bank
+conflict). Drains are issued at most once in two cycles and only while the
+flush reports room for two more beats (``drain_room``), counting the drains
+already issued and not yet written. A slot is free again once its 16 drains
+are issued, because the lanes keep the order of operations.
+
+Each partition returns ``dr_valid`` and its row of the group a fixed number
+of cycles after the drain, the same in all four. The flush writes the two
+beats of a drain in consecutive cycles (rows 0 and 1, then rows 2 and 3) into
+a buffer of 128 beats in two single-port 64x256 SRAMs. Beat entry ``e`` lies
+in bank ``e mod 2`` at address ``e div 2``. Writes have priority over output
+reads. Because drains come no more than once in two cycles, at most one bank
+is written in any cycle and the other is free for the output. The output
+reads at most one beat per cycle into a short register FIFO, so
+``m_pix_tready`` can be held low at any time without loss.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The two clocks are listed in the following table.
+
+============  ===========================================  ==========  =========================================
+Clock         Source                                       Period      Sinks
+============  ===========================================  ==========  =========================================
+``clk``       port ``clk``, south-west corner              938 ps      all other registers of both levels and
+                                                                       all SRAMs
+``clk_ctrl``  generated, divide by 2, on                   1,876 ps    AXI4-Lite slave and control registers
+              ``u_clock_reset/u_divider_buffer/u_cell/Y``
+============  ===========================================  ==========  =========================================
+
+``clk_ctrl`` is defined on the output of the kit buffer after the divider
+register (net ``divider_q``), not on the register's own output, and a
+combinational generated clock on the output of ``u_clock_mux`` covers the
+test path. Because ``clk_ctrl`` is generated from ``clk``, every path between
+the domains is a timed synchronous path and none has a synchronizer. The
+transfer rule between them and the phase rule for ``clk_ctrl_phase`` are
+given in the interface specification, section 8.
+
+The phase path has three registers. A port register at the south-west
+corner, clocked on the core tree at its mean arrival, captures
+``clk_ctrl_phase``. A retiming register beside the divider passes it on, and
+the divider register, which has no reset, takes the retiming register's
+output. Only the divider sits on an early tap of the core tree (section 7.3).
+The long route from the corner to the divider at the north end of the spine
+thus has a full core cycle, and only the short hop into the divider loses the
+divider's lead. Two registers ahead of the divider keep the parity, so
+``clk_ctrl`` rises at the core edges at which ``clk_ctrl_phase`` is sampled
+high.
+
+Modes
+-----
+
+The block has two modes, shown in the following table.
+
+=========  =============  ==================  ===================  ==================  ==============
+Mode       ``scan_mode``  ``scan_en``         Control domain       Reset               Clock gates
+                                              clock                synchronizers
+=========  =============  ==================  ===================  ==================  ==============
+``func``   0              0                   ``clk_ctrl``         in use              by enable
+``shift``  1              1 in shift,         ``clk``, 10 ns       bypassed            open in shift
+                          0 in capture
+=========  =============  ==================  ===================  ==================  ==============
+
+``scan_mode`` stays high through capture. The constraints of mode ``shift``
+fix only ``scan_mode`` and leave ``scan_en`` free, so that both the shift
+paths and the capture paths are timed at 10 ns. Scan is full scan with clock
+gating, and the reset synchronizers' own registers are the only registers
+outside the chains. ``scan_en`` enters each partition unregistered, as a
+buffered net, because an edge register on it would itself be a scan
+flip-flop and load chain data on the first shift edge.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` each pass a two-register synchronizer in
+their own clock domain, which synchronizes both assertion and release. All
+other registers use the synchronized reset synchronously, because ASAP7 has
+no scan flip-flop with an asynchronous reset. The registered reset of each
+domain also gates the ready and valid outputs of that domain's ports, so no
+handshake completes while the logic behind a port is in reset.
+
+The core reset reaches the partitions as ``rst`` through one register in the
+broadcast and the partition's edge register. The pulse keeps its length
+on the way, so the minimum lengths given in the interface specification,
+section 9, reset the lane pipelines as well as the spine. The register files
+need no reset because of the first-touch bits. The divider has no reset and
+follows ``clk_ctrl_phase`` through any reset. A command written to ``CMD``
+while only the core is in reset stays pending in the control domain until
+the core has carried it out.
+
+Memories
+========
+
+Each SRAM sits behind a wrapper module. The memories are listed in the
+following table.
+
+=======================  ======================  ===============  =====  =========  ======================
+Use                      Macro                   Size (um)        Count  Level      Wrapper
+=======================  ======================  ===============  =====  =========  ======================
+k-buffer slots and       ``fakeregfile_64x64``   8.36 x 28.0      80     partition  ``kbr_rf_64x64``
+accumulator, 1R1W                                                 (20
+                                                                  each)
+Staging FIFO, 1RW        ``fakeram_256x128``     16.72 x 84.0     2      top        ``kbr_sram_256x128``
+Flush buffer, 1RW        ``fakeram7_64x256``     33.25 x 46.8     2      top        ``kbr_sram_64x256``
+=======================  ======================  ===============  =====  =========  ======================
+
+Each lane has five register files, ``u_slot0`` to ``u_slot3`` and
+``u_accum``, addressed by ``{slot[1:0], group[3:0]}``. A register file has
+all its pins on one 28 um side, on M4. Its read data appear 218 ps after the
+read clock edge, before derate, and it needs 50 ps of hold on its inputs at
+all corners. The kit's views of all three macros carry one timing model for
+all corners, so they take a 10% derate and figures that rest on them are
+estimates.
+
+Partitions and hierarchy
+========================
+
+Hierarchy
+---------
+
+The instance names below are fixed, because the constraints, the floorplan
+scripts and the sign-off limits use them.
+
+========================  =====================  ================================================
+Instance                  Module                 Placement
+========================  =====================  ================================================
+``kbr_top``               ``kbr_top``            die
+``u_clock_reset``         ``kbr_clock_reset``    spine, divider at the north end
+``u_csr``                 ``kbr_csr``            spine, north end
+``u_ingest``              ``kbr_ingest``         spine, north end with the staging SRAMs
+``u_setup``               ``kbr_setup``          spine, around the centre
+``u_sequencer``           ``kbr_sequencer``      spine, centre
+``u_broadcast``           ``kbr_broadcast``      spine, centre, one register bank per partition
+``u_flush``               ``kbr_flush``          spine, south end with the flush SRAMs
+``u_part0``               ``kbr_part``           south-west, R0
+``u_part1``               ``kbr_part``           south-east, MY
+``u_part2``               ``kbr_part``           north-west, MX
+``u_part3``               ``kbr_part``           north-east, R180
+``u_part*/u_lane0..3``    ``kbr_lane``           partition, one strip per lane
+========================  =====================  ================================================
+
+Partition ports
+---------------
+
+The ports of ``kbr_part`` are listed in the following table. All
+functional signals are registered inside at the partition edge, in both
+directions.
+
+====================  ===  =====  ==============================================================
+Port                  Dir  Width  Function
+====================  ===  =====  ==============================================================
+``clk``               in   1      core clock
+``rst``               in   1      core reset, active high, synchronous, registered in the spine
+``bc_valid``          in   1      an operation for this partition in this cycle
+``bc_drain``          in   1      1 for a drain, 0 for an update
+``bc_first``          in   1      first touch of this slot and group
+``bc_addr``           in   6      ``{slot[1:0], group[3:0]}``, the lanes' memory address
+``bc_q``              in   40     E at lane 0 of the row, signed, units of 2^-20
+``bc_d``              in   40     step of E per lane, signed, same units
+``bc_a``              in   16     ``conic_a``
+``bc_opacity``        in   8      opacity
+``bc_color``          in   24     ``{blue, green, red}``
+``bc_depth``          in   16     depth
+``dr_valid``          out  1      one per drain, a fixed latency after ``bc_valid & bc_drain``
+``dr_pixels``         out  128    lane ``i`` at ``[32i+31:32i]``, packed ``{A, B, G, R}``
+``scan_en``           in   1      scan enable, unregistered
+``scan_in``           in   4      chain inputs
+``scan_out``          out  4      chain outputs, tied low in the RTL
+====================  ===  =====  ==============================================================
+
+The parameter ``LANES`` (default 4) sets the number of lanes. The target of
+16 updates per cycle needs 4. A cell count far from the estimate at that
+setting leads to a corrected size in this document, not to fewer lanes.
+
+Partition ``p`` carries scan chains ``4p`` to ``4p+3`` of the block. Chains
+are stitched by location after the first global placement, so the RTL ties
+``scan_out`` low.
+
+Floorplan
+=========
+
+Partition
+---------
+
+Not all twenty register files can stand on a partition edge with their pins
+facing inward, because each is 28 um tall with all its pins on one 28 um
+side. The files therefore stand in columns three files high, and each lane
+lies between two columns whose pins face it: three of its files on the west
+side and two on the east side. Between neighbouring lanes the two columns
+stand back to back as mirrored pairs, so the partition has three interior
+pair columns and one single column at each of its west and east edges. The
+files block M1 to M4, so east-west wires cross the columns only in a band of
+10.8 um above them, which carries the broadcast bundle west to the lanes and
+the drain outputs back, and holds the edge registers. The outline is derived
+in the following table.
+
+=====================================  ===================  ==========================================
+Quantity                               Value                Derivation
+=====================================  ===================  ==========================================
+Register file area                     234.08 um2           8.36 x 28.0
+Macro area                             4,681.6 um2          20 files
+Standard cell area                     2,700 um2            27,000 cells at 0.1 um2 (estimate)
+Core area                              13,670 um2           (4,681.6 + 2,700) / 54% (estimate)
+File columns                           84.0 um tall,        3 x 28.0, three pair columns of 16.72 um
+                                       66.88 um in all      and two edge columns of 8.36 um
+Core height                            97.20 um             10.8 band + 84.0 + 2.16 keep-out, rounded
+                                                            up to 360 rows of 0.27 um
+Core width                             140.72 um            13,670 / 97.20, rounded up to an even
+                                                            number of 0.054 um sites (estimate)
+Logic width per lane                   18.46 um             (140.72 - 66.88) / 4 (estimate)
+Outline                                142.88 x 99.36 um    core plus a margin of 1.08 um (estimate)
+=====================================  ===================  ==========================================
+
+Utilization is the area of the standard cells and macros of one level over
+that level's core area. The cell area at 0.1 um2 a cell is a placeholder.
+The first synthesis replaces it, and the width is then recomputed from the
+same rule with the height kept. The outline becomes a limit at RTL freeze.
+
+Columns five files high, each shared by two lanes, would give a partition
+about 160 um tall and a die about 330 um tall. Even with the stepped spine
+of section 6.3 the top's utilization would then stay near 35%, so such
+columns are not used.
+
+Partition pins
+--------------
+
+All signal pins and the clock pin lie on the spine-facing edge (the east edge
+of the R0 master), in the half of that edge nearest the die centre. The
+partition has 293 pins. On M4 at alternate tracks (0.096 um) they need
+28.1 um, so the quarter of the 99.36 um edge (24.8 um) is too short. The
+pins run southward from the north-east corner: the ``bc_*`` bundle first,
+ordered bit by bit for a matched route, then ``clk`` and ``rst``, ``dr_*``
+and the scan ports. The four orientations bring the pins of all four
+partitions to the centre of the spine, so the four bundles have equal
+length. The broadcast is routed as a matched bus, bit by bit, to keep each
+bundle even ("Semi-Detailed Bus Routing with Variation Reduction", section
+"Why Bus Routing").
+
+Top
+---
+
+The spine follows the data flow from north to south. Splat input and AXI4-Lite
+enter on the north edge into the ingest, the staging SRAMs and the control
+unit. The setup, the sequencer and the broadcast register banks lie around
+the die centre, where the four partitions' pins meet. The drain bus returns
+at the centre, and the flush unit, the flush SRAMs and the pixel output lie
+toward the south edge. The partitions stand in a 2x2 arrangement on either
+side of the spine.
+
+The south half of the spine must hold the two flush SRAMs side by side
+(66.5 um) with their pin edges facing each other across the flush logic. The
+north half needs less width, so the north partitions stand closer to the
+spine, and the strip between each of them and the die edge stays within the
+12 um channel limit. All channels are 10.8 um wide (40 rows). The partitions
+with the channels around them, and the strips beside the north partitions,
+are their halos and are left out of the top's core area, which is the spine
+alone. The top's outline is derived in the following table.
+
+=====================================  ===================  ==========================================
+Quantity                               Value                Derivation
+=====================================  ===================  ==========================================
+Half height                            104.76 um            99.36 + 10.8 / 2
+Die height                             209.52 um            2 x 104.76
+Spine macro area                       5,921.2 um2          2 x 1,404.5 (staging) + 2 x 1,556.1
+                                                            (flush)
+Spine standard cell area               1,700 um2            17,000 cells at 0.1 um2 (estimate)
+Top core area                          14,656 um2           (5,921.2 + 1,700) / 52% (estimate)
+South half of the spine                77.30 um             2 x 33.25 + 10.8 of flush logic between
+                                                            the pin edges
+North half of the spine                62.60 um             14,656 / 104.76 - 77.30, at least
+                                                            2 x 16.72 + 2 x 8.1 (estimate)
+North partition inset                  7.35 um              (77.30 - 62.60) / 2, at most 12
+Die width                              384.66 um            2 x 142.88 + 2 x 10.8 + 77.30 (estimate)
+Die area                               80,594 um2           384.66 x 209.52 (estimate)
+=====================================  ===================  ==========================================
+
+If the first synthesis shrinks the top, the south half keeps its 77.30 um
+and the inset reaches 12 um before the top's utilization falls below 52%.
+The staging SRAMs stand back to back at the north end with their pins facing
+the ingest logic on both sides. The macros are placed and oriented by query
+in the floorplan script.
+
+Top pins
+--------
+
+The block's pins are placed on the edges given in the following table.
+
+======================================  =====  ===============================================
+Interface                               Pins   Edge
+======================================  =====  ===============================================
+Splat input                             132    north, in the spine
+AXI4-Lite and ``irq``                   105    north, in the spine
+Pixel output                            275    south, in the spine
+Scan                                    42     south, west of the pixel output
+``clk``, ``clk_ctrl_phase``, resets     4      south-west corner, on M7
+======================================  =====  ===============================================
+
+The pins at the south-west corner lie over ``u_part0`` and are reached above
+the partition's layers.
+
+Clock tree
+==========
+
+Insertion and skew
+------------------
+
+The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
+from the corner to the die centre (about 297 um), where it branches to the
+four partition clock pins and to the spine's tree. The insertion delay and
+skew limits and their split between the levels are given in the following
+table, at SS.
+
+===============================================================  ==========  ==========
+Quantity                                                         Value       Kind
+===============================================================  ==========  ==========
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit
+Skew over every flip-flop of both levels                         100 ps      limit
+``clk`` port to the four partition clock pins                    330 ps      target
+Partition clock pin to its flip-flops                            220 ps      target
+Margin                                                           45 ps       target
+Spread of flip-flops inside one partition                        60 ps       target
+Spread of the four partition clock pins                          10 ps       target
+Spine flip-flops, control flip-flops included, outside the       30 ps       target
+partitions' spread
+===============================================================  ==========  ==========
+
+The partitions' flip-flops of all four instances thus lie within 70 ps of
+each other, and the spine is balanced to that window within the rest of the
+100 ps. The insertion delay of the register files counts under 595 ps as
+well, but their clock pins are not flip-flops and are held to a separate
+budget (section 7.2).
+
+Register files
+--------------
+
+The register files need 50 ps of hold at all corners. Their clock pins are
+taken from an earlier tap of the lane's clock tree instead of slowing their
+input paths with delay cells. The offset is defined against the mean arrival
+at the lane's flip-flops and has the budget given in the following table.
+
+==========================================================  ==============
+Quantity                                                    Value
+==========================================================  ==============
+Offset at FF, at least                                      45 ps
+Offset at SS                                                75 to 100 ps
+Setup budget of paths into the files' write pins            period less
+                                                            100 ps
+==========================================================  ==============
+
+The lower bound comes from the hold time, the 8 ps hold uncertainty and the
+shortest clock-to-output and route of the lane registers that launch into
+the files (about 13 ps at FF, estimate). The tree's delays at SS are about
+1.7 times those at FF, so an offset that gives 45 ps at FF gives about 75 ps
+at SS. The upper bound protects the write side, which loses the offset from
+its cycle. The read side gains it. Hold into the files is checked at FF.
+
+Control clock
+-------------
+
+The divider sits at the north end of the spine beside the control unit, on a
+tap of the core tree about 135 ps (estimate) ahead of the mean arrival at the
+core flip-flops. That lead covers the divider's clock-to-output,
+``u_divider_buffer``, ``u_clock_mux`` and the control tree, so the control
+flip-flops land inside the skew window of the core flip-flops and well under
+714 ps. Because the divider samples no port, it is free of the limit on the
+clock arrival at port registers.
+
+Power grid and IR drop
+======================
+
+The partition has M1 and M2 rails with straps up to M5, and its supply pins
+are its M5 straps. The top adds straps on M6 and M7 only where it must reach
+the spine's rails, and a mesh on M8 and M9 that joins the M5 pins of all
+four partitions through stacked vias. The top's grid is fed at points on the
+M9 straps no denser than one per rail every 40 um in each direction, which
+stand for the vias of the GPU's upper grid. On the estimated die that allows about
+9 by 5 points per rail. The width and pitch of the grid, not the feed
+points, are changed to meet the limit.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The split is given in the following table.
+
+============  ======  ==============
+Level         Share   At 0.63 V
+============  ======  ==============
+``kbr_part``  1%      6.3 mV
+``kbr_top``   2%      12.6 mV
+Sum           3%      18.9 mV
+============  ======  ==============
+
+The SRAMs are modelled in the drop analysis at the powers in the following
+table. The standard cells take their activity from the workload run of the
+testbench.
+
+======================  ==========  =====  ==========
+Macro                   Power each  Count  Total
+======================  ==========  =====  ==========
+``fakeregfile_64x64``   2.5 mW      80     200 mW
+``fakeram_256x128``     6 mW        2      12 mW
+``fakeram7_64x256``     4 mW        2      8 mW
+======================  ==========  =====  ==========
+
+Each partition thus carries 50 mW of macro power, and the block 220 mW.
+
+Timing budgets
+==============
+
+Corners and margins
+-------------------
+
+Setup and hold are met at SS and FF, with 28 ps of setup and 8 ps of
+hold uncertainty and 5% OCV derates, early and late, on cells and nets. The
+expected long paths are the insertion and transmittance loops, the exponent
+approximation with the opacity multiply, the setup's multipliers, the
+register file read data, the crossings between spine and partitions, and the
+port paths. The two loops are fixed at one cycle. Every other path is
+registered at both ends or pipelined in the RTL until placed timing at SS,
+which includes scan flip-flops, clock gates, OCV and uncertainty, leaves it
+about 5% of the period (47 ps) of slack. That margin also covers the ECO's
+29 ps (section 11).
+
+Partition ports
+---------------
+
+The crossings between the spine and a partition run register to register
+across a channel of at most 12 um. The partition is one master, so its port
+budgets must hold for all four instances. They are set at ``u_part3``, the
+instance farthest from the clock corner, where the clock paths are longest
+and the on-chip variation on them is largest. The parts of an input crossing
+at SS are estimated in the following table. The first placed run replaces the
+estimates.
+
+================================================================  =========  ===========
+Part                                                              Side       Estimate
+================================================================  =========  ===========
+Spine register clocked late against the partition's mean arrival  spine      100 ps
+OCV on the uncommon clock branches, 5% of about 440 ps            spine      22 ps
+Clock-to-output of the spine register                             spine      80 ps
+Channel and pin span, one repeater                                spine      50 ps
+Pin to edge register, one buffer                                  partition  30 ps
+Setup of the edge register and its OCV                            partition  40 ps
+Setup uncertainty                                                 both       28 ps
+Total                                                                        350 ps
+================================================================  =========  ===========
+
+Of the 938 ps, 588 ps are left. The spine side is given 60% of the period
+(563 ps) as the partition's input and output delay, against the partition's
+mean clock arrival, and the partition keeps 40% (375 ps) less the
+uncertainty. The spine side then keeps about 310 ps of slack and the
+partition side about 280 ps, so neither side can grow at the other's cost.
+The output crossing (``dr_valid``, ``dr_pixels``) has the same parts in the
+other order and uses the same split, with about 360 ps left on the spine side
+and 230 ps inside the partition. ``rst`` crosses like ``bc_*``. ``scan_en``
+is timed in mode ``shift`` only, and the scan ports take 50% of the shift
+period.
+
+Block ports
+-----------
+
+The external delays of the block's ports are set as fractions of the period
+of their clock, so that the ECO revision keeps them. Each fraction is the
+required delay over the exact period, rounded up. The budgets are given in
+the following table.
+
+==============================  ============  ===========  ========  ==============  ==============
+Ports                           Clock         Required     Fraction  At 1,066 MHz    At 1,100 MHz
+==============================  ============  ===========  ========  ==============  ==============
+``s_splat_*``                   ``clk``       375 ps       39.98%    375.0 ps        363.5 ps
+``m_pix_*``                     ``clk``       470 ps       50.11%    470.0 ps        455.5 ps
+``s_axil_*``, ``irq``           ``clk_ctrl``  1,030 ps     54.90%    1,030.0 ps      998.2 ps
+``clk_ctrl_phase``              ``clk``                    50%       469.0 ps        454.5 ps
+Scan ports, mode ``shift``      ``clk``                    50%       5,000 ps        5,000 ps
+==============================  ============  ===========  ========  ==============  ==============
+
+The exact periods are 938.09 ps and 1,876.17 ps, which give 39.975%, 50.102%
+and 54.899%. The constraints write the core period as 938.0 ps. At that
+period 54.90% of the control period is 1,029.9 ps, so the control delay is
+written as 1,030 ps (54.91%), which only tightens the budget. All ports have
+a driving cell of ``BUFx4_ASAP7_75t_R`` and all outputs a load of 4 fF. The
+delays count from the mean clock arrival at the registers.
+
+Size and Vt mix
+===============
+
+At most 35% of the cells of each level may be SLVT, and LVT is free. The base
+revision aims at about 25% SLVT. The ECO may touch at most 3% of each level's
+instances, so even if all touched instances became SLVT the share would stay
+near 28%. The sizes that the Vt and ECO figures rest on are given in the
+following table.
+
+=================================  ===========  ===========  ===========
+Quantity                           Partition    Top          Block
+=================================  ===========  ===========  ===========
+Standard cells (estimate)          27,000       17,000       125,000
+SRAMs                              20           4            84
+ECO changes at 3% (estimate)       810          510
+=================================  ===========  ===========  ===========
+
+ECO revision
+============
+
+The ECO revision runs the core clock at 1,100 MHz (909.1 ps) and the control
+clock at 550 MHz (1,818.2 ps), with the port budgets of section 9.3. The RTL,
+the macros, the floorplan, the partition pins and the clock tree are frozen.
+Cells may be resized, swapped to another Vt or added as buffers, touching at
+most 3% of each level's instances, and no cell may move more than 5 um. A
+partition change applies to all four instances. Each round is a script on
+the routed database, proved equivalent to the frozen RTL and signed off
+again with a separate configuration.
+
+The period shrinks by 29.0 ps, so an endpoint with less than 29 ps of setup
+slack in the base revision fails at 1,100 MHz unless it is repaired.
+Port paths lose less, because their budgets scale with the period (the
+splat input keeps 545.6 ps of its 563.0 ps). Two rules keep the ECO within
+its limits.
+
+1. Both one-cycle loops must meet 909 ps in placed timing before RTL freeze,
+   because the ECO cannot change the RTL and the loops cannot be pipelined.
+2. The base sign-off reports, for each level, the endpoints with less than
+   29 ps of setup slack at SS. Their number must stay within what 3% of the
+   level's instances can repair. At an assumed three changed instances per
+   endpoint, that is about 270 endpoints in the partition and 170 at the top
+   (targets).
+
+Verification
+============
+
+The sign-off configurations are ``signoff/kbr_top.toml`` and
+``signoff/kbr_part.toml``. The partition is tested where it stands, by the
+top's testbench, with ``dut.u_part3`` as its instance. The workload run of
+the testbench prints ``FIGURE updates_per_cycle``, measured over a
+conflict-free stretch of aligned 4x4 splats. The project's own scripts cover
+the scan shift simulation through all chains, a four-state simulation in
+which no control output is unknown after reset, flat timing across the
+hierarchy, insertion delay and skew, utilization as defined in section 6.1,
+the Vt mix, and the placed floorplan against the rules of section 6.
