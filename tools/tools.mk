@@ -1,0 +1,32 @@
+# ==============================================================================
+# tools.mk: tool names, versions and common options
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+                   $$tool --version 2>/dev/null | head -n 1; done)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,LIBERTY,BLACK_BOXES)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) top=$1 out=$2 sdc=$3 files=$4 threads=$(JOBS) \
+             $(addprefix lib=,$5) $(addprefix blackbox=,$6) > $2/synth.log 2>&1
+
+# $(call reference,TOP,OUT_FILE,FILES,LIBERTY,BLACK_BOXES,REMOVED_PORTS)
+reference = $(SYNTH) ref --top $1 --threads $(JOBS) $(addprefix --lib ,$4) \
+            $(addprefix --blackbox ,$5) $(addprefix --remove-port ,$6) \
+            --findings $2.findings -o $2 $3
+
+include tools/equiv.mk
