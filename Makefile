@@ -1,0 +1,223 @@
+# ==============================================================================
+# Makefile: jalousie-kbr build, checks and sign-off
+# ==============================================================================
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+JOBS ?= 4
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LVT is named first: it gives the flops and clock buffers their flavour.
+VT_FLAVOURS := LVT RVT SLVT
+
+CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+               $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+PART_MACRO_LIBS := $(KIT_LIB)/fakeregfile_64x64.lib
+TOP_MACRO_LIBS  := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_64x256.lib
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The file lists of the sign-off configuration are the only ones. They are
+# read when a recipe needs them.
+design_files = $(if $(wildcard $1),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1),$(error $1 is missing))
+
+PART_RTL = $(call design_files,designs/kbr_part.json)
+TOP_RTL  = $(call design_files,design.json)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on a stamp that is rewritten only when the contents of its
+# inputs or the words of its command change, so stages are redone on content
+# and never on dates alone.
+#
+# $(call content_stamp,STAMP,FILES,WORDS)
+content_stamp = mkdir -p $(dir $1) && \
+                { sha256sum $2 && echo '$3'; } > $1.new && \
+                if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+BUILD_DIR := $(shell mkdir -p build && cd build && pwd -P)
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+PART_NETLIST := build/kbr_part/synth/kbr_part.v
+TOP_NETLIST  := build/kbr_top/synth/kbr_top.v
+
+LAYOUT_THREADS := $(JOBS)
+
+include flow/layout.mk
+
+# The placed partition is the flow's last database before routing. Its DEF and
+# netlist are written beside it.
+PART_PLACED         := build/kbr_part/layout/6_detail_place.odb
+PART_PLACED_DEF     := build/kbr_part/layout/6_detail_place.def
+PART_PLACED_NETLIST := build/kbr_part/layout/6_detail_place.v
+PART_FINAL          := build/kbr_part/layout/final.def build/kbr_part/layout/final.gds
+TOP_FINAL           := build/kbr_top/layout/final.def build/kbr_top/layout/final.gds
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth synth-part synth-top
+
+synth: synth-part synth-top
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+build/kbr_part/synth/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(PART_RTL) $(SYNTH_SCRIPT) sdc/kbr_part.func.sdc $(PART_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS))
+
+$(PART_NETLIST): build/kbr_part/synth/inputs.sha256
+	rm -f $@
+	printf '%s\n' $(PART_RTL) > $(@D)/files.f
+	$(call synthesize,kbr_part,$(@D),sdc/kbr_part.func.sdc,$(@D)/files.f,$(CELL_LIBS) $(PART_MACRO_LIBS),)
+	cat $(@D)/cells_by_vt.rpt
+
+build/kbr_top/synth/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT) sdc/kbr_top.func.sdc $(TOP_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS))
+
+# The partition is hardened apart and stays a black box at the top.
+$(TOP_NETLIST): build/kbr_top/synth/inputs.sha256
+	rm -f $@
+	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	$(call synthesize,kbr_top,$(@D),sdc/kbr_top.func.sdc,$(@D)/files.f,$(CELL_LIBS) $(TOP_MACRO_LIBS),kbr_part)
+	cat $(@D)/cells_by_vt.rpt
+
+# Timing views are written from constraints without the driving cell, which
+# would otherwise be counted into every arc of the model.
+build/sdc/%.views.sdc: sdc/%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+.PHONY: equiv equiv-part equiv-top equiv-part-placed
+
+equiv: equiv-part equiv-top
+equiv-part: build/kbr_part/equiv/synth.passed
+equiv-top: build/kbr_top/equiv/synth.passed
+equiv-part-placed: build/kbr_part/equiv/placed.passed
+
+build/kbr_part/equiv/synth.sha256: $(PART_NETLIST) FORCE
+	@$(call content_stamp,$@,$< $(<D)/reference.v,$(TOOL_VERSIONS))
+
+build/kbr_part/equiv/synth.passed: build/kbr_part/equiv/synth.sha256
+	rm -f $@
+	$(call equivalence,kbr_part,$(BUILD_DIR)/kbr_part/equiv/synth,$(PART_NETLIST),build/kbr_part/synth/reference.v,build/kbr_part/synth/stages,$(CELL_LIBS) $(PART_MACRO_LIBS),clk,,on)
+	touch $@
+
+# The control domain's clock is made inside the top, so the equivalence check
+# sees two clocks and its rule against pulses on clocks is turned off. The
+# divider and the test clock mux are instantiated cells and compared as such.
+build/kbr_top/equiv/synth.sha256: $(TOP_NETLIST) FORCE
+	@$(call content_stamp,$@,$< $(<D)/reference.v,$(TOOL_VERSIONS))
+
+build/kbr_top/equiv/synth.passed: build/kbr_top/equiv/synth.sha256
+	rm -f $@
+	$(call equivalence,kbr_top,$(BUILD_DIR)/kbr_top/equiv/synth,$(TOP_NETLIST),build/kbr_top/synth/reference.v,build/kbr_top/synth/stages,$(CELL_LIBS) $(TOP_MACRO_LIBS),clk,,off)
+	touch $@
+
+# The placed netlist carries stitched scan chains. They are compared in
+# functional mode, with scan_en held low and scan_out taken off both designs.
+build/kbr_part/equiv/placed.sha256: $(PART_PLACED) $(PART_NETLIST) FORCE
+	@$(call content_stamp,$@,$(PART_PLACED_NETLIST) $(PART_RTL),$(TOOL_VERSIONS))
+
+build/kbr_part/equiv/placed.passed: build/kbr_part/equiv/placed.sha256
+	rm -f $@
+	mkdir -p build/kbr_part/equiv/placed.inputs
+	$(call reference,kbr_part,build/kbr_part/equiv/placed.inputs/reference.v,$(PART_RTL),$(CELL_LIBS) $(PART_MACRO_LIBS),,scan_out)
+	python3 scripts/drop_ports.py --top kbr_part --port scan_out $(PART_PLACED_NETLIST) build/kbr_part/equiv/placed.inputs/netlist.v
+	$(call equivalence,kbr_part,$(BUILD_DIR)/kbr_part/equiv/placed,build/kbr_part/equiv/placed.inputs/netlist.v,build/kbr_part/equiv/placed.inputs/reference.v,build/kbr_part/synth/stages,$(CELL_LIBS) $(PART_MACRO_LIBS),clk,scan_en: 0,on)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Model and test cases
+# ------------------------------------------------------------------------------
+
+.PHONY: cases
+
+cases:
+	python3 model/gen_cases.py
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: bench mutants early early-part early-top signoff signoff-part signoff-top
+
+bench:
+	signoff run signoff/kbr_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/kbr_top.bench
+
+mutants:
+	signoff run signoff/kbr_top.toml --only mutants -j $(JOBS) --out build/signoff/kbr_top.mutants
+
+early: early-part early-top
+
+early-part: $(PART_PLACED)
+	signoff run signoff/kbr_part.toml --early $(PART_PLACED_DEF) -j $(JOBS)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/kbr_top.toml --early $< -j $(JOBS)
+
+signoff: signoff-part signoff-top
+
+signoff-part: $(PART_FINAL)
+	signoff run signoff/kbr_part.toml -j $(JOBS)
+
+signoff-top: signoff-part $(TOP_FINAL)
+	signoff run signoff/kbr_top.toml -j $(JOBS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every step runs even after a failure, so that one landing shows them all.
+# The mutants need a passing bench and count as failed without one.
+CI_STEPS := bench mutants place-kbr_part layout-check equiv-part-placed early-part early-top
+
+.PHONY: ci
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; bench=fail; \
+	for step in $(CI_STEPS); do \
+	  echo "==> $$step"; \
+	  if [ $$step = mutants ] && [ $$bench = fail ]; then \
+	    echo "mutants not run: the bench does not pass"; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	    [ $$step = bench ] && bench=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  tail -n 3 build/ci/$$step.log; \
+	  echo "$$step: $$result"; \
+	done; \
+	echo "$$passed passed, $$failed failed" > build/ci/summary.txt; \
+	[ $$failed -eq 0 ]

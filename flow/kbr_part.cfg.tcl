@@ -1,0 +1,127 @@
+# ==============================================================================
+# kbr_part.cfg.tcl: layout settings of the partition
+# ==============================================================================
+
+set level_cfg(macro_lefs)  [list $kit(macro_dir)/lef/fakeregfile_64x64.lef]
+set level_cfg(macro_libs)  [list $kit(macro_dir)/lib/NLDM/fakeregfile_64x64.lib]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set floorplan(utilization)     0.54
+set floorplan(core_margin)     1.08
+set floorplan(file_master)     fakeregfile_64x64
+set floorplan(lanes)           4
+set floorplan(north_band)      10.80
+set floorplan(south_band)      2.16
+set floorplan(crossing_gap)    4.32
+set floorplan(macro_halo)      {2.0 1.08}
+set floorplan(min_lane_width)  16.0
+
+# Files block M1 to M4, so east-west wires cross a column only in the bands
+# and the gap. The accumulator sits at the north end, nearest the drain outputs.
+set floorplan(column)          {slot0 slot1 gap slot2 slot3 accum}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Ports run from the north-east corner southward, broadcast bundle first.
+set pins(layer)        M4
+set pins(pitch)        0.096
+set pins(corner_gap)   1.08
+set pins(edge_share)   0.25
+set pins(order) {
+    bc_valid bc_drain bc_first bc_addr bc_q bc_d bc_a bc_opacity bc_color bc_depth
+    clk rst
+    dr_valid dr_pixels
+    scan_en scan_in scan_out
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set pdn(rail_width)   0.018
+set pdn(m5_width)     0.120
+set pdn(m5_spacing)   0.072
+set pdn(m5_pitch)     5.400
+set pdn(m5_offset)    0.300
+set pdn(pin_layer)    M5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan(chains)       4
+set scan(enable)       scan_en
+set scan(in_port)      scan_in
+set scan(out_port)     scan_out
+set scan(exclude)      {}
+set scan(max_fanout)   16
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place(min_layer)   M2
+set place(max_layer)   M5
+set place(density)     0.65
+set place(max_fanout)  16
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts(root_buffer)       BUFx24_ASAP7_75t_SL
+set cts(buffers)           {BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(wire_layer)        M5
+set cts(cluster_size)      64
+set cts(cluster_diameter)  60
+set cts(gate_master)       ICGx3_ASAP7_75t_SL
+
+# The register files are clocked this much before the mean flip-flop arrival
+# at SS (late arrivals), for their 50 ps hold. About 45 ps remain at FF.
+set cts(file_offset)       70.0
+set cts(file_buffer)       BUFx12f_ASAP7_75t_SL
+set cts(file_stage)        30.0
+set cts(tap_reach)         40.0
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set repair(setup_margin)   10.0
+set repair(hold_margin)    10.0
+set repair(max_buffers)    30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route(min_layer)       M2
+set route(max_layer)       M5
+set route(clock_min_layer) M4
+
+# Capacity held back per layer for the router's pin access and vias.
+set route(adjustment) {
+    M2  0.50
+    M3  0.30
+    M4  0.20
+    M5  0.20
+}
+set route(iterations)      64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set finish(fillers)        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Placed utilization may rise this far above the floorplan's through buffers and taps.
+set checks(utilization_growth) 0.10

@@ -1,0 +1,102 @@
+# ==============================================================================
+# layout.mk: floorplan to detailed placement of each level
+# ==============================================================================
+
+LAYOUT_LEVELS   := kbr_part kbr_top
+LAYOUT_THREADS  ?= 4
+
+LAYOUT_NETLIST_kbr_part ?= build/kbr_part/synth/kbr_part.v
+LAYOUT_NETLIST_kbr_top  ?= build/kbr_top/synth/kbr_top.v
+LAYOUT_SDC_kbr_part     ?= sdc/kbr_part.func.sdc
+LAYOUT_SDC_kbr_top      ?= sdc/kbr_top.func.sdc
+
+# The partition's timing view should come from constraints without a driving
+# cell on the clock port, which would otherwise be counted into every arc.
+LAYOUT_VIEW_SDC_kbr_part ?= $(LAYOUT_SDC_kbr_part)
+
+LAYOUT_BLOCK_LEF := build/kbr_part/layout/kbr_part.lef
+LAYOUT_BLOCK_LIB := build/kbr_part/layout/kbr_part.lib
+LAYOUT_COMMON    := flow/setup.tcl flow/asap7.cfg.tcl
+LAYOUT_BLOCKS_kbr_part :=
+LAYOUT_BLOCKS_kbr_top  := $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB)
+
+.PHONY: layout layout-images layout-check layout-test FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage rules
+# ------------------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changes. Its
+# .inputs file holds their checksums and is rewritten only when they differ.
+# $(1) level, $(2) database, $(3) script, $(4) further inputs
+define layout_stage
+build/$(1)/layout/$(2).inputs: $(LAYOUT_COMMON) flow/$(1).cfg.tcl flow/$(3) $(4) $(LAYOUT_BLOCKS_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).inputs
+	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
+	@echo "layout $(1): $(3)"
+	@LAYOUT_LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_NETLIST=$(LAYOUT_NETLIST_$(1)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
+	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) \
+	 $$(PNR) -exit flow/$(3) > build/$(1)/layout/$(2).log 2>&1 \
+	 || { tail -n 20 build/$(1)/layout/$(2).log; exit 1; }
+endef
+
+define layout_level
+$(call layout_stage,$(1),1_floorplan,floorplan.tcl,$(LAYOUT_NETLIST_$(1)))
+$(call layout_stage,$(1),2_pdn,pdn.tcl,build/$(1)/layout/1_floorplan.odb)
+$(call layout_stage,$(1),3_scan_swap,scan_swap.tcl,build/$(1)/layout/2_pdn.odb)
+$(call layout_stage,$(1),4_global_place,global_place.tcl,build/$(1)/layout/3_scan_swap.odb $(LAYOUT_SDC_$(1)))
+$(call layout_stage,$(1),5_scan_stitch,scan_stitch.tcl,build/$(1)/layout/4_global_place.odb $(LAYOUT_SDC_$(1)))
+$(call layout_stage,$(1),6_detail_place,detail_place.tcl,build/$(1)/layout/5_scan_stitch.odb $(LAYOUT_SDC_$(1)))
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1)
+floorplan-$(1): build/$(1)/layout/1_floorplan.odb
+pdn-$(1): build/$(1)/layout/2_pdn.odb
+place-$(1): build/$(1)/layout/6_detail_place.odb
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Partition abstract
+# ------------------------------------------------------------------------------
+
+build/kbr_part/layout/abstract.inputs: $(LAYOUT_COMMON) flow/kbr_part.cfg.tcl flow/abstract.tcl \
+		build/kbr_part/layout/6_detail_place.odb $(LAYOUT_VIEW_SDC_kbr_part) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) &: build/kbr_part/layout/abstract.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "layout kbr_part: abstract.tcl"
+	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/abstract.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Pictures and checks
+# ------------------------------------------------------------------------------
+
+layout: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/6_detail_place.odb)
+
+build/%/layout/placed.png: build/%/layout/6_detail_place.odb flow/image.tcl
+	LAYOUT_LEVEL=$* LAYOUT_DIR=build/$*/layout QT_QPA_PLATFORM=offscreen \
+	 openroad -threads $(LAYOUT_THREADS) -exit -no_splash flow/image.tcl > build/$*/layout/image.log 2>&1 \
+	 || { tail -n 20 build/$*/layout/image.log; exit 1; }
+
+layout-images: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/placed.png)
+
+layout-check: build/kbr_part/layout/6_detail_place.odb
+	python3 scripts/check_floorplan.py kbr_part build/kbr_part/layout/6_detail_place.def
+
+layout-test: build/kbr_part/layout/6_detail_place.odb
+	tests/check_floorplan_bad.sh build/kbr_part/layout/6_detail_place.def
+	PNR="$(PNR)" tests/place_checks_bad.sh build/kbr_part/layout $(LAYOUT_SDC_kbr_part)
+
+.DELETE_ON_ERROR:
