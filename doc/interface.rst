@@ -302,7 +302,8 @@ Read and write of one register in one         The read returns the value before 
 control cycle                                 write.
 ============================================  ============================================
 
-Four tiles can be held in the lanes and the flush buffer at once. Later
+Four tiles can be in the lanes at once, one in each tile slot, and up to
+four drained tiles can wait in the flush buffer for the pixel output. Later
 tiles wait in the staging FIFO, which holds 512 beats, and the input stalls
 only while that FIFO is full.
 

@@ -541,8 +541,9 @@ module kbr_tb;
     axi_out  = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp,
                 s_axil_rvalid, s_axil_rresp, s_axil_rdata, irq};
 
-    // Core reset window: no handshake from the second edge after the fall
-    // up to and including the second edge after the rise.
+    // Core reset window: handshakes can still complete at the first and
+    // second edges after the fall, none from the third edge up to and
+    // including the second edge after the rise.
     core_prev_blocked = core_blocked;
     if (!core_rst_n) begin
       if (core_prev_port) core_low_edges = 0;
@@ -553,7 +554,7 @@ module kbr_tb;
       core_since_rise++;
     end
     core_prev_port = core_rst_n;
-    core_blocked = core_low_edges >= 2 && (!core_rst_n || core_since_rise <= 2);
+    core_blocked = core_low_edges >= 3 && (!core_rst_n || core_since_rise <= 2);
 
     // control reset window, the same rule on control edges
     if (ctrl_edge) begin
@@ -566,7 +567,7 @@ module kbr_tb;
         ctrl_since_rise++;
       end
       ctrl_prev_port = ctrl_rst_n;
-      ctrl_blocked = ctrl_low_edges >= 2 && (!ctrl_rst_n || ctrl_since_rise <= 2);
+      ctrl_blocked = ctrl_low_edges >= 3 && (!ctrl_rst_n || ctrl_since_rise <= 2);
     end
 
     // event logs
@@ -613,16 +614,19 @@ module kbr_tb;
                      ctrl_rst_n ? "after the rise," : "after the fall,", ctrl_rst_n ? ctrl_since_rise : ctrl_low_edges,
                      s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_arvalid, s_axil_arready,
                      s_axil_bvalid, s_axil_bready, s_axil_rvalid, s_axil_rready));
-    if (ctrl_edge && ctrl_blocked && !(ctrl_low_edges == 2 && !ctrl_rst_n) && irq !== 1'b0)
-      fail("irq high while the control domain is in reset");
+    // The control registers clear at the third control edge after the fall,
+    // so irq is low from then until the first write or event after release.
+    if (ctrl_edge && ctrl_low_edges >= 4 && (!ctrl_rst_n || ctrl_since_rise <= 3) && irq !== 1'b0)
+      fail($sformatf("irq high while the control domain is in reset (%s control edge %0d)",
+                     ctrl_rst_n ? "after the rise," : "after the fall,", ctrl_rst_n ? ctrl_since_rise : ctrl_low_edges));
 
     // readiness after a reset ends
-    if (core_rst_n && core_low_edges >= 2 && core_since_rise >= 1 && core_since_rise <= 9) begin
+    if (core_rst_n && core_low_edges >= 3 && core_since_rise >= 1 && core_since_rise <= 9) begin
       if (s_splat_tready) core_ready_seen = 1'b1;
       if (core_since_rise == 9 && !core_ready_seen && s_splat_tvalid)
         fail("s_splat_tready not high within 8 core cycles of core_rst_n rising");
     end
-    if (ctrl_edge && ctrl_rst_n && ctrl_low_edges >= 2 && ctrl_since_rise >= 1 && ctrl_since_rise <= 5) begin
+    if (ctrl_edge && ctrl_rst_n && ctrl_low_edges >= 3 && ctrl_since_rise >= 1 && ctrl_since_rise <= 5) begin
       ctrl_ready_seen |= {s_axil_arready, s_axil_wready, s_axil_awready};
       if (ctrl_since_rise == 5 &&
           ((s_axil_awvalid && !ctrl_ready_seen[0]) || (s_axil_wvalid && !ctrl_ready_seen[1]) ||
@@ -1045,6 +1049,18 @@ module kbr_tb;
     expect_reg(REG_IRQ_STATUS, {30'b0, any_error, 1'b1}, 32'h3, "malformed IRQ_STATUS");
     check_irq_line("malformed");
 
+    // every stream error sets ERROR, also with the STATUS flags still set
+    if (any_error) begin
+      write_reg(REG_IRQ_STATUS, 32'h2);
+      expect_reg(REG_IRQ_STATUS, 32'h1, 32'h3, "malformed IRQ_STATUS after W1C of ERROR");
+      run_case(c, 0, 40000);
+      core_cycles(20);
+      check_counters(c, 2, "malformed with the flags set");
+      check_errors(c, "malformed with the flags set");
+      expect_reg(REG_IRQ_STATUS, 32'h3, 32'h3, "malformed IRQ_STATUS with the flags already set");
+      check_irq_line("malformed with the flags set");
+    end
+
     run_command(32'h2, "malformed CLEAR_ERRORS");
     expect_reg(REG_STATUS, 0, 32'hF, "malformed STATUS after CLEAR_ERRORS");
     expect_reg(REG_IRQ_STATUS, {30'b0, any_error, 1'b1}, 32'h3, "malformed IRQ_STATUS after CLEAR_ERRORS");
@@ -1055,24 +1071,74 @@ module kbr_tb;
     // errors must set again after the clear
     run_case(c, 0, 40000);
     core_cycles(20);
-    check_counters(c, 2, "malformed twice");
+    check_counters(c, any_error ? 3 : 2, "malformed again");
     check_errors(c, "malformed twice");
     expect_reg(REG_IRQ_STATUS, {30'b0, any_error, 1'b1}, 32'h3, "malformed twice IRQ_STATUS");
     check_irq_line("malformed twice");
   endtask
 
   task automatic test_backpressure();
-    case_t c;
-    int limit;
-    load_case("random", c);
+    case_t first, second, c;
+    int limit, headers, held_beats, fill_bound, accepted, still_edges, late_beats;
+    load_case("random", first);
+    load_case("random", second);
+
+    // The case twice, back to back, so the input offers more beats than the
+    // tiles in flight and the staging FIFO can hold.
+    c = first;
+    c.name      = "random twice";
+    c.in_count  = first.in_count + second.in_count;
+    c.out_count = first.out_count + second.out_count;
+
+    // beats of the four tiles held in the lanes and the flush buffer
+    headers = 0;
+    held_beats = c.in_count;
+    for (int i = 0; i < c.in_count; i++)
+      if (in_mem[c.in_base + i][128]) begin
+        headers++;
+        if (headers == 5) begin
+          held_beats = i;
+          break;
+        end
+      end
+    fill_bound = held_beats + 512;
+
+    // input always valid with the output stopped, until the input stalls
     expect_output(c);
     sink_mode = SINK_STOP;
     send(c, 0);
-    core_cycles(600);
-    $display("backpressure: %0d headers taken with the output stopped", headers_seen);
-    if (headers_seen > 4) fail($sformatf("%0d tiles accepted with the output stopped, four can be in flight", headers_seen));
+    accepted = 0;
+    still_edges = 0;
+    late_beats = 0;
+    limit = 0;
+    while (still_edges < 1000 && limit < 8000) begin
+      core_step();
+      limit++;
+      if (headers_seen + records_seen == accepted) still_edges++;
+      else still_edges = 0;
+      accepted = headers_seen + records_seen;
+    end
+    $display("backpressure: %0d beats taken with the output stopped, %0d tiles, staging FIFO full at %0d or more",
+             accepted, headers_seen, fill_bound);
+    if (still_edges < 1000)
+      fail($sformatf("input still taking beats after %0d cycles with the output stopped, %0d beats taken", limit, accepted));
+    if (accepted < fill_bound)
+      fail($sformatf("input stalled at %0d beats with the output stopped, four tiles of %0d beats and a 512-beat FIFO hold %0d",
+                     accepted, held_beats, fill_bound));
+    if (accepted >= c.in_count)
+      fail($sformatf("all %0d beats taken with the output stopped, more than the buffers hold", accepted));
+
+    // the stall holds while the output stays stopped
+    for (int i = 0; i < 500; i++) begin
+      core_step();
+      if (in_taken) late_beats++;
+    end
+    if (headers_seen + records_seen != accepted)
+      fail($sformatf("input took %0d more beats after stalling at %0d with the output stopped",
+                     headers_seen + records_seen - accepted, accepted));
     if (expected_next != expected_first) fail("output beat taken while m_pix_tready was low");
 
+    // release, then stall again in bursts
     for (int stall = 0; stall < 4 && expected_next < expected_end; stall++) begin
       sink_mode = SINK_ALWAYS;
       core_cycles($urandom_range(40, 1));
@@ -1091,7 +1157,7 @@ module kbr_tb;
     wait_sent(20000);
     wait_output(20000);
     core_cycles(20);
-    check_counters(c, 1, "backpressure");
+    check_counters(first, 2, "backpressure");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1245,6 +1311,18 @@ module kbr_tb;
     expect_reg(REG_SPLATS_IN, 1, '1, "SPLATS_IN after an orphan record");
     expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR after an orphan record");
     check_irq_line("orphan record");
+
+    // a second orphan with ERR_ORPHAN still set raises ERROR again
+    write_reg(REG_IRQ_STATUS, 32'h2);
+    expect_reg(REG_IRQ_STATUS, 0, 32'h2, "IRQ_STATUS.ERROR after W1C with ERR_ORPHAN set");
+    check_irq_line("after W1C with ERR_ORPHAN set");
+    run_case(orphan, 0, 5000);
+    core_cycles(10);
+    expect_reg(REG_STATUS, 32'h8, 32'hF, "STATUS after a second orphan record");
+    expect_reg(REG_SPLATS_IN, 2, '1, "SPLATS_IN after a second orphan record");
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR after an orphan with ERR_ORPHAN already set");
+    check_irq_line("second orphan record");
+
     run_command(32'h2, "CLEAR_ERRORS after an orphan");
     expect_reg(REG_STATUS, 0, 32'hF, "STATUS after CLEAR_ERRORS");
     expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR kept after CLEAR_ERRORS");
@@ -1265,8 +1343,18 @@ module kbr_tb;
     run_case(headers, 0, 5000);
     core_cycles(10);
     expect_reg(REG_STATUS, 32'h4, 32'hF, "STATUS after a header in an open tile");
-    expect_reg(REG_TILES_OUT, 3, '1, "TILES_OUT after the error tiles");
+    expect_reg(REG_TILES_OUT, 4, '1, "TILES_OUT after the error tiles");
     expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR after a header in an open tile");
+
+    // a second header error with ERR_HEADER still set raises ERROR again
+    write_reg(REG_IRQ_STATUS, 32'h2);
+    expect_reg(REG_IRQ_STATUS, 0, 32'h2, "IRQ_STATUS.ERROR after W1C with ERR_HEADER set");
+    run_case(headers, 0, 5000);
+    core_cycles(10);
+    expect_reg(REG_STATUS, 32'h4, 32'hF, "STATUS after a second header in an open tile");
+    expect_reg(REG_TILES_OUT, 6, '1, "TILES_OUT after the second error tiles");
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR after a header error with ERR_HEADER already set");
+    check_irq_line("second header error");
     run_command(32'h2, "CLEAR_ERRORS after a header error");
     expect_reg(REG_STATUS, 0, 32'hF, "STATUS after the second CLEAR_ERRORS");
     write_reg(REG_IRQ_STATUS, 32'h3);
@@ -1480,8 +1568,8 @@ module kbr_tb;
     if (parity != 0) core_step();
 
     // Hold for four control cycles. The master drops the interrupted transfer
-    // and offers a new read and write at the last control edge before the
-    // release, so both wait at the port.
+    // once the port is held off, from the second control edge after the fall,
+    // and offers a new read and write that wait at the port until release.
     ctrl_rst_n = 1'b0;
     launched = 1'b0;
     steps = 0;
@@ -1598,6 +1686,26 @@ module kbr_tb;
     core_cycles(20);
     if (irq !== 1'b1) fail("no interrupt for a tile after a control reset");
     expect_reg(REG_IRQ_STATUS, 32'h1, 32'h3, "IRQ_STATUS for a tile after a control reset");
+
+    // irq high into a control reset of minimum length, at either parity
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity != 0) begin
+        write_reg(REG_IRQ_ENABLE, 32'h1);
+        make_tiles("tile before reset", 1, 0, 'h3002, tile);
+        run_case(tile, 0, 2000);
+        core_cycles(20);
+      end
+      if (irq !== 1'b1) fail("irq not high before a control reset");
+      ctrl_step();
+      if (parity != 0) core_step();
+      ctrl_rst_n = 1'b0;
+      core_cycles(8);
+      ctrl_rst_n = 1'b1;
+      core_cycles(8);
+      if (irq !== 1'b0) fail("irq high after a control reset");
+      expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after a control reset with irq high");
+      expect_reg(REG_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after a control reset with irq high");
+    end
   endtask
 
   task automatic test_reset_both();
