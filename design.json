@@ -70,6 +70,7 @@
   "spec": "doc/specification.rst",
   "model": "model/kbr_model.py",
   "macros": [
+    "kbr_part",
     "fakeregfile_64x64",
     "fakeram_256x128",
     "fakeram7_64x256"

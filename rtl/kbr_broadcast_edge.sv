@@ -48,36 +48,81 @@ module kbr_broadcast_edge (
   end
 
   // ==========================================================================
-  // Operation registers
+  // Issue registers
+  // ==========================================================================
+
+  // The row terms are added and registered next to the sequencer, so only
+  // registers drive the long wires to the edge registers.
+  logic               issue_valid_q;
+  logic               issue_clk;
+  logic               issue_drain_q;
+  logic               issue_first_q;
+  logic [5:0]         issue_addr_q;
+  logic signed [39:0] issue_q_q;
+  logic signed [39:0] issue_d_q;
+  logic [15:0]        issue_a_q;
+  logic [7:0]         issue_opacity_q;
+  logic [23:0]        issue_color_q;
+  logic [15:0]        issue_depth_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid_q <= 1'b0;
+    end else begin
+      issue_valid_q <= op_valid;
+    end
+  end
+
+  kbr_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_drain_q   <= op_drain;
+    issue_first_q   <= op_first;
+    issue_addr_q    <= op_addr;
+    issue_q_q       <= op_q + row_q;
+    issue_d_q       <= op_gx + row_d;
+    issue_a_q       <= op_conic_a;
+    issue_opacity_q <= op_opacity;
+    issue_color_q   <= op_color;
+    issue_depth_q   <= op_depth;
+  end
+
+  // ==========================================================================
+  // Edge registers
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bc_valid <= 1'b0;
     end else begin
-      bc_valid <= op_valid;
+      bc_valid <= issue_valid_q;
     end
   end
 
-  logic op_clk;
+  logic edge_clk;
 
-  kbr_clock_gate u_gate_op (
+  kbr_clock_gate u_gate_edge (
     .clk         (clk),
-    .enable      (op_valid),
+    .enable      (issue_valid_q),
     .test_enable (scan_en),
-    .gated_clk   (op_clk)
+    .gated_clk   (edge_clk)
   );
 
-  always_ff @(posedge op_clk) begin
-    bc_drain   <= op_drain;
-    bc_first   <= op_first;
-    bc_addr    <= op_addr;
-    bc_q       <= op_q + row_q;
-    bc_d       <= op_gx + row_d;
-    bc_a       <= op_conic_a;
-    bc_opacity <= op_opacity;
-    bc_color   <= op_color;
-    bc_depth   <= op_depth;
+  always_ff @(posedge edge_clk) begin
+    bc_drain   <= issue_drain_q;
+    bc_first   <= issue_first_q;
+    bc_addr    <= issue_addr_q;
+    bc_q       <= issue_q_q;
+    bc_d       <= issue_d_q;
+    bc_a       <= issue_a_q;
+    bc_opacity <= issue_opacity_q;
+    bc_color   <= issue_color_q;
+    bc_depth   <= issue_depth_q;
   end
 
   // ==========================================================================

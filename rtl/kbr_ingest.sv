@@ -28,6 +28,8 @@ module kbr_ingest (
 
   localparam int ENTRIES        = 512;
   localparam int PREFETCH_DEPTH = 4;
+  localparam int HEAD_SLICES    = 4;
+  localparam int SLICE_BITS     = 128 / HEAD_SLICES;
 
   // A beat is accepted only while the stored count leaves room for the beat
   // in the port register and one more, because tready is registered.
@@ -163,7 +165,7 @@ module kbr_ingest (
   logic         pop;
   logic [2:0]   prefetch_count_q;
   logic [1:0]   prefetch_write_q;
-  logic [1:0]   prefetch_read_q;
+  logic [1:0]   prefetch_read_q [HEAD_SLICES];
   logic [127:0] prefetch_entry [PREFETCH_DEPTH];
   logic [127:0] head;
 
@@ -177,13 +179,25 @@ module kbr_ingest (
       landing_q        <= 1'b0;
       prefetch_count_q <= 3'd0;
       prefetch_write_q <= 2'd0;
-      prefetch_read_q  <= 2'd0;
     end else begin
       landing_q        <= read;
       prefetch_count_q <= prefetch_count_q + 3'(landing_q) - 3'(pop);
       prefetch_write_q <= prefetch_write_q + 2'(landing_q);
-      prefetch_read_q  <= prefetch_read_q + 2'(pop);
     end
+  end
+
+  // The read pointer is held once per slice of the head, so that each copy
+  // selects only 32 bits and the setup sees the record early in the cycle.
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_read_pointer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        prefetch_read_q[slice] <= 2'd0;
+      end else begin
+        prefetch_read_q[slice] <= prefetch_read_q[slice] + 2'(pop);
+      end
+    end
+
+    assign head[slice * SLICE_BITS +: SLICE_BITS] = prefetch_entry[prefetch_read_q[slice]][slice * SLICE_BITS +: SLICE_BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -212,7 +226,6 @@ module kbr_ingest (
     assign prefetch_entry[entry] = entry_q;
   end
 
-  assign head      = prefetch_entry[prefetch_read_q];
   assign rec_valid = prefetch_count_q != 3'd0;
   assign rec_last  = head[127];
   assign rec_user  = head[126];

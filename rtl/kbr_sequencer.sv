@@ -62,10 +62,30 @@ module kbr_sequencer (
   // Issue decision
   // ==========================================================================
 
+  // The walk flags are held in one copy per term of 40 selects, so that no
+  // copy drives a deep buffer tree. Every copy takes the same next value.
+  localparam int COPIES     = 7;
+  localparam int START_WALK = 0;
+  localparam int START_Q    = 1;
+  localparam int START_SX   = 2;
+  localparam int START_GX   = 3;
+  localparam int START_Y1   = 4;
+  localparam int START_Y2   = 5;
+  localparam int START_Y3   = 6;
+  localparam int LOWER_Q    = 0;
+  localparam int LOWER_SX   = 1;
+  localparam int LOWER_GX   = 2;
+  localparam int LOWER_SY   = 3;
+  localparam int LOWER_Y1   = 4;
+  localparam int LOWER_Y2   = 5;
+  localparam int LOWER_Y3   = 6;
+
+  logic [COPIES-1:0] started_q;
+  logic [COPIES-1:0] lower_row_q;
+
   logic [2:0] busy_count_q;
   logic [2:0] closed_count_q;
   logic       drain_last_q;
-  logic       started_q;
   logic [1:0] walk_x_q;
   logic [1:0] walk_y_q;
   logic [1:0] group_x;
@@ -80,8 +100,8 @@ module kbr_sequencer (
   // drain's two beats before the next one arrives.
   assign drain_issue = (closed_count_q != 3'd0) & drain_room & ~drain_last_q;
 
-  assign group_x    = started_q ? walk_x_q : splat_gx_lo;
-  assign group_y    = started_q ? walk_y_q : splat_gy_lo;
+  assign group_x    = started_q[START_WALK] ? walk_x_q : splat_gx_lo;
+  assign group_y    = started_q[START_WALK] ? walk_y_q : splat_gy_lo;
   assign last_group = (group_x == splat_gx_hi) & (group_y == splat_gy_hi);
 
   assign update_ready = splat_valid & ~splat_header & ~splat_none;
@@ -169,7 +189,6 @@ module kbr_sequencer (
 
   // The splat's own terms serve its first group and its first row start.
   // Later groups step from registers by additions only.
-  logic               lower_row_q;
   logic signed [39:0] cur_q_q;
   logic signed [39:0] cur_sx_q;
   logic signed [39:0] cur_gx_q;
@@ -185,33 +204,16 @@ module kbr_sequencer (
   logic signed [39:0] row_y3_q;
 
   logic signed [39:0] term_q;
-  logic signed [39:0] term_sx;
   logic signed [39:0] term_gx;
   logic signed [39:0] term_y1;
   logic signed [39:0] term_y2;
   logic signed [39:0] term_y3;
-  logic signed [39:0] base_q;
-  logic signed [39:0] base_sx;
-  logic signed [39:0] base_gx;
-  logic signed [39:0] base_sy;
-  logic signed [39:0] base_y1;
-  logic signed [39:0] base_y2;
-  logic signed [39:0] base_y3;
 
-  assign term_q  = started_q ? cur_q_q  : splat_q;
-  assign term_sx = started_q ? cur_sx_q : splat_sx;
-  assign term_gx = started_q ? cur_gx_q : splat_gx;
-  assign term_y1 = started_q ? cur_y1_q : splat_y1;
-  assign term_y2 = started_q ? cur_y2_q : splat_y2;
-  assign term_y3 = started_q ? cur_y3_q : splat_y3;
-
-  assign base_q  = lower_row_q ? row_q_q  : splat_q;
-  assign base_sx = lower_row_q ? row_sx_q : splat_sx;
-  assign base_gx = lower_row_q ? row_gx_q : splat_gx;
-  assign base_sy = lower_row_q ? row_sy_q : splat_sy;
-  assign base_y1 = lower_row_q ? row_y1_q : splat_y1;
-  assign base_y2 = lower_row_q ? row_y2_q : splat_y2;
-  assign base_y3 = lower_row_q ? row_y3_q : splat_y3;
+  assign term_q  = started_q[START_Q]  ? cur_q_q  : splat_q;
+  assign term_gx = started_q[START_GX] ? cur_gx_q : splat_gx;
+  assign term_y1 = started_q[START_Y1] ? cur_y1_q : splat_y1;
+  assign term_y2 = started_q[START_Y2] ? cur_y2_q : splat_y2;
+  assign term_y3 = started_q[START_Y3] ? cur_y3_q : splat_y3;
 
   // step constants
   logic signed [39:0] a_wide;
@@ -226,6 +228,9 @@ module kbr_sequencer (
   assign b3_wide = 40'(splat_conic_b3);
   assign c3_wide = {22'd0, splat_conic_c3};
 
+  // Every step adds before the select, so that the fanout of the walk flags
+  // runs beside the carry chains instead of in front of them.
+
   // four pixels right
   logic signed [39:0] right_q;
   logic signed [39:0] right_sx;
@@ -234,12 +239,12 @@ module kbr_sequencer (
   logic signed [39:0] right_y2;
   logic signed [39:0] right_y3;
 
-  assign right_q  = term_q + term_sx;
-  assign right_sx = term_sx + (a_wide <<< 13);
-  assign right_gx = term_gx + (a_wide <<< 11);
-  assign right_y1 = term_y1 + (b_wide <<< 10);
-  assign right_y2 = term_y2 + (b_wide <<< 11);
-  assign right_y3 = term_y3 + (b3_wide <<< 10);
+  assign right_q  = started_q[START_Q] ? (cur_q_q + cur_sx_q) : (splat_q + splat_sx);
+  assign right_sx = started_q[START_SX] ? (cur_sx_q + (a_wide <<< 13)) : (splat_sx + (a_wide <<< 13));
+  assign right_gx = started_q[START_GX] ? (cur_gx_q + (a_wide <<< 11)) : (splat_gx + (a_wide <<< 11));
+  assign right_y1 = started_q[START_Y1] ? (cur_y1_q + (b_wide <<< 10)) : (splat_y1 + (b_wide <<< 10));
+  assign right_y2 = started_q[START_Y2] ? (cur_y2_q + (b_wide <<< 11)) : (splat_y2 + (b_wide <<< 11));
+  assign right_y3 = started_q[START_Y3] ? (cur_y3_q + (b3_wide <<< 10)) : (splat_y3 + (b3_wide <<< 10));
 
   // four pixels down from the row start
   logic signed [39:0] down_q;
@@ -250,13 +255,13 @@ module kbr_sequencer (
   logic signed [39:0] down_y2;
   logic signed [39:0] down_y3;
 
-  assign down_q  = base_q + base_sy;
-  assign down_sx = base_sx + (b_wide <<< 12);
-  assign down_gx = base_gx + (b_wide <<< 10);
-  assign down_sy = base_sy + (c_wide <<< 13);
-  assign down_y1 = base_y1 + (c_wide <<< 11);
-  assign down_y2 = base_y2 + (c_wide <<< 12);
-  assign down_y3 = base_y3 + (c3_wide <<< 11);
+  assign down_q  = lower_row_q[LOWER_Q] ? (row_q_q + row_sy_q) : (splat_q + splat_sy);
+  assign down_sx = lower_row_q[LOWER_SX] ? (row_sx_q + (b_wide <<< 12)) : (splat_sx + (b_wide <<< 12));
+  assign down_gx = lower_row_q[LOWER_GX] ? (row_gx_q + (b_wide <<< 10)) : (splat_gx + (b_wide <<< 10));
+  assign down_sy = lower_row_q[LOWER_SY] ? (row_sy_q + (c_wide <<< 13)) : (splat_sy + (c_wide <<< 13));
+  assign down_y1 = lower_row_q[LOWER_Y1] ? (row_y1_q + (c_wide <<< 11)) : (splat_y1 + (c_wide <<< 11));
+  assign down_y2 = lower_row_q[LOWER_Y2] ? (row_y2_q + (c_wide <<< 12)) : (splat_y2 + (c_wide <<< 12));
+  assign down_y3 = lower_row_q[LOWER_Y3] ? (row_y3_q + (c3_wide <<< 11)) : (splat_y3 + (c3_wide <<< 11));
 
   logic step_right;
   logic step_down;
@@ -266,14 +271,14 @@ module kbr_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      started_q   <= 1'b0;
-      lower_row_q <= 1'b0;
+      started_q   <= '0;
+      lower_row_q <= '0;
     end else if (splat_take) begin
-      started_q   <= 1'b0;
-      lower_row_q <= 1'b0;
+      started_q   <= '0;
+      lower_row_q <= '0;
     end else if (update_issue) begin
-      started_q   <= 1'b1;
-      lower_row_q <= lower_row_q | step_down;
+      started_q   <= '1;
+      lower_row_q <= lower_row_q | {COPIES{step_down}};
     end
   end
 

@@ -137,11 +137,21 @@ module kbr_setup (
   // offsets of the first group origin in 1/16 pixel
   logic signed [12:0] dx_left;
   logic signed [12:0] dy_top;
+  logic signed [12:0] dx_group [4];
+  logic signed [12:0] dy_group [4];
 
-  assign dx_left  = 13'sd8 - 13'(center_x);
-  assign dy_top   = 13'sd8 - 13'(center_y);
-  assign dx0_next = dx_left + $signed({5'd0, gx_lo, 6'd0});
-  assign dy0_next = dy_top + $signed({5'd0, gy_lo, 6'd0});
+  assign dx_left = 13'sd8 - 13'(center_x);
+  assign dy_top  = 13'sd8 - 13'(center_y);
+
+  // The offset of each possible first group is formed beside the box, and
+  // the clamped box only selects one, to keep the add off the box path.
+  for (genvar group = 0; group < 4; group++) begin : g_group_offset
+    assign dx_group[group] = dx_left + 13'sd64 * 13'(group);
+    assign dy_group[group] = dy_top + 13'sd64 * 13'(group);
+  end
+
+  assign dx0_next = dx_group[gx_lo];
+  assign dy0_next = dy_group[gy_lo];
 
   assign fields_next.header  = rec_user;
   assign fields_next.last    = rec_last;
@@ -157,14 +167,24 @@ module kbr_setup (
   assign fields_next.color   = rec_data[103:80];
   assign fields_next.depth   = rec_user ? rec_data[15:0] : rec_data[119:104];
 
+  // The offsets and conic_b are held twice, one copy for each multiplier
+  // they feed, to halve the fanout of every bit.
   splat_fields_t      fields1_q;
   logic signed [12:0] dx0_1_q;
   logic signed [12:0] dy0_1_q;
+  logic signed [12:0] dx0_b_1_q;
+  logic signed [12:0] dy0_b_1_q;
+  logic signed [15:0] conic_bx_1_q;
+  logic signed [15:0] conic_by_1_q;
 
   always_ff @(posedge stage_clk[1]) begin
-    fields1_q <= fields_next;
-    dx0_1_q   <= dx0_next;
-    dy0_1_q   <= dy0_next;
+    fields1_q    <= fields_next;
+    dx0_1_q      <= dx0_next;
+    dy0_1_q      <= dy0_next;
+    dx0_b_1_q    <= dx0_next;
+    dy0_b_1_q    <= dy0_next;
+    conic_bx_1_q <= fields_next.conic_b;
+    conic_by_1_q <= fields_next.conic_b;
   end
 
   // ==========================================================================
@@ -177,8 +197,8 @@ module kbr_setup (
   logic signed [29:0] cy_next;
 
   assign ax_next = $signed({1'b0, fields1_q.conic_a}) * dx0_1_q;
-  assign by_next = $signed(fields1_q.conic_b) * dy0_1_q;
-  assign bx_next = $signed(fields1_q.conic_b) * dx0_1_q;
+  assign by_next = conic_by_1_q * dy0_b_1_q;
+  assign bx_next = conic_bx_1_q * dx0_b_1_q;
   assign cy_next = $signed({1'b0, fields1_q.conic_c}) * dy0_1_q;
 
   splat_fields_t      fields2_q;
