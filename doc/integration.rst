@@ -85,8 +85,9 @@ Ports                                                         Edge
 ``clk``, ``clk_ctrl_phase``, ``core_rst_n``, ``ctrl_rst_n``   south-west corner, on M7
 ============================================================  ===============================
 
-The outline is about 384.7 by 209.5 um (estimate, fixed at RTL freeze).
-Signals are routed on M1 to M7. M8 and M9 carry only power.
+The outline is 325.08 by 329.94 um (placement run of 2026-12-22 22:42) and
+becomes fixed at RTL freeze. Signals are routed on M1 to M7. M8 and M9 carry
+only power.
 
 Power
 =====

@@ -318,57 +318,61 @@ Partition
 
 Not all twenty register files can stand on a partition edge with their pins
 facing inward, because each is 28 um tall with all its pins on one 28 um
-side. The files therefore stand in columns three files high, and each lane
-lies between two columns whose pins face it: three of its files on the west
-side and two on the east side. Between neighbouring lanes the two columns
-stand back to back as mirrored pairs, so the partition has three interior
-pair columns and one single column at each of its west and east edges. The
-files block M1 to M4, so east-west wires cross the columns only in a band of
-10.8 um above them, which carries the broadcast bundle west to the lanes and
-the drain outputs back, and holds the edge registers. The outline is derived
-in the following table.
+side. They therefore stand in two interior columns, each five files high and
+made of a back-to-back pair of mirrored stacks. The west stack of a column
+(R0, pins west) holds the five files of the lane to its west, and the east
+stack (MY, pins east) those of the lane to its east. From west to east the
+partition holds lane 0, column 0, lanes 1 and 2, column 1 and lane 3, so
+each lane's logic lies beside its own five files. From south to north a
+stack holds ``slot0``, ``slot1``, a crossing gap, ``slot2``, ``slot3`` and
+``accum``, which puts the accumulator nearest the drain outputs at the north
+end. The files block M1 to M4, so east-west wires cross the columns only in
+the crossing gap of 4.32 um, in the south band of 2.16 um and in the north
+band of 10.8 um. The north band carries the broadcast bundle west to the
+lanes and the drain outputs back, and holds the edge registers.
+
+The column sets the height and the utilization sets the width. The outline
+is derived in the following table, from the partition's placement run of
+2026-12-22 22:29.
 
 =====================================  ===================  ==========================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==========================================
-Register file area                     234.08 um2           8.36 x 28.0
+Register file                          8.36 x 28.0 um       234.08 um2
 Macro area                             4,681.6 um2          20 files
-Standard cell area                     2,700 um2            27,000 cells at 0.1 um2 (estimate)
-Core area                              13,670 um2           (4,681.6 + 2,700) / 54% (estimate)
-File columns                           84.0 um tall,        3 x 28.0, three pair columns of 16.72 um
-                                       66.88 um in all      and two edge columns of 8.36 um
-Core height                            97.20 um             10.8 band + 84.0 + 2.16 keep-out, rounded
-                                                            up to 360 rows of 0.27 um
-Core width                             140.72 um            13,670 / 97.20, rounded up to an even
-                                                            number of 0.054 um sites (estimate)
-Logic width per lane                   18.46 um             (140.72 - 66.88) / 4 (estimate)
-Outline                                142.88 x 99.36 um    core plus a margin of 1.08 um (estimate)
+Standard cell area                     5,757.1 um2          synthesized netlist of that run
+File column height                     144.32 um            5 x 28.0 + 4.32 crossing gap
+Core height                            157.41 um            10.8 + 144.32 + 2.16, rounded up to 583
+                                                            rows of 0.27 um
+Core width from area                   122.81 um            (4,681.6 + 5,757.1) / 54% / 157.41
+Core width for the lanes               97.44 um             4 x (8.36 + 16.0 of lane logic at least)
+Core width                             122.90 um            the larger, rounded up to a pair of
+                                                            0.054 um sites
+Logic width per lane                   22.37 um             (122.90 - 4 x 8.36) / 4
+Outline                                125.06 x 159.57 um   core plus a margin of 1.08 um
+Utilization at floorplan               54.0%                10,438.7 / (122.90 x 157.41)
 =====================================  ===================  ==========================================
 
 Utilization is the area of the standard cells and macros of one level over
-that level's core area. The cell area at 0.1 um2 a cell is a placeholder.
-The first synthesis replaces it, and the width is then recomputed from the
-same rule with the height kept. The outline becomes a limit at RTL freeze.
-
-Columns five files high, each shared by two lanes, would give a partition
-about 160 um tall and a die about 330 um tall. Even with the stepped spine
-of section 6.3 the top's utilization would then stay near 35%, so such
-columns are not used.
+that level's core area. When synthesis changes the cell area, the width is
+recomputed from the same rule with the height kept. The outline becomes a
+limit at RTL freeze.
 
 Partition pins
 --------------
 
 All signal pins and the clock pin lie on the spine-facing edge (the east edge
-of the R0 master), in the half of that edge nearest the die centre. The
+of the R0 master), in the quarter of that edge nearest the die centre. The
 partition has 293 pins. On M4 at alternate tracks (0.096 um) they need
-28.1 um, so the quarter of the 99.36 um edge (24.8 um) is too short. The
-pins run southward from the north-east corner: the ``bc_*`` bundle first,
-ordered bit by bit for a matched route, then ``clk`` and ``rst``, ``dr_*``
-and the scan ports. The four orientations bring the pins of all four
-partitions to the centre of the spine, so the four bundles have equal
-length. The broadcast is routed as a matched bus, bit by bit, to keep each
-bundle even ("Semi-Detailed Bus Routing with Variation Reduction", section
-"Why Bus Routing").
+28.1 um, which with a gap of 1.08 um at the corner fits in the quarter of the
+159.57 um edge (39.9 um). In the placement run of 2026-12-22 22:29 they run
+from y 157.41 down to 129.38 um. The pins run southward from the north-east
+corner: the ``bc_*`` bundle first, ordered bit by bit for a matched route,
+then ``clk`` and ``rst``, ``dr_*`` and the scan ports. The four orientations
+bring the pins of all four partitions to the centre of the spine, so the four
+bundles have equal length. The broadcast is routed as a matched bus, bit by
+bit, to keep each bundle even ("Semi-Detailed Bus Routing with Variation
+Reduction", section "Why Bus Routing").
 
 Top
 ---
@@ -379,40 +383,52 @@ unit. The setup, the sequencer and the broadcast register banks lie around
 the die centre, where the four partitions' pins meet. The drain bus returns
 at the centre, and the flush unit, the flush SRAMs and the pixel output lie
 toward the south edge. The partitions stand in a 2x2 arrangement on either
-side of the spine.
+side of the spine: ``u_part0`` south-west in R0, ``u_part1`` south-east in
+MY, ``u_part2`` north-west in MX and ``u_part3`` north-east in R180.
 
-The south half of the spine must hold the two flush SRAMs side by side
-(66.5 um) with their pin edges facing each other across the flush logic. The
-north half needs less width, so the north partitions stand closer to the
-spine, and the strip between each of them and the die edge stays within the
-12 um channel limit. All channels are 10.8 um wide (40 rows). The partitions
-with the channels around them, and the strips beside the north partitions,
-are their halos and are left out of the top's core area, which is the spine
-alone. The top's outline is derived in the following table.
+The spine is one column of uniform width. The staging SRAMs stand back to
+back at its north end, 10.8 um below the north edge, with their pins facing
+the ingest logic on both sides. The flush SRAMs stand one above the other on
+the east side of its south end, 8.1 um above the south edge, in R0 with
+their pins facing west across the flush logic. Their column is 33.25 um wide
+and 93.6 um tall and ends about 63 um below the die centre, which leaves a
+band of about 133 um between the two SRAM groups for the setup, the
+sequencer and the broadcast banks. All channels are 10.8 um wide, within
+the 12 um limit. The partitions with the channels around them are their
+halos and are left out of the top's core area, which is the spine alone.
+
+The spine's width is the larger of two terms. The area term gives 52% over
+the die height and is rounded down, so the utilization at floorplan is never
+below 52%. The geometric term is the widest SRAM row with the logic that its
+pins face. The top's outline is derived in the following table, from the
+placement run of 2026-12-22 22:42.
 
 =====================================  ===================  ==========================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==========================================
-Half height                            104.76 um            99.36 + 10.8 / 2
-Die height                             209.52 um            2 x 104.76
+Partition outline                      125.06 x 159.57 um   section 6.1
+Half height                            164.97 um            159.57 + 10.8 / 2
+Die height                             329.94 um            2 x 164.97
 Spine macro area                       5,921.2 um2          2 x 1,404.5 (staging) + 2 x 1,556.1
                                                             (flush)
-Spine standard cell area               1,700 um2            17,000 cells at 0.1 um2 (estimate)
-Top core area                          14,656 um2           (5,921.2 + 1,700) / 52% (estimate)
-South half of the spine                77.30 um             2 x 33.25 + 10.8 of flush logic between
-                                                            the pin edges
-North half of the spine                62.60 um             14,656 / 104.76 - 77.30, at least
-                                                            2 x 16.72 + 2 x 8.1 (estimate)
-North partition inset                  7.35 um              (77.30 - 62.60) / 2, at most 12
-Die width                              384.66 um            2 x 142.88 + 2 x 10.8 + 77.30 (estimate)
-Die area                               80,594 um2           384.66 x 209.52 (estimate)
+Spine standard cell area               3,236.1 um2          synthesized netlist of that run
+Spine core area at 52%                 17,610 um2           (5,921.2 + 3,236.1) / 52%
+Spine width from area                  53.37 um             17,610 / 329.94
+Spine width for the staging row        49.64 um             2 x (16.72 + 8.1 of ingest logic)
+Spine width for the flush column       44.05 um             33.25 + 10.8 of flush logic
+Spine width                            53.35 um             area term, rounded down to a pair of
+                                                            0.054 um sites
+Spine core area                        17,603 um2           53.35 x 329.94
+Utilization at floorplan               52.0%                9,157.3 / 17,603
+Die width                              325.08 um            2 x 125.06 + 2 x 10.8 + 53.35
+Die area                               107,257 um2          325.08 x 329.94
 =====================================  ===================  ==========================================
 
-If the first synthesis shrinks the top, the south half keeps its 77.30 um
-and the inset reaches 12 um before the top's utilization falls below 52%.
-The staging SRAMs stand back to back at the north end with their pins facing
-the ingest logic on both sides. The macros are placed and oriented by query
-in the floorplan script.
+The logic band beside the flush column is 20.1 um wide. The area term sets
+the width while the spine's standard cell area stays above about 2,600 um2,
+below which the staging row sets it and the utilization falls below 52%. In
+the same run the placed utilization, with buffers and tap cells, is 56.1%.
+The macros are placed and oriented by query in the floorplan script.
 
 Top pins
 --------
@@ -439,7 +455,7 @@ Insertion and skew
 ------------------
 
 The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
-from the corner to the die centre (about 297 um), where it branches to the
+from the corner to the die centre (about 328 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
 table, at SS.
@@ -508,8 +524,8 @@ are its M5 straps. The top adds straps on M6 and M7 only where it must reach
 the spine's rails, and a mesh on M8 and M9 that joins the M5 pins of all
 four partitions through stacked vias. The top's grid is fed at points on the
 M9 straps no denser than one per rail every 40 um in each direction, which
-stand for the vias of the GPU's upper grid. On the estimated die that allows about
-9 by 5 points per rail. The width and pitch of the grid, not the feed
+stand for the vias of the GPU's upper grid. On the die of section 6.3 that
+allows about 8 by 8 points per rail. The width and pitch of the grid, not the feed
 points, are changed to meet the limit.
 
 The static drop limit of 3% per rail is shared between the levels, because
