@@ -29,4 +29,15 @@ reference = $(SYNTH) ref --top $1 --threads $(JOBS) $(addprefix --lib ,$4) \
             $(addprefix --blackbox ,$5) $(addprefix --remove-port ,$6) \
             --findings $2.findings -o $2 $3
 
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Four-state event simulation of one bench, from an unknown start. Specify
+# blocks and timing checks are off, so cells act at zero delay.
+SIM_TIMEOUT_S := 600
+
+# $(call simulate,TOP,FILE_LIST,LOG,PLUSARGS)
+simulate = timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $2 --top $1 -nospecify --seed 1 $4 > $3 2>&1
+
 include tools/equiv.mk
