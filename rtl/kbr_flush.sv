@@ -214,75 +214,132 @@ module kbr_flush
   );
 
   // --------------------------------------------------------------------------
-  // Output FIFO
+  // Output buffer
   // --------------------------------------------------------------------------
 
-  logic [255:0] output_data  [OUTPUT_DEPTH];
-  logic [15:0]  output_coord [OUTPUT_DEPTH];
-  logic         output_last  [OUTPUT_DEPTH];
-  logic [1:0]   push_pointer_q;
-  logic [1:0]   pop_pointer_q;
-  logic         output_valid_q;
+  // The head register drives the pixel port, so the port sees no select
+  // after a register. Beats that arrive while the head is held wait in a
+  // three-entry FIFO behind it. A beat waits there only while the head is
+  // full, so the head and the FIFO hold the OUTPUT_DEPTH beats of the read
+  // credit between them.
+  localparam int BUFFER_DEPTH = OUTPUT_DEPTH - 1;
+
+  logic [255:0] incoming_data;
+  logic [255:0] buffer_data  [BUFFER_DEPTH];
+  logic [15:0]  buffer_coord [BUFFER_DEPTH];
+  logic         buffer_last  [BUFFER_DEPTH];
+  logic [1:0]   buffer_write_q;
+  logic [1:0]   buffer_read_q;
+  logic [1:0]   buffer_write_next;
+  logic [1:0]   buffer_read_next;
+  logic         buffer_empty;
+  logic         head_valid_q;
+  logic         head_open;
+  logic         head_load;
+  logic         head_from_buffer;
+  logic         buffer_push;
+  logic         buffer_pop;
   logic         push;
   logic         pop;
-  logic [2:0]   output_count_next;
 
   assign push = read_pending_q;
   assign pop  = m_pix_tvalid && m_pix_tready;
 
-  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output_entry
+  assign incoming_data = read_bank_q ? bank1_read_data : bank0_read_data;
+
+  // The FIFO is never left non-empty behind an empty head, so the head
+  // takes from the FIFO first and from the flush memories only when the
+  // FIFO is empty. The head's select therefore comes from the count alone,
+  // and m_pix_tready reaches only the load enables.
+  assign buffer_empty     = (output_count_q <= 3'd1);
+  assign head_from_buffer = !buffer_empty;
+  assign head_open        = !head_valid_q || pop;
+  assign head_load        = head_open && (push || head_from_buffer);
+  assign buffer_pop       = head_open && head_from_buffer;
+  assign buffer_push      = push && !(head_open && buffer_empty);
+
+  assign buffer_write_next = (buffer_write_q == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_write_q + 2'd1;
+  assign buffer_read_next  = (buffer_read_q == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_read_q + 2'd1;
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer_entry
     logic         entry_clk;
     logic [255:0] data_q;
     logic [15:0]  coord_q;
     logic         last_q;
 
-    // open in reset too, so that the sidebands clear
     kbr_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (rst || (push && push_pointer_q == 2'(entry))),
+      .enable      (buffer_push && buffer_write_q == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= read_bank_q ? bank1_read_data : bank0_read_data;
+      data_q  <= incoming_data;
+      coord_q <= read_coord_q;
+      last_q  <= read_last_q;
     end
 
-    always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        coord_q <= '0;
-        last_q  <= 1'b0;
-      end else begin
-        coord_q <= read_coord_q;
-        last_q  <= read_last_q;
-      end
-    end
-
-    assign output_data[entry]  = data_q;
-    assign output_coord[entry] = coord_q;
-    assign output_last[entry]  = last_q;
+    assign buffer_data[entry]  = data_q;
+    assign buffer_coord[entry] = coord_q;
+    assign buffer_last[entry]  = last_q;
   end
-
-  assign output_count_next = output_count_q + {2'd0, push} - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_pointer_q <= '0;
-      pop_pointer_q  <= '0;
+      buffer_write_q <= '0;
+      buffer_read_q  <= '0;
+      head_valid_q   <= 1'b0;
       output_count_q <= '0;
-      output_valid_q <= 1'b0;
     end else begin
-      push_pointer_q <= push_pointer_q + {1'b0, push};
-      pop_pointer_q  <= pop_pointer_q + {1'b0, pop};
-      output_count_q <= output_count_next;
-      output_valid_q <= (output_count_next != '0);
+      if (buffer_push) begin
+        buffer_write_q <= buffer_write_next;
+      end
+      if (buffer_pop) begin
+        buffer_read_q <= buffer_read_next;
+      end
+      if (head_open) begin
+        head_valid_q <= push || head_from_buffer;
+      end
+      output_count_q <= output_count_q + {2'd0, push} - {2'd0, pop};
     end
   end
 
-  assign m_pix_tvalid = output_valid_q && !rst;
-  assign m_pix_tdata  = output_data[pop_pointer_q];
-  assign m_pix_tuser  = output_coord[pop_pointer_q];
-  assign m_pix_tlast  = output_last[pop_pointer_q];
+  // head register
+  logic         head_clk;
+  logic [255:0] head_data_q;
+  logic [15:0]  head_coord_q;
+  logic         head_last_q;
+
+  // open in reset too, so that the sidebands clear
+  kbr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst || head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data_q <= head_from_buffer ? buffer_data[buffer_read_q] : incoming_data;
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head_coord_q <= '0;
+      head_last_q  <= 1'b0;
+    end else if (head_from_buffer) begin
+      head_coord_q <= buffer_coord[buffer_read_q];
+      head_last_q  <= buffer_last[buffer_read_q];
+    end else begin
+      head_coord_q <= read_coord_q;
+      head_last_q  <= read_last_q;
+    end
+  end
+
+  assign m_pix_tvalid = head_valid_q && !rst;
+  assign m_pix_tdata  = head_data_q;
+  assign m_pix_tuser  = head_coord_q;
+  assign m_pix_tlast  = head_last_q;
 
   // --------------------------------------------------------------------------
   // Tile event

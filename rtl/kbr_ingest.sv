@@ -106,6 +106,11 @@ module kbr_ingest (
   logic [8:0]   write_pointer_q;
   logic [8:0]   read_pointer_q;
   logic [9:0]   stored_q;
+  logic [9:0]   stored_up;
+  logic [9:0]   stored_down;
+  logic [9:0]   stored_next;
+  logic         room_now;
+  logic         room_after_beat;
   logic         bank_free;
   logic         prefetch_room;
   logic [1:0]   bank_enable;
@@ -118,6 +123,21 @@ module kbr_ingest (
   assign bank_free = ~write | (write_pointer_q[0] != read_pointer_q[0]);
   assign read      = (stored_q != 10'd0) & bank_free & prefetch_room;
 
+  // The count's neighbours and the room checks are formed from the count
+  // alone, so write and read, which arrive late, only select among them.
+  assign stored_up       = stored_q + 10'd1;
+  assign stored_down     = stored_q - 10'd1;
+  assign room_now        = stored_q < READY_LIMIT;
+  assign room_after_beat = stored_q < (READY_LIMIT - 10'd1);
+
+  always_comb begin
+    case ({write, read})
+      2'b10   : stored_next = stored_up;
+      2'b01   : stored_next = stored_down;
+      default : stored_next = stored_q;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= 9'd0;
@@ -127,8 +147,8 @@ module kbr_ingest (
     end else begin
       write_pointer_q <= write_pointer_q + 9'(write);
       read_pointer_q  <= read_pointer_q + 9'(read);
-      stored_q        <= stored_q + 10'(write) - 10'(read);
-      ready_q         <= (stored_q + 10'(beat_valid_q)) < READY_LIMIT;
+      stored_q        <= stored_next;
+      ready_q         <= beat_valid_q ? room_after_beat : room_now;
     end
   end
 

@@ -18,12 +18,13 @@ module kbr_sequencer (
   input  logic [1:0]         splat_gy_lo,
   input  logic [1:0]         splat_gy_hi,
   input  logic signed [39:0] splat_q,
-  input  logic signed [39:0] splat_gx,
-  input  logic signed [39:0] splat_sx,
-  input  logic signed [39:0] splat_sy,
-  input  logic signed [39:0] splat_y1,
-  input  logic signed [39:0] splat_y2,
-  input  logic signed [39:0] splat_y3,
+  input  logic               next_load,
+  input  logic signed [39:0] next_gx,
+  input  logic signed [39:0] next_sx,
+  input  logic signed [39:0] next_sy,
+  input  logic signed [39:0] next_y1,
+  input  logic signed [39:0] next_y2,
+  input  logic signed [39:0] next_y3,
   input  logic [15:0]        splat_conic_a,
   input  logic signed [15:0] splat_conic_b,
   input  logic [15:0]        splat_conic_c,
@@ -62,26 +63,28 @@ module kbr_sequencer (
   // Issue decision
   // ==========================================================================
 
-  // The walk flags are held in one copy per term of 40 selects, so that no
-  // copy drives a deep buffer tree. Every copy takes the same next value.
-  localparam int COPIES     = 7;
-  localparam int START_WALK = 0;
-  localparam int START_Q    = 1;
-  localparam int START_SX   = 2;
-  localparam int START_GX   = 3;
-  localparam int START_Y1   = 4;
-  localparam int START_Y2   = 5;
-  localparam int START_Y3   = 6;
-  localparam int LOWER_Q    = 0;
-  localparam int LOWER_SX   = 1;
-  localparam int LOWER_GX   = 2;
-  localparam int LOWER_SY   = 3;
-  localparam int LOWER_Y1   = 4;
-  localparam int LOWER_Y2   = 5;
-  localparam int LOWER_Y3   = 6;
+  // The origin value of a splat's first group comes from the setup's last
+  // stage, and the walk flags choose it over the stepped one. Synthesis
+  // shares the step adders behind that choice, so the flags are held in one
+  // copy per 10 bits to keep them off a buffer tree in front of the carry
+  // chains. Every copy takes the same next value.
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = 40 / SLICES;
 
-  logic [COPIES-1:0] started_q;
-  logic [COPIES-1:0] lower_row_q;
+  logic              walk_started_q;
+  logic [SLICES-1:0] started_q;
+  logic [SLICES-1:0] lower_row_q;
+
+  // held or fresh term, each slice by its own flag copy
+  function automatic logic signed [39:0] pick(
+    input logic [SLICES-1:0] held_select,
+    input logic signed [39:0] held,
+    input logic signed [39:0] fresh
+  );
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick[slice * SLICE_BITS +: SLICE_BITS] = held_select[slice] ? held[slice * SLICE_BITS +: SLICE_BITS] : fresh[slice * SLICE_BITS +: SLICE_BITS];
+    end
+  endfunction
 
   logic [2:0] busy_count_q;
   logic [2:0] closed_count_q;
@@ -100,8 +103,8 @@ module kbr_sequencer (
   // drain's two beats before the next one arrives.
   assign drain_issue = (closed_count_q != 3'd0) & drain_room & ~drain_last_q;
 
-  assign group_x    = started_q[START_WALK] ? walk_x_q : splat_gx_lo;
-  assign group_y    = started_q[START_WALK] ? walk_y_q : splat_gy_lo;
+  assign group_x    = walk_started_q ? walk_x_q : splat_gx_lo;
+  assign group_y    = walk_started_q ? walk_y_q : splat_gy_lo;
   assign last_group = (group_x == splat_gx_hi) & (group_y == splat_gy_hi);
 
   assign update_ready = splat_valid & ~splat_header & ~splat_none;
@@ -187,8 +190,10 @@ module kbr_sequencer (
   // Group terms
   // ==========================================================================
 
-  // The splat's own terms serve its first group and its first row start.
-  // Later groups step from registers by additions only.
+  // The step terms of a splat are loaded from the setup when the splat
+  // enters the setup's last stage, into both the group and the row start
+  // registers, so every step adds registers. Only the origin value is taken
+  // from the setup's output for the first group and the first row start.
   logic signed [39:0] cur_q_q;
   logic signed [39:0] cur_sx_q;
   logic signed [39:0] cur_gx_q;
@@ -202,18 +207,11 @@ module kbr_sequencer (
   logic signed [39:0] row_y1_q;
   logic signed [39:0] row_y2_q;
   logic signed [39:0] row_y3_q;
-
   logic signed [39:0] term_q;
-  logic signed [39:0] term_gx;
-  logic signed [39:0] term_y1;
-  logic signed [39:0] term_y2;
-  logic signed [39:0] term_y3;
+  logic signed [39:0] start_q;
 
-  assign term_q  = started_q[START_Q]  ? cur_q_q  : splat_q;
-  assign term_gx = started_q[START_GX] ? cur_gx_q : splat_gx;
-  assign term_y1 = started_q[START_Y1] ? cur_y1_q : splat_y1;
-  assign term_y2 = started_q[START_Y2] ? cur_y2_q : splat_y2;
-  assign term_y3 = started_q[START_Y3] ? cur_y3_q : splat_y3;
+  assign term_q  = pick(started_q, cur_q_q, splat_q);
+  assign start_q = pick(lower_row_q, row_q_q, splat_q);
 
   // step constants
   logic signed [39:0] a_wide;
@@ -228,9 +226,6 @@ module kbr_sequencer (
   assign b3_wide = 40'(splat_conic_b3);
   assign c3_wide = {22'd0, splat_conic_c3};
 
-  // Every step adds before the select, so that the fanout of the walk flags
-  // runs beside the carry chains instead of in front of them.
-
   // four pixels right
   logic signed [39:0] right_q;
   logic signed [39:0] right_sx;
@@ -239,12 +234,12 @@ module kbr_sequencer (
   logic signed [39:0] right_y2;
   logic signed [39:0] right_y3;
 
-  assign right_q  = started_q[START_Q] ? (cur_q_q + cur_sx_q) : (splat_q + splat_sx);
-  assign right_sx = started_q[START_SX] ? (cur_sx_q + (a_wide <<< 13)) : (splat_sx + (a_wide <<< 13));
-  assign right_gx = started_q[START_GX] ? (cur_gx_q + (a_wide <<< 11)) : (splat_gx + (a_wide <<< 11));
-  assign right_y1 = started_q[START_Y1] ? (cur_y1_q + (b_wide <<< 10)) : (splat_y1 + (b_wide <<< 10));
-  assign right_y2 = started_q[START_Y2] ? (cur_y2_q + (b_wide <<< 11)) : (splat_y2 + (b_wide <<< 11));
-  assign right_y3 = started_q[START_Y3] ? (cur_y3_q + (b3_wide <<< 10)) : (splat_y3 + (b3_wide <<< 10));
+  assign right_q  = term_q + cur_sx_q;
+  assign right_sx = cur_sx_q + (a_wide <<< 13);
+  assign right_gx = cur_gx_q + (a_wide <<< 11);
+  assign right_y1 = cur_y1_q + (b_wide <<< 10);
+  assign right_y2 = cur_y2_q + (b_wide <<< 11);
+  assign right_y3 = cur_y3_q + (b3_wide <<< 10);
 
   // four pixels down from the row start
   logic signed [39:0] down_q;
@@ -255,42 +250,66 @@ module kbr_sequencer (
   logic signed [39:0] down_y2;
   logic signed [39:0] down_y3;
 
-  assign down_q  = lower_row_q[LOWER_Q] ? (row_q_q + row_sy_q) : (splat_q + splat_sy);
-  assign down_sx = lower_row_q[LOWER_SX] ? (row_sx_q + (b_wide <<< 12)) : (splat_sx + (b_wide <<< 12));
-  assign down_gx = lower_row_q[LOWER_GX] ? (row_gx_q + (b_wide <<< 10)) : (splat_gx + (b_wide <<< 10));
-  assign down_sy = lower_row_q[LOWER_SY] ? (row_sy_q + (c_wide <<< 13)) : (splat_sy + (c_wide <<< 13));
-  assign down_y1 = lower_row_q[LOWER_Y1] ? (row_y1_q + (c_wide <<< 11)) : (splat_y1 + (c_wide <<< 11));
-  assign down_y2 = lower_row_q[LOWER_Y2] ? (row_y2_q + (c_wide <<< 12)) : (splat_y2 + (c_wide <<< 12));
-  assign down_y3 = lower_row_q[LOWER_Y3] ? (row_y3_q + (c3_wide <<< 11)) : (splat_y3 + (c3_wide <<< 11));
+  assign down_q  = start_q + row_sy_q;
+  assign down_sx = row_sx_q + (b_wide <<< 12);
+  assign down_gx = row_gx_q + (b_wide <<< 10);
+  assign down_sy = row_sy_q + (c_wide <<< 13);
+  assign down_y1 = row_y1_q + (c_wide <<< 11);
+  assign down_y2 = row_y2_q + (c_wide <<< 12);
+  assign down_y3 = row_y3_q + (c3_wide <<< 11);
 
+  logic row_end;
+  logic continuing;
   logic step_right;
   logic step_down;
 
-  assign step_right = update_issue & ~last_group & (group_x != splat_gx_hi);
-  assign step_down  = update_issue & ~last_group & (group_x == splat_gx_hi);
+  // The register selects use row_end and continuing, which come from
+  // registers early in the cycle. The late issue decision only reaches the
+  // clock gates. A load from the setup and a step never meet, because the
+  // setup's last stage loads only when it is empty or its splat is taken.
+  assign row_end    = (group_x == splat_gx_hi);
+  assign continuing = update_ready & ~last_group;
+  assign step_right = update_issue & ~last_group & ~row_end;
+  assign step_down  = update_issue & ~last_group & row_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      started_q   <= '0;
-      lower_row_q <= '0;
+      walk_started_q <= 1'b0;
+      started_q      <= '0;
+      lower_row_q    <= '0;
     end else if (splat_take) begin
-      started_q   <= '0;
-      lower_row_q <= '0;
-    end else if (update_issue) begin
-      started_q   <= '1;
-      lower_row_q <= lower_row_q | {COPIES{step_down}};
+      walk_started_q <= 1'b0;
+      started_q      <= '0;
+      lower_row_q    <= '0;
+    end else begin
+      if (update_issue) begin
+        walk_started_q <= 1'b1;
+        started_q      <= '1;
+      end
+      if (step_down) begin
+        lower_row_q <= '1;
+      end
     end
   end
 
   // step clocks
   logic walk_clk;
+  logic term_clk;
   logic row_clk;
+  logic row_term_clk;
 
   kbr_clock_gate u_gate_walk (
     .clk         (clk),
     .enable      (step_right | step_down),
     .test_enable (scan_en),
     .gated_clk   (walk_clk)
+  );
+
+  kbr_clock_gate u_gate_term (
+    .clk         (clk),
+    .enable      (step_right | step_down | next_load),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
   );
 
   kbr_clock_gate u_gate_row (
@@ -300,20 +319,39 @@ module kbr_sequencer (
     .gated_clk   (row_clk)
   );
 
+  kbr_clock_gate u_gate_row_term (
+    .clk         (clk),
+    .enable      (step_down | next_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_term_clk)
+  );
+
   always_ff @(posedge walk_clk) begin
-    if (step_down) begin
+    if (row_end) begin
       walk_x_q <= splat_gx_lo;
       walk_y_q <= group_y + 2'd1;
       cur_q_q  <= down_q;
+    end else begin
+      walk_x_q <= group_x + 2'd1;
+      walk_y_q <= group_y;
+      cur_q_q  <= right_q;
+    end
+  end
+
+  always_ff @(posedge term_clk) begin
+    if (!continuing) begin
+      cur_sx_q <= next_sx;
+      cur_gx_q <= next_gx;
+      cur_y1_q <= next_y1;
+      cur_y2_q <= next_y2;
+      cur_y3_q <= next_y3;
+    end else if (row_end) begin
       cur_sx_q <= down_sx;
       cur_gx_q <= down_gx;
       cur_y1_q <= down_y1;
       cur_y2_q <= down_y2;
       cur_y3_q <= down_y3;
     end else begin
-      walk_x_q <= group_x + 2'd1;
-      walk_y_q <= group_y;
-      cur_q_q  <= right_q;
       cur_sx_q <= right_sx;
       cur_gx_q <= right_gx;
       cur_y1_q <= right_y1;
@@ -323,13 +361,25 @@ module kbr_sequencer (
   end
 
   always_ff @(posedge row_clk) begin
-    row_q_q  <= down_q;
-    row_sx_q <= down_sx;
-    row_gx_q <= down_gx;
-    row_sy_q <= down_sy;
-    row_y1_q <= down_y1;
-    row_y2_q <= down_y2;
-    row_y3_q <= down_y3;
+    row_q_q <= down_q;
+  end
+
+  always_ff @(posedge row_term_clk) begin
+    if (!continuing) begin
+      row_sx_q <= next_sx;
+      row_gx_q <= next_gx;
+      row_sy_q <= next_sy;
+      row_y1_q <= next_y1;
+      row_y2_q <= next_y2;
+      row_y3_q <= next_y3;
+    end else begin
+      row_sx_q <= down_sx;
+      row_gx_q <= down_gx;
+      row_sy_q <= down_sy;
+      row_y1_q <= down_y1;
+      row_y2_q <= down_y2;
+      row_y3_q <= down_y3;
+    end
   end
 
   // ==========================================================================
@@ -341,10 +391,10 @@ module kbr_sequencer (
   assign op_first    = drain_issue ? ~touched_q[drain_addr] : (update_issue & ~touched_q[update_addr]);
   assign op_addr     = drain_issue ? drain_addr : update_addr;
   assign op_q        = term_q;
-  assign op_gx       = term_gx;
-  assign op_y1       = term_y1;
-  assign op_y2       = term_y2;
-  assign op_y3       = term_y3;
+  assign op_gx       = cur_gx_q;
+  assign op_y1       = cur_y1_q;
+  assign op_y2       = cur_y2_q;
+  assign op_y3       = cur_y3_q;
   assign op_conic_a  = splat_conic_a;
   assign op_conic_b  = splat_conic_b;
   assign op_conic_b3 = splat_conic_b3;

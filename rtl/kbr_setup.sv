@@ -24,12 +24,13 @@ module kbr_setup (
   output logic [1:0]         splat_gy_lo,
   output logic [1:0]         splat_gy_hi,
   output logic signed [39:0] splat_q,
-  output logic signed [39:0] splat_gx,
-  output logic signed [39:0] splat_sx,
-  output logic signed [39:0] splat_sy,
-  output logic signed [39:0] splat_y1,
-  output logic signed [39:0] splat_y2,
-  output logic signed [39:0] splat_y3,
+  output logic               next_load,
+  output logic signed [39:0] next_gx,
+  output logic signed [39:0] next_sx,
+  output logic signed [39:0] next_sy,
+  output logic signed [39:0] next_y1,
+  output logic signed [39:0] next_y2,
+  output logic signed [39:0] next_y3,
   output logic [15:0]        splat_conic_a,
   output logic signed [15:0] splat_conic_b,
   output logic [15:0]        splat_conic_c,
@@ -167,24 +168,33 @@ module kbr_setup (
   assign fields_next.color   = rec_data[103:80];
   assign fields_next.depth   = rec_user ? rec_data[15:0] : rec_data[119:104];
 
-  // The offsets and conic_b are held twice, one copy for each multiplier
-  // they feed, to halve the fanout of every bit.
+  // The offsets are held four times, one copy for each half of the conic
+  // coefficient in each multiplier they feed, and conic_b twice, so that no
+  // bit drives a whole multiplier.
   splat_fields_t      fields1_q;
   logic signed [12:0] dx0_1_q;
   logic signed [12:0] dy0_1_q;
   logic signed [12:0] dx0_b_1_q;
   logic signed [12:0] dy0_b_1_q;
+  logic signed [12:0] dx0_high_1_q;
+  logic signed [12:0] dy0_high_1_q;
+  logic signed [12:0] dx0_b_high_1_q;
+  logic signed [12:0] dy0_b_high_1_q;
   logic signed [15:0] conic_bx_1_q;
   logic signed [15:0] conic_by_1_q;
 
   always_ff @(posedge stage_clk[1]) begin
-    fields1_q    <= fields_next;
-    dx0_1_q      <= dx0_next;
-    dy0_1_q      <= dy0_next;
-    dx0_b_1_q    <= dx0_next;
-    dy0_b_1_q    <= dy0_next;
-    conic_bx_1_q <= fields_next.conic_b;
-    conic_by_1_q <= fields_next.conic_b;
+    fields1_q      <= fields_next;
+    dx0_1_q        <= dx0_next;
+    dy0_1_q        <= dy0_next;
+    dx0_b_1_q      <= dx0_next;
+    dy0_b_1_q      <= dy0_next;
+    dx0_high_1_q   <= dx0_next;
+    dy0_high_1_q   <= dy0_next;
+    dx0_b_high_1_q <= dx0_next;
+    dy0_b_high_1_q <= dy0_next;
+    conic_bx_1_q   <= fields_next.conic_b;
+    conic_by_1_q   <= fields_next.conic_b;
   end
 
   // ==========================================================================
@@ -196,10 +206,12 @@ module kbr_setup (
   logic signed [28:0] bx_next;
   logic signed [29:0] cy_next;
 
-  assign ax_next = $signed({1'b0, fields1_q.conic_a}) * dx0_1_q;
-  assign by_next = conic_by_1_q * dy0_b_1_q;
-  assign bx_next = conic_bx_1_q * dx0_b_1_q;
-  assign cy_next = $signed({1'b0, fields1_q.conic_c}) * dy0_1_q;
+  // Each product is written as the low and the high byte of the conic
+  // coefficient times its own copy of the offset, in one sum.
+  assign ax_next = ($signed({1'b0, fields1_q.conic_a[15:8]}) * dx0_high_1_q) * 30'sd256 + $signed({1'b0, fields1_q.conic_a[7:0]}) * dx0_1_q;
+  assign by_next = ($signed(conic_by_1_q[15:8]) * dy0_b_high_1_q) * 29'sd256 + $signed({1'b0, conic_by_1_q[7:0]}) * dy0_b_1_q;
+  assign bx_next = ($signed(conic_bx_1_q[15:8]) * dx0_b_high_1_q) * 29'sd256 + $signed({1'b0, conic_bx_1_q[7:0]}) * dx0_b_1_q;
+  assign cy_next = ($signed({1'b0, fields1_q.conic_c[15:8]}) * dy0_high_1_q) * 30'sd256 + $signed({1'b0, fields1_q.conic_c[7:0]}) * dy0_1_q;
 
   splat_fields_t      fields2_q;
   logic signed [12:0] dx0_2_q;
@@ -232,22 +244,28 @@ module kbr_setup (
   assign gx_sum = (31'(ax_2_q) <<< 1) + 31'(by_2_q);
   assign gy_sum = 31'(bx_2_q) + (31'(cy_2_q) <<< 1);
 
+  // The offsets are held twice for stage 4, one copy for the low half of
+  // every partial product row and one for the high half.
   splat_fields_t      fields3_q;
-  logic signed [12:0] dx0_3_q;
-  logic signed [12:0] dy0_3_q;
+  logic signed [12:0] dx0_low_3_q;
+  logic signed [12:0] dx0_high_3_q;
+  logic signed [12:0] dy0_low_3_q;
+  logic signed [12:0] dy0_high_3_q;
   logic signed [30:0] u_3_q;
   logic signed [29:0] v_3_q;
   logic signed [39:0] gx_3_q;
   logic signed [39:0] gy_3_q;
 
   always_ff @(posedge stage_clk[3]) begin
-    fields3_q <= fields2_q;
-    dx0_3_q   <= dx0_2_q;
-    dy0_3_q   <= dy0_2_q;
-    u_3_q     <= u_next;
-    v_3_q     <= cy_2_q;
-    gx_3_q    <= 40'(gx_sum) <<< 4;
-    gy_3_q    <= 40'(gy_sum) <<< 4;
+    fields3_q    <= fields2_q;
+    dx0_low_3_q  <= dx0_2_q;
+    dx0_high_3_q <= dx0_2_q;
+    dy0_low_3_q  <= dy0_2_q;
+    dy0_high_3_q <= dy0_2_q;
+    u_3_q        <= u_next;
+    v_3_q        <= cy_2_q;
+    gx_3_q       <= 40'(gx_sum) <<< 4;
+    gy_3_q       <= 40'(gy_sum) <<< 4;
   end
 
   // ==========================================================================
@@ -258,6 +276,28 @@ module kbr_setup (
   // is exact because |E| < 2^39 at every evaluated pixel and the origin is
   // one of them. Each product is cut into three by offset bits 3:0, 7:4 and
   // 12:8 to meet the cycle, and a part keeps only the bits that reach bit 39.
+  // The parts are written as one row per offset bit. The low 16 bits of a
+  // row take the bit from the low copy and the rest from the high copy, so
+  // that no register drives a whole row.
+  function automatic logic [39:0] slice_product(
+    input logic signed [30:0] value,
+    input logic [4:0]         low_copy,
+    input logic [4:0]         high_copy,
+    input logic               top_negative
+  );
+    logic [39:0] row;
+    slice_product = '0;
+    for (int index = 0; index < 5; index++) begin
+      row = 40'($signed({value[30:16] & {15{high_copy[index]}}, value[15:0] & {16{low_copy[index]}}}));
+      if (top_negative && index == 4) begin
+        slice_product = slice_product - (row << index);
+      end else begin
+        slice_product = slice_product + (row << index);
+      end
+    end
+  endfunction
+
+  logic signed [30:0] v_wide;
   logic signed [34:0] pu_part0_next;
   logic signed [34:0] pu_part1_next;
   logic signed [31:0] pu_part2_next;
@@ -265,12 +305,14 @@ module kbr_setup (
   logic signed [33:0] pv_part1_next;
   logic signed [31:0] pv_part2_next;
 
-  assign pu_part0_next = u_3_q * $signed({1'b0, dx0_3_q[3:0]});
-  assign pu_part1_next = u_3_q * $signed({1'b0, dx0_3_q[7:4]});
-  assign pu_part2_next = u_3_q * $signed(dx0_3_q[12:8]);
-  assign pv_part0_next = v_3_q * $signed({1'b0, dy0_3_q[3:0]});
-  assign pv_part1_next = v_3_q * $signed({1'b0, dy0_3_q[7:4]});
-  assign pv_part2_next = v_3_q * $signed(dy0_3_q[12:8]);
+  assign v_wide = 31'(v_3_q);
+
+  assign pu_part0_next = 35'(slice_product(u_3_q, {1'b0, dx0_low_3_q[3:0]}, {1'b0, dx0_high_3_q[3:0]}, 1'b0));
+  assign pu_part1_next = 35'(slice_product(u_3_q, {1'b0, dx0_low_3_q[7:4]}, {1'b0, dx0_high_3_q[7:4]}, 1'b0));
+  assign pu_part2_next = 32'(slice_product(u_3_q, dx0_low_3_q[12:8], dx0_high_3_q[12:8], 1'b1));
+  assign pv_part0_next = 34'(slice_product(v_wide, {1'b0, dy0_low_3_q[3:0]}, {1'b0, dy0_high_3_q[3:0]}, 1'b0));
+  assign pv_part1_next = 34'(slice_product(v_wide, {1'b0, dy0_low_3_q[7:4]}, {1'b0, dy0_high_3_q[7:4]}, 1'b0));
+  assign pv_part2_next = 32'(slice_product(v_wide, dy0_low_3_q[12:8], dy0_high_3_q[12:8], 1'b1));
 
   logic signed [39:0] conic_a_wide;
   logic signed [39:0] conic_c_wide;
@@ -342,24 +384,12 @@ module kbr_setup (
 
   splat_fields_t      fields5_q;
   logic signed [39:0] q_5_q;
-  logic signed [39:0] gx_5_q;
-  logic signed [39:0] sx_5_q;
-  logic signed [39:0] sy_5_q;
-  logic signed [39:0] y1_5_q;
-  logic signed [39:0] y2_5_q;
-  logic signed [39:0] y3_5_q;
   logic signed [17:0] b3_5_q;
   logic [17:0]        c3_5_q;
 
   always_ff @(posedge stage_clk[5]) begin
     fields5_q <= fields4_q;
     q_5_q     <= q_next;
-    gx_5_q    <= gx_4_q;
-    sx_5_q    <= sx_4_q;
-    sy_5_q    <= sy_4_q;
-    y1_5_q    <= y1_4_q;
-    y2_5_q    <= y2_4_q;
-    y3_5_q    <= y3_4_q;
     b3_5_q    <= b3_next;
     c3_5_q    <= c3_next;
   end
@@ -367,6 +397,16 @@ module kbr_setup (
   // ==========================================================================
   // Outputs
   // ==========================================================================
+
+  // The sequencer keeps the step terms of the splat in stage 5 in its own
+  // walk registers, and loads them from stage 4 whenever stage 5 loads.
+  assign next_load = stage_load[5];
+  assign next_gx   = gx_4_q;
+  assign next_sx   = sx_4_q;
+  assign next_sy   = sy_4_q;
+  assign next_y1   = y1_4_q;
+  assign next_y2   = y2_4_q;
+  assign next_y3   = y3_4_q;
 
   assign splat_valid    = valid_q[5];
   assign splat_header   = fields5_q.header;
@@ -377,12 +417,6 @@ module kbr_setup (
   assign splat_gy_lo    = fields5_q.gy_lo;
   assign splat_gy_hi    = fields5_q.gy_hi;
   assign splat_q        = q_5_q;
-  assign splat_gx       = gx_5_q;
-  assign splat_sx       = sx_5_q;
-  assign splat_sy       = sy_5_q;
-  assign splat_y1       = y1_5_q;
-  assign splat_y2       = y2_5_q;
-  assign splat_y3       = y3_5_q;
   assign splat_conic_a  = fields5_q.conic_a;
   assign splat_conic_b  = fields5_q.conic_b;
   assign splat_conic_c  = fields5_q.conic_c;

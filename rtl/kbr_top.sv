@@ -164,12 +164,13 @@ module kbr_top (
   logic [1:0]         splat_gy_lo;
   logic [1:0]         splat_gy_hi;
   logic signed [39:0] splat_q;
-  logic signed [39:0] splat_gx;
-  logic signed [39:0] splat_sx;
-  logic signed [39:0] splat_sy;
-  logic signed [39:0] splat_y1;
-  logic signed [39:0] splat_y2;
-  logic signed [39:0] splat_y3;
+  logic               next_load;
+  logic signed [39:0] next_gx;
+  logic signed [39:0] next_sx;
+  logic signed [39:0] next_sy;
+  logic signed [39:0] next_y1;
+  logic signed [39:0] next_y2;
+  logic signed [39:0] next_y3;
   logic [15:0]        splat_conic_a;
   logic signed [15:0] splat_conic_b;
   logic [15:0]        splat_conic_c;
@@ -198,12 +199,13 @@ module kbr_top (
     .splat_gy_lo    (splat_gy_lo),
     .splat_gy_hi    (splat_gy_hi),
     .splat_q        (splat_q),
-    .splat_gx       (splat_gx),
-    .splat_sx       (splat_sx),
-    .splat_sy       (splat_sy),
-    .splat_y1       (splat_y1),
-    .splat_y2       (splat_y2),
-    .splat_y3       (splat_y3),
+    .next_load      (next_load),
+    .next_gx        (next_gx),
+    .next_sx        (next_sx),
+    .next_sy        (next_sy),
+    .next_y1        (next_y1),
+    .next_y2        (next_y2),
+    .next_y3        (next_y3),
     .splat_conic_a  (splat_conic_a),
     .splat_conic_b  (splat_conic_b),
     .splat_conic_c  (splat_conic_c),
@@ -252,12 +254,13 @@ module kbr_top (
     .splat_gy_lo      (splat_gy_lo),
     .splat_gy_hi      (splat_gy_hi),
     .splat_q          (splat_q),
-    .splat_gx         (splat_gx),
-    .splat_sx         (splat_sx),
-    .splat_sy         (splat_sy),
-    .splat_y1         (splat_y1),
-    .splat_y2         (splat_y2),
-    .splat_y3         (splat_y3),
+    .next_load        (next_load),
+    .next_gx          (next_gx),
+    .next_sx          (next_sx),
+    .next_sy          (next_sy),
+    .next_y1          (next_y1),
+    .next_y2          (next_y2),
+    .next_y3          (next_y3),
     .splat_conic_a    (splat_conic_a),
     .splat_conic_b    (splat_conic_b),
     .splat_conic_c    (splat_conic_c),
