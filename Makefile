@@ -164,6 +164,55 @@ cases:
 	python3 model/gen_cases.py
 
 # ------------------------------------------------------------------------------
+# Four-state and scan simulation
+# ------------------------------------------------------------------------------
+
+VERIF_DIR    := build/verif
+CELL_MODELS  := $(VERIF_DIR)/cells/asap7_cells.v
+MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv
+
+.PHONY: four-state scan-sim verif-test
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# The RTL runs from an unknown state through both resets and a short stream.
+# The bench and its RTL can be swapped for a test of the check itself.
+FOUR_STATE_DIR ?= $(VERIF_DIR)/four_state
+FOUR_STATE_RTL ?= $(TOP_RTL)
+
+four-state: $(CELL_MODELS)
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(FOUR_STATE_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/four_state_tb.sv > $(FOUR_STATE_DIR)/files.f
+	$(call simulate,four_state_tb,$(FOUR_STATE_DIR)/files.f,$(FOUR_STATE_DIR)/sim.log,) \
+	  || { tail -n 20 $(FOUR_STATE_DIR)/sim.log; exit 1; }
+	grep '^four-state:' $(FOUR_STATE_DIR)/sim.log
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/sim.log
+
+# The placed netlists of the top and the partition shift a pattern through
+# every chain, checked against the lengths of the layout's scan reports.
+TOP_PLACED         := build/kbr_top/layout/6_detail_place.odb
+SCAN_DIR           ?= $(VERIF_DIR)/scan
+SCAN_TOP_NETLIST   ?= build/kbr_top/layout/6_detail_place.v
+SCAN_PART_NETLIST  ?= $(PART_PLACED_NETLIST)
+
+scan-sim: $(PART_PLACED) $(TOP_PLACED) $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_lengths.py --partition build/kbr_part/layout/scan_chains.rpt \
+	  --top build/kbr_top/layout/scan_chains.rpt $(SCAN_DIR)/lengths.hex
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) \
+	  tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call simulate,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,+lengths=$(SCAN_DIR)/lengths.hex) \
+	  || { tail -n 30 $(SCAN_DIR)/sim.log; exit 1; }
+	grep '^chain\|^scan shift:' $(SCAN_DIR)/sim.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+# Each check above is seen to fail on a broken copy of its design.
+verif-test:
+	tests/four_state_bad.sh
+	tests/scan_shift_bad.sh
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -1451,10 +1451,56 @@ module kbr_tb;
     check_counters(short_case, 1, "short after a command in core reset");
   endtask
 
+  // Capture mode: the control domain runs on clk through the test clock mux,
+  // with its reset synchronizer bypassed, so the slave answers a read at a
+  // core edge that is not a control edge, even with both resets low.
+  task automatic control_capture_clock();
+    string what;
+    what = "capture mode";
+    monitor_on = 1'b0;
+    scan_mode  = 1'b1;
+    core_cycles(4);
+    for (int read = 0; read < 2; read++) begin
+      if (read == 1) begin
+        core_rst_n = 1'b0;
+        ctrl_rst_n = 1'b0;
+        core_cycles(4);
+        what = "capture mode with both resets low";
+      end
+      do begin
+        @(posedge clk);
+        #(sample_ns);
+      end while (!clk_ctrl_phase);
+      @(posedge clk);
+      #(drive_ns);
+      s_axil_araddr  = REG_ID;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready  = 1'b0;
+      @(posedge clk);
+      #(sample_ns);
+      if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE)
+        fail($sformatf("%s: read of ID not answered at a core edge between control edges (rvalid %b, rdata %08h)",
+                       what, s_axil_rvalid, s_axil_rdata));
+      s_axil_arvalid = 1'b0;
+      s_axil_rready  = 1'b1;
+      core_cycles(2);
+      s_axil_rready  = 1'b0;
+    end
+
+    // back to functional mode through both resets
+    scan_mode = 1'b0;
+    core_cycles(12);
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    core_cycles(10);
+    monitor_on = 1'b1;
+  endtask
+
   task automatic test_control();
     case_t short_case, workload;
     load_case("short", short_case);
     load_case("workload", workload);
+    control_capture_clock();
     control_registers();
     control_counters(short_case, workload);
     control_errors();
