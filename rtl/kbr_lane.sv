@@ -51,7 +51,6 @@ module kbr_lane #(
     color_sum_t  color;
   } accumulator_t;
 
-  localparam slot_t              EMPTY_SLOT         = '0;
   localparam logic [15:0]        FULL_TRANSMITTANCE = 16'd32768;
   localparam logic signed [39:0] STEP_COUNT         = 40'(COLUMN);
   localparam logic signed [39:0] CURVE_COUNT        = 40'(COLUMN * COLUMN);
@@ -104,7 +103,14 @@ module kbr_lane #(
     return product[23:8];
   endfunction
 
-  function automatic color_sum_t add_term(input color_sum_t sum, input logic [15:0] weight, input logic [23:0] entry_color);
+  // T - ((T * a) >> 8) written as one product, so the loop holds no subtraction
+  function automatic logic [15:0] remaining_of(input logic [15:0] transmittance, input logic [8:0] complement);
+    logic [24:0] product;
+    product = {9'b0, transmittance} * {16'b0, complement} + 25'd255;
+    return product[23:8];
+  endfunction
+
+  function automatic color_sum_t contribution_of(input logic [15:0] weight, input logic [23:0] entry_color);
     logic [23:0] red_product;
     logic [23:0] green_product;
     logic [23:0] blue_product;
@@ -112,10 +118,22 @@ module kbr_lane #(
     red_product   = {8'b0, weight} * {16'b0, entry_color[7:0]};
     green_product = {8'b0, weight} * {16'b0, entry_color[15:8]};
     blue_product  = {8'b0, weight} * {16'b0, entry_color[23:16]};
-    result.red    = sum.red + red_product[22:7];
-    result.green  = sum.green + green_product[22:7];
-    result.blue   = sum.blue + blue_product[22:7];
+    result.red    = red_product[22:7];
+    result.green  = green_product[22:7];
+    result.blue   = blue_product[22:7];
     return result;
+  endfunction
+
+  function automatic color_sum_t sum_of(input color_sum_t sum, input color_sum_t term);
+    color_sum_t result;
+    result.red   = sum.red + term.red;
+    result.green = sum.green + term.green;
+    result.blue  = sum.blue + term.blue;
+    return result;
+  endfunction
+
+  function automatic logic ahead_of(input slot_t slot, input logic [15:0] new_depth);
+    return slot.occupied & (slot.depth <= new_depth);
   endfunction
 
   // An empty slot is always written as zero, so its alpha blends as nothing.
@@ -130,47 +148,54 @@ module kbr_lane #(
   // Operation pipeline
   // ---------------------------------------------------------------------------
   // A name ending in _N is loaded at the Nth edge after the partition input
-  // register. Stage 4 inserts, stage 5 updates the transmittance and stage 6
-  // the colour. Drains leave at stage 10.
-  logic       update_stage  [1:8];
-  logic       drain_stage   [1:9];
+  // register. Stage 4 inserts, stage 5 updates the transmittance, stage 6
+  // forms the colour terms and stage 7 adds them. Drains leave at stage 11.
+  logic       update_stage  [1:9];
+  logic       drain_stage   [1:10];
   logic       valid_stage   [1:9];
-  logic       first_stage   [1:7];
-  logic [5:0] address_stage [1:7];
+  logic       first_stage   [1:8];
+  logic [5:0] address_stage [1:8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= 8; stage++) begin
+      for (int stage = 1; stage <= 9; stage++) begin
         update_stage[stage] <= 1'b0;
       end
-      for (int stage = 1; stage <= 9; stage++) begin
+      for (int stage = 1; stage <= 10; stage++) begin
         drain_stage[stage] <= 1'b0;
       end
     end else begin
       update_stage[1] <= valid & ~drain;
       drain_stage[1]  <= valid & drain;
-      for (int stage = 2; stage <= 8; stage++) begin
+      for (int stage = 2; stage <= 9; stage++) begin
         update_stage[stage] <= update_stage[stage-1];
       end
-      for (int stage = 2; stage <= 9; stage++) begin
+      for (int stage = 2; stage <= 10; stage++) begin
         drain_stage[stage] <= drain_stage[stage-1];
       end
     end
   end
 
   always_comb begin
-    for (int stage = 1; stage <= 8; stage++) begin
+    for (int stage = 1; stage <= 9; stage++) begin
       valid_stage[stage] = update_stage[stage] | drain_stage[stage];
     end
-    valid_stage[9] = drain_stage[9];
   end
 
   always_ff @(posedge clk) begin
     first_stage[1]   <= first;
     address_stage[1] <= address;
-    for (int stage = 2; stage <= 7; stage++) begin
+    for (int stage = 2; stage <= 8; stage++) begin
       first_stage[stage]   <= first_stage[stage-1];
       address_stage[stage] <= address_stage[stage-1];
+    end
+  end
+
+  // The drain blends share one unit over two cycles, which needs a free
+  // cycle after every drain.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(drain_stage[1] & drain_stage[2]));
     end
   end
 
@@ -182,11 +207,14 @@ module kbr_lane #(
   logic clock_insert;
   logic clock_blend;
   logic clock_history;
+  logic clock_drain;
   logic front_enable;
   logic history_enable;
+  logic drain_enable;
 
   assign front_enable   = valid | valid_stage[1] | valid_stage[2];
   assign history_enable = valid_stage[6] | valid_stage[7] | valid_stage[8] | valid_stage[9];
+  assign drain_enable   = drain_stage[5] | drain_stage[6] | drain_stage[7] | drain_stage[8] | drain_stage[9] | drain_stage[10];
 
   kbr_clock_gate u_gate_front (
     .clk         (clk),
@@ -223,6 +251,13 @@ module kbr_lane #(
     .gated_clk   (clock_history)
   );
 
+  kbr_clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (drain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock_drain)
+  );
+
   // ---------------------------------------------------------------------------
   // Alpha
   // ---------------------------------------------------------------------------
@@ -244,6 +279,8 @@ module kbr_lane #(
   logic        [2:0]  shift_3;
   logic        [23:0] color_3;
   logic        [15:0] depth_3;
+  logic        [15:0] depth_next_3;
+  logic        [15:0] depth_bypass_3;
 
   // The sum is split over two stages, so that the first holds little more
   // than the wires from the partition input registers.
@@ -277,6 +314,13 @@ module kbr_lane #(
     depth_3  <= depth_2;
   end
 
+  // Copies of the depth for the compares against the pipeline, to keep
+  // their fanout off the insertion loop.
+  always_ff @(posedge clock_front) begin
+    depth_next_3   <= depth_2;
+    depth_bypass_3 <= depth_2;
+  end
+
   // ---------------------------------------------------------------------------
   // Memories
   // ---------------------------------------------------------------------------
@@ -288,14 +332,14 @@ module kbr_lane #(
   logic [63:0]  accumulator_read_data;
   slot_t        slots_5 [4];
   logic         inserted_5;
-  logic         evicted_7;
-  logic [15:0]  transmittance_7;
-  color_sum_t   color_sum_7;
+  logic         evicted_8;
+  logic [15:0]  transmittance_8;
+  color_sum_t   color_sum_8;
 
   assign slot_read_enable         = valid_stage[2] & ~first_stage[2];
   assign accumulator_read_enable  = valid_stage[3] & ~first_stage[3];
   assign slot_write_enable        = update_stage[5] & (first_stage[5] | inserted_5);
-  assign accumulator_write_enable = update_stage[7] & (first_stage[7] | evicted_7);
+  assign accumulator_write_enable = update_stage[8] & (first_stage[8] | evicted_8);
 
   kbr_rf_64x64 u_slot0 (
     .clk           (clk),
@@ -343,93 +387,163 @@ module kbr_lane #(
     .read_address  (address_stage[3]),
     .read_data     (accumulator_read_data),
     .write_enable  (accumulator_write_enable),
-    .write_address (address_stage[7]),
-    .write_data    ({transmittance_7, color_sum_7})
+    .write_address (address_stage[8]),
+    .write_data    ({transmittance_8, color_sum_8})
   );
 
   // ---------------------------------------------------------------------------
   // Bypass selection
   // ---------------------------------------------------------------------------
   // The slots are written three edges after their read and the accumulator
-  // four, so a match with one of the last three or four operations is served
-  // from the pipeline. Only updates are sources, because a drain changes no state.
-  logic [4:1] hit;
-  logic [4:1] hit_4;
-  logic [4:1] hit_5;
-  logic       color_loop_6;
+  // five, so a match with one of the last three or five operations is served
+  // from the pipeline. Only updates are sources, because a drain changes no
+  // state. The address compares are made a stage early and registered.
+  logic [5:1] hit_early;
+  logic [5:1] hit;
+  logic [3:0] take_newer_3;
+  logic [3:0] take_older_3;
+  logic [5:1] hit_4;
+  logic [5:1] hit_5;
+  logic [2:1] hit_6;
 
   always_comb begin
-    for (int distance = 1; distance <= 4; distance++) begin
-      hit[distance] = update_stage[3+distance] & (address_stage[3+distance] == address_stage[3]) & ~first_stage[3];
+    for (int distance = 1; distance <= 5; distance++) begin
+      hit_early[distance] = update_stage[2+distance] & (address_stage[2+distance] == address_stage[2]) & ~first_stage[2];
     end
+  end
+
+  always_ff @(posedge clock_front) begin
+    hit          <= hit_early;
+    take_newer_3 <= {4{hit_early[2]}};
+    take_older_3 <= {4{~hit_early[2] & ~first_stage[2]}};
   end
 
   // ---------------------------------------------------------------------------
   // Stage 4: operands
   // ---------------------------------------------------------------------------
+  // Each select of the insertion loop has its own register per slot and
+  // field group, so none drives more than one group of multiplexers.
   slot_t       slots_6 [4];
   slot_t       read_slots_4 [4];
   slot_t       bypass_slots_4 [4];
-  logic        slot_bypass_4;
+  slot_t       bypass_source [4];
+  logic [3:0]  bypass_ahead;
+  logic [3:0]  bypass_ahead_4;
+  logic [1:0]  loop_select_4 [4];
+  logic [1:0]  bypass_select_4 [4];
   logic [7:0]  alpha;
   logic [7:0]  alpha_4;
-  logic        alpha_nonzero_4;
+  logic        insert_4;
   logic [23:0] color_4;
   logic [15:0] depth_4;
 
   assign alpha = coarse_3 >> shift_3;
 
+  // A first touch clears both takes, which gives the empty slot.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      bypass_source[slot] = ({49{take_newer_3[slot]}} & slots_5[slot]) | ({49{take_older_3[slot]}} & slots_6[slot]);
+      bypass_ahead[slot]  = (take_newer_3[slot] & ahead_of(slots_5[slot], depth_bypass_3)) | (take_older_3[slot] & ahead_of(slots_6[slot], depth_bypass_3));
+    end
+  end
+
   always_ff @(posedge clock_operand) begin
     for (int slot = 0; slot < 4; slot++) begin
-      read_slots_4[slot]   <= slot_read_data[slot][48:0];
-      bypass_slots_4[slot] <= first_stage[3] ? EMPTY_SLOT : hit[2] ? slots_5[slot] : slots_6[slot];
+      read_slots_4[slot]    <= slot_read_data[slot][48:0];
+      bypass_slots_4[slot]  <= bypass_source[slot];
+      bypass_ahead_4[slot]  <= bypass_ahead[slot];
+      loop_select_4[slot]   <= {2{hit[1]}};
+      bypass_select_4[slot] <= {2{first_stage[3] | hit[2] | hit[3]}};
     end
-    slot_bypass_4   <= first_stage[3] | hit[2] | hit[3];
-    hit_4           <= hit;
-    alpha_4         <= alpha;
-    alpha_nonzero_4 <= |alpha;
-    color_4         <= color_3;
-    depth_4         <= depth_3;
+    hit_4    <= hit;
+    alpha_4  <= alpha;
+    insert_4 <= update_stage[3] & (|alpha);
+    color_4  <= color_3;
+    depth_4  <= depth_3;
   end
 
   // ---------------------------------------------------------------------------
   // Stage 4: insertion loop
   // ---------------------------------------------------------------------------
-  // The previous operation's result enters the compare straight from its
-  // register, and the selects come from registers, so that the loop holds
-  // one 2:1 multiplexer, the depth compares and the shift.
+  // The compares of the previous result against this operation's depth were
+  // made in the previous cycle (loop_ahead_5), so the loop holds two 2:1
+  // multiplexers, the select decode and the AND-OR shift.
   slot_t      current [4];
-  slot_t      current_below [4];
-  slot_t      current_above [4];
-  slot_t      shifted_down [4];
-  slot_t      shifted_up [4];
   slot_t      next_slots [4];
   slot_t      incoming;
+  logic [3:0] loop_ahead_5;
+  logic [3:0] read_ahead;
   logic [3:0] ahead;
-  logic [3:0] ahead_below;
-  logic [3:0] ahead_above;
+  logic [3:0] ahead_next;
+  logic [3:0] next_ahead;
+  logic       incoming_ahead_next;
+  logic [3:0] take_current;
+  logic [3:0] take_above;
+  logic [3:0] take_below;
+  logic [3:0] take_incoming;
   logic       full;
-  logic       insert;
   logic       evict;
   entry_t     blend_entry;
+  logic [8:0] blend_complement;
 
   assign incoming = '{occupied: 1'b1, color: color_4, alpha: alpha_4, depth: depth_4};
-  assign full     = current[3].occupied;
-  assign insert   = update_stage[4] & alpha_nonzero_4;
-  assign evict    = insert & full;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_insert
-    assign current[slot]       = hit_4[1] ? slots_5[slot] : slot_bypass_4 ? bypass_slots_4[slot] : read_slots_4[slot];
-    assign ahead[slot]         = current[slot].occupied & (current[slot].depth <= depth_4);
-    assign current_below[slot] = current[(slot == 0) ? 0 : slot - 1];
-    assign current_above[slot] = current[(slot == 3) ? 3 : slot + 1];
-    assign shifted_down[slot]  = ahead_above[slot] ? current_above[slot] : ahead[slot] ? incoming : current[slot];
-    assign shifted_up[slot]    = ahead[slot] ? current[slot] : ahead_below[slot] ? incoming : current_below[slot];
-    assign next_slots[slot]    = !insert ? current[slot] : full ? shifted_down[slot] : shifted_up[slot];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_current
+    slot_t other;
+
+    assign other.occupied      = bypass_select_4[slot][0] ? bypass_slots_4[slot].occupied : read_slots_4[slot].occupied;
+    assign other.depth         = bypass_select_4[slot][0] ? bypass_slots_4[slot].depth : read_slots_4[slot].depth;
+    assign other.alpha         = bypass_select_4[slot][1] ? bypass_slots_4[slot].alpha : read_slots_4[slot].alpha;
+    assign other.color         = bypass_select_4[slot][1] ? bypass_slots_4[slot].color : read_slots_4[slot].color;
+    assign current[slot].occupied = loop_select_4[slot][0] ? slots_5[slot].occupied : other.occupied;
+    assign current[slot].depth    = loop_select_4[slot][0] ? slots_5[slot].depth : other.depth;
+    assign current[slot].alpha    = loop_select_4[slot][1] ? slots_5[slot].alpha : other.alpha;
+    assign current[slot].color    = loop_select_4[slot][1] ? slots_5[slot].color : other.color;
+
+    assign read_ahead[slot] = ahead_of(read_slots_4[slot], depth_4);
+    assign ahead[slot]      = loop_select_4[slot][0] ? loop_ahead_5[slot] : bypass_select_4[slot][0] ? bypass_ahead_4[slot] : read_ahead[slot];
+    assign ahead_next[slot] = ahead_of(current[slot], depth_next_3);
   end
 
-  assign ahead_below = {ahead[2:0], 1'b1};
-  assign ahead_above = {1'b0, ahead[3:1]};
+  assign full                = current[3].occupied;
+  assign evict               = insert_4 & full;
+  assign incoming_ahead_next = depth_4 <= depth_next_3;
+
+  // One-hot shift selects. With a full k-buffer the entries at or before
+  // the new depth move one slot down, otherwise the later ones move up.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic ahead_above;
+      logic ahead_below;
+      ahead_above         = (slot == 3) ? 1'b0 : ahead[(slot == 3) ? 3 : slot + 1];
+      ahead_below         = (slot == 0) ? 1'b1 : ahead[(slot == 0) ? 0 : slot - 1];
+      take_above[slot]    = insert_4 & full & ahead_above;
+      take_below[slot]    = insert_4 & ~full & ~ahead[slot] & ~ahead_below;
+      take_incoming[slot] = insert_4 & (full ? (ahead[slot] & ~ahead_above) : (~ahead[slot] & ahead_below));
+      take_current[slot]  = ~(take_above[slot] | take_below[slot] | take_incoming[slot]);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_t above;
+      slot_t below;
+      logic  above_next;
+      logic  below_next;
+      above            = current[(slot == 3) ? 3 : slot + 1];
+      below            = current[(slot == 0) ? 0 : slot - 1];
+      above_next       = ahead_next[(slot == 3) ? 3 : slot + 1];
+      below_next       = ahead_next[(slot == 0) ? 0 : slot - 1];
+      next_slots[slot] = ({49{take_current[slot]}} & current[slot])
+                       | ({49{take_above[slot]}} & above)
+                       | ({49{take_below[slot]}} & below)
+                       | ({49{take_incoming[slot]}} & incoming);
+      next_ahead[slot] = (take_current[slot] & ahead_next[slot])
+                       | (take_above[slot] & above_next)
+                       | (take_below[slot] & below_next)
+                       | (take_incoming[slot] & incoming_ahead_next);
+    end
+  end
 
   // A full k-buffer gives up its nearest entry, or the new splat if that is nearer still.
   always_comb begin
@@ -440,122 +554,183 @@ module kbr_lane #(
     end
   end
 
+  assign blend_complement = 9'd256 - {1'b0, blend_entry.alpha};
+
   // ---------------------------------------------------------------------------
   // Stage 5: transmittance loop
   // ---------------------------------------------------------------------------
-  entry_t       blend_5;
+  logic [23:0]  blend_color_5;
+  logic [7:0]   blend_alpha_5;
+  logic [8:0]   blend_complement_5;
   logic         evicted_5;
   accumulator_t read_accumulator_5;
   logic [15:0]  transmittance_bypass_5;
+  logic         transmittance_loop_5;
+  logic         transmittance_other_5;
   logic [15:0]  transmittance_6;
-  logic [15:0]  transmittance_8;
+  logic [15:0]  transmittance_7;
+  logic [15:0]  transmittance_9;
+  logic [15:0]  transmittance_other;
   logic [15:0]  transmittance_now;
-  logic [15:0]  weight_now;
 
   always_ff @(posedge clock_insert) begin
     for (int slot = 0; slot < 4; slot++) begin
       slots_5[slot] <= next_slots[slot];
     end
-    blend_5                <= blend_entry;
-    inserted_5             <= insert;
+    loop_ahead_5           <= next_ahead;
+    blend_color_5          <= blend_entry.color;
+    blend_alpha_5          <= blend_entry.alpha;
+    blend_complement_5     <= blend_complement;
+    inserted_5             <= insert_4;
     evicted_5              <= evict;
     hit_5                  <= hit_4;
     read_accumulator_5     <= accumulator_read_data;
-    transmittance_bypass_5 <= first_stage[4] ? FULL_TRANSMITTANCE : hit_4[2] ? transmittance_6 : hit_4[3] ? transmittance_7 : transmittance_8;
+    transmittance_loop_5   <= hit_4[1];
+    transmittance_other_5  <= first_stage[4] | (|hit_4[5:2]);
+    transmittance_bypass_5 <= first_stage[4] ? FULL_TRANSMITTANCE : hit_4[2] ? transmittance_6 : hit_4[3] ? transmittance_7 : hit_4[4] ? transmittance_8 : transmittance_9;
   end
 
-  assign transmittance_now = hit_5[1] ? transmittance_6 : (first_stage[5] | (|hit_5[4:2])) ? transmittance_bypass_5 : read_accumulator_5.transmittance;
-  assign weight_now        = weight_of(transmittance_now, blend_5.alpha);
+  assign transmittance_other = transmittance_other_5 ? transmittance_bypass_5 : read_accumulator_5.transmittance;
+  assign transmittance_now   = transmittance_loop_5 ? transmittance_6 : transmittance_other;
 
   // ---------------------------------------------------------------------------
-  // Stage 6: colour loop
+  // Stage 6: colour terms
   // ---------------------------------------------------------------------------
-  logic [15:0] weight_6;
+  logic [15:0] weight_6 [3];
   logic [23:0] blend_color_6;
   logic        evicted_6;
-  color_sum_t  color_bypass_6;
-  color_sum_t  color_sum_8;
+  color_sum_t  color_older_6;
   color_sum_t  color_sum_9;
-  color_sum_t  color_now;
+  color_sum_t  color_sum_10;
 
   always_ff @(posedge clock_blend) begin
     for (int slot = 0; slot < 4; slot++) begin
       slots_6[slot] <= slots_5[slot];
     end
-    transmittance_6 <= transmittance_now - weight_now;
-    weight_6        <= weight_now;
-    blend_color_6   <= blend_5.color;
-    evicted_6       <= evicted_5;
-    color_loop_6    <= hit_5[1];
-    color_bypass_6  <= first_stage[5] ? '0 : hit_5[2] ? color_sum_7 : hit_5[3] ? color_sum_8 : hit_5[4] ? color_sum_9 : read_accumulator_5.color;
+    transmittance_6        <= remaining_of(transmittance_now, blend_complement_5);
+    for (int channel = 0; channel < 3; channel++) begin
+      weight_6[channel] <= weight_of(transmittance_now, blend_alpha_5);
+    end
+    blend_color_6          <= blend_color_5;
+    evicted_6              <= evicted_5;
+    hit_6                  <= hit_5[2:1];
+    color_older_6          <= first_stage[5] ? '0 : hit_5[3] ? color_sum_8 : hit_5[4] ? color_sum_9 : hit_5[5] ? color_sum_10 : read_accumulator_5.color;
   end
 
-  assign color_now = color_loop_6 ? color_sum_7 : color_bypass_6;
+  // ---------------------------------------------------------------------------
+  // Stage 7: colour loop
+  // ---------------------------------------------------------------------------
+  // Each channel has its own 16-bit adder and its own copy of the loop select.
+  color_sum_t  contribution_7;
+  color_sum_t  color_bypass_7;
+  logic [2:0]  color_loop_7;
+  logic        evicted_7;
+  logic [15:0] red_now;
+  logic [15:0] green_now;
+  logic [15:0] blue_now;
+
+  always_ff @(posedge clock_history) begin
+    contribution_7  <= '{blue:  contribution_of(weight_6[2], blend_color_6).blue,
+                         green: contribution_of(weight_6[1], blend_color_6).green,
+                         red:   contribution_of(weight_6[0], blend_color_6).red};
+    color_bypass_7  <= hit_6[2] ? color_sum_8 : color_older_6;
+    color_loop_7    <= {3{hit_6[1]}};
+    evicted_7       <= evicted_6;
+    transmittance_7 <= transmittance_6;
+  end
+
+  assign red_now   = color_loop_7[0] ? color_sum_8.red : color_bypass_7.red;
+  assign green_now = color_loop_7[1] ? color_sum_8.green : color_bypass_7.green;
+  assign blue_now  = color_loop_7[2] ? color_sum_8.blue : color_bypass_7.blue;
+
+  always_ff @(posedge clock_history) begin
+    color_sum_8.red   <= red_now + contribution_7.red;
+    color_sum_8.green <= green_now + contribution_7.green;
+    color_sum_8.blue  <= blue_now + contribution_7.blue;
+    transmittance_8   <= transmittance_7;
+    evicted_8         <= evicted_7;
+    color_sum_9       <= color_sum_8;
+    transmittance_9   <= transmittance_8;
+    color_sum_10      <= color_sum_9;
+  end
 
   // ---------------------------------------------------------------------------
   // Drain blends of slots 1 to 3
   // ---------------------------------------------------------------------------
-  // Slot 0 of a drain is blended by the two loops above, and each later slot
-  // takes one more transmittance step and one more colour step.
-  logic [15:0] slot1_weight;
-  logic [15:0] slot2_weight;
-  logic [15:0] slot3_weight;
-  entry_t      drain_entry_7;
-  entry_t      drain_later_7;
-  logic [15:0] drain_transmittance_7;
-  logic [15:0] drain_weight_7;
-  logic [23:0] drain_color_7;
-  entry_t      drain_entry_8;
-  color_sum_t  drain_sum_8;
-  logic [15:0] drain_transmittance_8;
-  logic [15:0] drain_weight_8;
-  logic [23:0] drain_color_8;
-  color_sum_t  drain_sum_9;
-  logic [15:0] drain_transmittance_9;
-  logic [15:0] drain_weight_9;
-  logic [23:0] drain_color_9;
+  // Slot 0 of a drain is blended by the two loops above. Slots 1 and 2 share
+  // one blend unit in consecutive cycles and slot 3 has its own. Each step
+  // forms the weight and transmittance in one stage, the colour terms in the
+  // next and adds them in the one after.
+  entry_t      pair_entry;
+  entry_t      third_entry;
+  logic        pair_repeat;
+  logic [2:0]  sum_repeat;
+  logic [15:0] pair_transmittance_in;
+  logic [15:0] pair_weight_in;
+  logic [15:0] pair_transmittance;
+  logic [15:0] pair_weight;
+  logic [23:0] pair_color;
+  color_sum_t  pair_product;
+  color_sum_t  pair_sum_in;
+  color_sum_t  pair_sum;
+  logic [15:0] third_weight_in;
+  logic [15:0] third_transmittance;
+  logic [15:0] third_weight;
+  logic [23:0] third_color;
+  color_sum_t  third_product;
   color_sum_t  drain_total;
   logic [15:0] coverage;
 
-  assign slot1_weight = weight_of(transmittance_6, slots_6[1].alpha);
-  assign slot2_weight = weight_of(drain_transmittance_7, drain_entry_7.alpha);
-  assign slot3_weight = weight_of(drain_transmittance_8, drain_entry_8.alpha);
-
-  always_ff @(posedge clock_history) begin
-    color_sum_7           <= add_term(color_now, weight_6, blend_color_6);
-    transmittance_7       <= transmittance_6;
-    evicted_7             <= evicted_6;
-    drain_transmittance_7 <= transmittance_6 - slot1_weight;
-    drain_weight_7        <= slot1_weight;
-    drain_color_7         <= slots_6[1].color;
-    drain_entry_7         <= entry_of(slots_6[2]);
-    drain_later_7         <= entry_of(slots_6[3]);
-
-    color_sum_8           <= color_sum_7;
-    transmittance_8       <= transmittance_7;
-    drain_sum_8           <= add_term(color_sum_7, drain_weight_7, drain_color_7);
-    drain_transmittance_8 <= drain_transmittance_7 - slot2_weight;
-    drain_weight_8        <= slot2_weight;
-    drain_color_8         <= drain_entry_7.color;
-    drain_entry_8         <= drain_later_7;
-
-    color_sum_9           <= color_sum_8;
-    drain_sum_9           <= add_term(drain_sum_8, drain_weight_8, drain_color_8);
-    drain_transmittance_9 <= drain_transmittance_8 - slot3_weight;
-    drain_weight_9        <= slot3_weight;
-    drain_color_9         <= drain_entry_8.color;
-
-    pixel                 <= {(coverage[15] ? 8'd255 : coverage[14:7]), drain_total.blue[15:8], drain_total.green[15:8], drain_total.red[15:8]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_repeat <= '0;
+      sum_repeat  <= '0;
+    end else begin
+      pair_repeat <= drain_stage[6];
+      sum_repeat  <= {3{drain_stage[8]}};
+    end
   end
 
-  assign drain_total = add_term(drain_sum_9, drain_weight_9, drain_color_9);
-  assign coverage    = FULL_TRANSMITTANCE - drain_transmittance_9;
+  assign pair_transmittance_in = pair_repeat ? pair_transmittance : transmittance_6;
+  assign pair_weight_in        = weight_of(pair_transmittance_in, pair_entry.alpha);
+  assign third_weight_in       = weight_of(pair_transmittance, third_entry.alpha);
+
+  // The pair unit's entry is chosen a cycle ahead: slot 1 while the drain
+  // enters stage 6, slot 2 while it enters stage 7.
+  always_ff @(posedge clock_drain) begin
+    pair_entry <= drain_stage[6] ? entry_of(slots_6[2]) : entry_of(slots_5[1]);
+  end
+
+  assign pair_sum_in.red   = sum_repeat[0] ? pair_sum.red : color_sum_8.red;
+  assign pair_sum_in.green = sum_repeat[1] ? pair_sum.green : color_sum_8.green;
+  assign pair_sum_in.blue  = sum_repeat[2] ? pair_sum.blue : color_sum_8.blue;
+
+  always_ff @(posedge clock_drain) begin
+    if (drain_stage[6]) begin
+      third_entry <= entry_of(slots_6[3]);
+    end
+    if (drain_stage[8]) begin
+      third_transmittance <= pair_transmittance - third_weight_in;
+      third_weight        <= third_weight_in;
+      third_color         <= third_entry.color;
+    end
+    pair_transmittance <= pair_transmittance_in - pair_weight_in;
+    pair_weight        <= pair_weight_in;
+    pair_color         <= pair_entry.color;
+    pair_product       <= contribution_of(pair_weight, pair_color);
+    third_product      <= contribution_of(third_weight, third_color);
+    pair_sum           <= sum_of(pair_sum_in, pair_product);
+    pixel              <= {(coverage[15] ? 8'd255 : coverage[14:7]), drain_total.blue[15:8], drain_total.green[15:8], drain_total.red[15:8]};
+  end
+
+  assign drain_total = sum_of(pair_sum, third_product);
+  assign coverage    = FULL_TRANSMITTANCE - third_transmittance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= 1'b0;
     end else begin
-      pixel_valid <= drain_stage[9];
+      pixel_valid <= drain_stage[10];
     end
   end
 
