@@ -70,6 +70,13 @@ set_keep_hierarchy -all -in_place
 
 read_sdc -read_dir /opt/signoff [dict get $arg sdc]
 
+# Synthesis sizes every path to its own zero-slack estimate, which placement
+# then misses by 20 to 65 ps, so it aims inside the sign-off setup margin.
+set margin [dict get $arg margin]
+foreach clock [get_clocks *] {
+    set_clock_uncertainty -setup [expr {28.0 + $margin}] $clock
+}
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

@@ -20,8 +20,11 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Setup margin in ps that synthesis keeps on top of the constraints.
+SYNTH_MARGIN_PS ?= 40
+
 # $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,LIBERTY,BLACK_BOXES)
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) top=$1 out=$2 sdc=$3 files=$4 threads=$(JOBS) \
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) top=$1 out=$2 sdc=$3 files=$4 threads=$(JOBS) margin=$(SYNTH_MARGIN_PS) \
              $(addprefix lib=,$5) $(addprefix blackbox=,$6) > $2/synth.log 2>&1
 
 # $(call reference,TOP,OUT_FILE,FILES,LIBERTY,BLACK_BOXES,REMOVED_PORTS)
