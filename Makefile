@@ -87,7 +87,7 @@ synth-part: $(PART_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 build/kbr_part/synth/inputs.sha256: FORCE
-	@$(call content_stamp,$@,$(PART_RTL) $(SYNTH_SCRIPT) sdc/kbr_part.func.sdc $(PART_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS))
+	@$(call content_stamp,$@,$(PART_RTL) $(SYNTH_SCRIPT) sdc/kbr_part.func.sdc $(PART_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS) margin $(SYNTH_MARGIN_PS))
 
 $(PART_NETLIST): build/kbr_part/synth/inputs.sha256
 	rm -f $@
@@ -96,7 +96,7 @@ $(PART_NETLIST): build/kbr_part/synth/inputs.sha256
 	cat $(@D)/cells_by_vt.rpt
 
 build/kbr_top/synth/inputs.sha256: FORCE
-	@$(call content_stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT) sdc/kbr_top.func.sdc $(TOP_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS))
+	@$(call content_stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT) sdc/kbr_top.func.sdc $(TOP_MACRO_LIBS),$(TOOL_VERSIONS) $(CELL_LIBS) margin $(SYNTH_MARGIN_PS))
 
 # The partition is hardened apart and stays a black box at the top.
 $(TOP_NETLIST): build/kbr_top/synth/inputs.sha256
