@@ -1,15 +1,20 @@
 # ==============================================================================
-# abstract.tcl: LEF and timing view of a placed partition
+# abstract.tcl: LEF and one corner's timing view of a routed partition
 # ==============================================================================
 
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output.
+set timing_corners [list $::env(LAYOUT_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/6_detail_place.odb
+read_db $out_dir/10_finish.odb
+set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-source $kit(rc)
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Layers up to the partition's top routing layer are closed over the whole
 # outline, so the top routes over it on M6 and above only.
-write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
-write_timing_model -library_name ${level}_$kit(corner) $out_dir/$level.lib
+if {[info exists ::env(LAYOUT_VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_VIEW_LEF)
+}
+write_timing_model -library_name ${level}_$::env(LAYOUT_CORNER) $::env(LAYOUT_VIEW_LIB)

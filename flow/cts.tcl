@@ -28,6 +28,30 @@ proc mean {values} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port meets exactly one cell. Synthesis leaves a few inputs
+# on several loads, and a chain may end on a flip-flop that also drives logic.
+set data_ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]
+set port_index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set buffered [expr {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1}]
+    if {$buffered || [$bterm getName] ni $data_ports} {
+        continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cts(port_buffer) \
+        -buffer_name "port_buffer_$port_index" -net_name "port_net_$port_index"
+    puts "port [$bterm getName]: buffer port_buffer_$port_index"
+    incr port_index
+}
+
+# ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
 
@@ -55,8 +79,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {rclk wclk}} {
-            regexp {u_lane(\d+)} [$inst getName] -> lane
-            dict lappend file_pins $lane $iterm
+            dict lappend file_pins [$inst getName] $iterm
             set clock_net [$iterm getNet]
             $iterm disconnect
         }
@@ -101,18 +124,35 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
             continue
         }
-        set output [$inst findITerm Y]
         lappend taps [list $inst [lindex [clock_arrival [get_pins [$inst getName]/Y] SS] 1]]
-        lappend pending [$output getNet]
+        lappend pending [[$inst findITerm Y] getNet]
     }
 }
 
-# One buffer for each lane's five files stands beside their clock pins. Its
-# tap is the trunk buffer within reach whose arrival, plus one buffer stage,
-# comes nearest the target.
+# A clock buffer at x y (database units) from a net to a list of pins.
+proc clock_buffer {master name x y input_net loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $input_net
+    return $buffer
+}
+
+# Each file's two clock pins load 50 fF, so every file gets a buffer of its
+# own beside the pins, and each lane's five file buffers hang on one lane
+# buffer. That stands at the nearest trunk buffer that arrives early enough
+# for the stages below, so that the trunk gains one short load. Delay buffers
+# ahead of the lane buffer then bring the lane's files to the target.
 set buffer_master [$db findMaster $cts(file_buffer)]
-set file_buffers {}
-dict for {lane iterms} $file_pins {
+set lane_files {}
+dict for {file_inst iterms} $file_pins {
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -122,35 +162,66 @@ dict for {lane iterms} $file_pins {
     }
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
+    regexp {u_lane(\d+)} $file_inst -> lane
+    set name "clkbuf_[string map {/ _ . _} [file dirname $file_inst]]"
+    dict lappend lane_files $lane [list $name $x $y $iterms]
+}
 
+set lane_buffers {}
+dict for {lane files} $lane_files {
+    set x [mean [lmap entry $files {lindex $entry 1}]]
+    set y [mean [lmap entry $files {lindex $entry 2}]]
     set best ""
-    set best_error 1e9
+    set best_distance 1e9
     foreach tap $taps {
         lassign $tap inst arrival
         lassign [$inst getLocation] tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set error [expr {abs($arrival + $cts(file_stage) - $file_target) + ($distance > $cts(tap_reach) ? 1000.0 : 0.0)}]
-        if {$error < $best_error} {
+        if {$arrival + $cts(file_stages) <= $file_target && $distance < $best_distance} {
             set best $inst
-            set best_error $error
+            set best_distance $distance
+            set best_arrival $arrival
         }
     }
-
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_files_lane$lane"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_files_lane$lane"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
+    if {$best eq ""} {
+        error "no trunk buffer arrives early enough for the files of lane $lane"
     }
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-    lappend file_buffers $buffer
+    puts [format "lane %d files: tap %s at %.1f ps, %.1f um away" $lane [$best getName] $best_arrival $best_distance]
+
+    lassign [$best getLocation] tap_x tap_y
+    set lane_buffer [clock_buffer $buffer_master "clkbuf_files_lane$lane" $tap_x $tap_y \
+        [[$best findITerm Y] getNet] {}]
+    set lane_net [[$lane_buffer findITerm Y] getNet]
+    foreach entry $files {
+        lassign $entry name file_x file_y iterms
+        clock_buffer $buffer_master $name $file_x $file_y $lane_net $iterms
+    }
+    dict set lane_buffers $lane $lane_buffer
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+dict for {lane lane_buffer} $lane_buffers {
+    set name [$lane_buffer getName]
+    set file_clock_pins {}
+    foreach entry [dict get $lane_files $lane] {
+        foreach iterm [lindex $entry 3] {
+            lappend file_clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    for {set stage 0} {$stage <= $cts(max_delay_stages)} {incr stage} {
+        set arrival [mean [lmap pin $file_clock_pins {lindex [clock_arrival $pin SS] 1}]]
+        puts [format "lane %d files: %.1f ps after %d delay stages, target %.1f ps" $lane $arrival $stage $file_target]
+        if {$arrival >= $file_target - $cts(file_tolerance) || $stage == $cts(max_delay_stages)} {
+            break
+        }
+        insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [get_pins $name/A] \
+            -buffer_name "${name}_delay$stage" -net_name "clknet_files_lane${lane}_delay$stage"
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets against the built tree
@@ -215,9 +286,18 @@ foreach corner $timing_corners {
     puts $report [format "%-36s %8.1f ps" "register file mean insertion ($corner)" $file_mean]
     puts $report [format "%-36s %8.1f ps" "register file offset ($corner)" [expr {$mean - $file_mean}]]
 }
-puts $report [format "%-36s %8.1f ps" "worst setup slack" [sta::worst_slack_cmd max]]
-puts $report [format "%-36s %8.1f ps" "total negative slack" [sta::total_negative_slack_cmd max]]
-puts $report [format "%-36s %8.1f ps" "worst hold slack" [sta::worst_slack_cmd min]]
+set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+puts $report [format "%-36s %8d" "standard cells" $cells]
+puts $report [format "%-36s %8.1f %%" "SLVT share" [expr {100.0 * [dict get $flavours SL] / $cells}]]
+puts $report [format "%-36s %8.1f ps" "worst setup slack" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report [format "%-36s %8.1f ps" "total negative slack" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "%-36s %8.1f ps" "worst hold slack" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $report
 
 foreach corner $timing_corners {

@@ -109,7 +109,11 @@ if {$level eq "kbr_part"} {
         error "expected [expr {$lanes * $files_per_lane}] register files, found [llength $files]"
     }
 
-    set column_height [expr {$files_per_lane * $file_height + $gaps * $floorplan(crossing_gap)}]
+    # Files stack on the M4 pitch, so that their M4 pins lie on tracks, since
+    # the router finds no access to a block's pin between tracks. Their M4
+    # obstructions keep the wide-metal spacing apart.
+    set file_pitch    [snap_up [expr {$file_height + $floorplan(file_spacing)}] $kit(m4_pitch)]
+    set column_height [expr {$files_per_lane * $file_pitch + $gaps * $floorplan(crossing_gap)}]
     set core_height   [snap_up [expr {$column_height + $floorplan(north_band) + $floorplan(south_band)}] \
         $kit(row_height)]
     set area_width    [expr {($cell_area + $macro_area) / $floorplan(utilization) / $core_height}]
@@ -143,13 +147,13 @@ if {$level eq "kbr_part"} {
     set lane_width [expr {($core_width - $lanes * $file_width) / $lanes}]
     puts $report [format "%-28s %10.2f um" "logic width per lane" $lane_width]
     set slot_y {}
-    set y [expr {$margin + $floorplan(south_band)}]
+    set y [snap_up [expr {$margin + $floorplan(south_band)}] $kit(m4_pitch)]
     foreach entry $floorplan(column) {
         if {$entry eq "gap"} {
             set y [expr {$y + $floorplan(crossing_gap)}]
         } else {
             dict set slot_y $entry $y
-            set y [expr {$y + $file_height}]
+            set y [expr {$y + $file_pitch}]
         }
     }
     foreach inst $files {

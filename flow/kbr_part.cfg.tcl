@@ -16,6 +16,7 @@ set floorplan(lanes)           4
 set floorplan(north_band)      10.80
 set floorplan(south_band)      2.16
 set floorplan(crossing_gap)    4.32
+set floorplan(file_spacing)    0.072
 set floorplan(macro_halo)      {2.0 1.08}
 set floorplan(min_lane_width)  16.0
 
@@ -74,8 +75,9 @@ set place(max_fanout)  16
 # Clock tree
 # ------------------------------------------------------------------------------
 
+set cts(port_buffer)       BUFx4f_ASAP7_75t_L
 set cts(root_buffer)       BUFx24_ASAP7_75t_SL
-set cts(buffers)           {BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(buffers)           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(wire_layer)        M5
 set cts(cluster_size)      64
 set cts(cluster_diameter)  60
@@ -85,15 +87,19 @@ set cts(gate_master)       ICGx3_ASAP7_75t_SL
 # at SS (late arrivals), for their 50 ps hold. About 45 ps remain at FF.
 set cts(file_offset)       70.0
 set cts(file_buffer)       BUFx12f_ASAP7_75t_SL
-set cts(file_stage)        30.0
-set cts(tap_reach)         40.0
+set cts(file_stages)       60.0
+set cts(delay_buffer)      BUFx4f_ASAP7_75t_L
+set cts(file_tolerance)    10.0
+set cts(max_delay_stages)  8
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
 set repair(setup_margin)   10.0
-set repair(hold_margin)    10.0
+# Sign-off picks its own reference register for the port budgets and read
+# port hold paths up to 9 ps worse than the flow.
+set repair(hold_margin)    20.0
 set repair(max_buffers)    30
 
 # ------------------------------------------------------------------------------
@@ -117,7 +123,7 @@ set route(iterations)      64
 # Finish
 # ------------------------------------------------------------------------------
 
-set finish(fillers)        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set finish(fillers)        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout.mk: floorplan to detailed placement of each level
+# layout.mk: floorplan to final views of each level
 # ==============================================================================
 
 LAYOUT_LEVELS   := kbr_part kbr_top
@@ -10,13 +10,12 @@ LAYOUT_NETLIST_kbr_top  ?= build/kbr_top/synth/kbr_top.v
 LAYOUT_SDC_kbr_part     ?= sdc/kbr_part.func.sdc
 LAYOUT_SDC_kbr_top      ?= sdc/kbr_top.func.sdc
 
-# The partition's timing view should come from constraints without a driving
-# cell on the clock port, which would otherwise be counted into every arc.
-LAYOUT_VIEW_SDC_kbr_part ?= $(LAYOUT_SDC_kbr_part)
+LAYOUT_VIEW_SDC_kbr_part ?= build/sdc/kbr_part.func.views.sdc
 
-LAYOUT_BLOCK_LEF := build/kbr_part/layout/kbr_part.lef
-LAYOUT_BLOCK_LIB := build/kbr_part/layout/kbr_part.lib
-LAYOUT_COMMON    := flow/setup.tcl flow/asap7.cfg.tcl
+LAYOUT_BLOCK_LEF    := build/kbr_part/layout/kbr_part.lef
+LAYOUT_BLOCK_LIB    := build/kbr_part/layout/kbr_part.lib
+LAYOUT_BLOCK_LIB_FF := build/kbr_part/layout/kbr_part.ff.lib
+LAYOUT_COMMON       := flow/setup.tcl flow/asap7.cfg.tcl
 LAYOUT_BLOCKS_kbr_part :=
 LAYOUT_BLOCKS_kbr_top  := $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB)
 
@@ -39,9 +38,10 @@ build/$(1)/layout/$(2).inputs: $(LAYOUT_COMMON) flow/$(1).cfg.tcl flow/$(3) $(4)
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).inputs
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	@echo "layout $(1): $(3)"
-	@LAYOUT_LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	@LAYOUT_LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout LAYOUT_THREADS=$(or $(LAYOUT_THREADS_$(2)),$(LAYOUT_THREADS)) \
 	 LAYOUT_NETLIST=$(LAYOUT_NETLIST_$(1)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
 	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) \
+	 /usr/bin/time -f "$(2) %e s %M kB" -a -o build/$(1)/layout/stage_times.log \
 	 $$(PNR) -exit flow/$(3) > build/$(1)/layout/$(2).log 2>&1 \
 	 || { tail -n 20 build/$(1)/layout/$(2).log; exit 1; }
 endef
@@ -63,21 +63,67 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # ------------------------------------------------------------------------------
+# Clock tree to final views of the partition
+# ------------------------------------------------------------------------------
+
+# Detailed routing runs alone and may take twice the threads.
+LAYOUT_THREADS_9_detail_route ?= 8
+
+PART_LAYOUT := build/kbr_part/layout
+
+$(eval $(call layout_stage,kbr_part,7_cts,cts.tcl,$(PART_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_part)))
+$(eval $(call layout_stage,kbr_part,8_global_route,global_route.tcl,$(PART_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_part)))
+$(eval $(call layout_stage,kbr_part,9_detail_route,detail_route.tcl,$(PART_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_part)))
+$(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_part)))
+
+$(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v: $(PART_LAYOUT)/10_finish.odb ;
+
+# The register files have no GDS, so their cells stay as the LEF draws them.
+$(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.def scripts/def_to_gds.py flow/asap7.cfg.tcl
+	python3 scripts/def_to_gds.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --allow-empty 'fakeregfile_.*' --work $(PART_LAYOUT)/klayout $< $@ \
+	  > $(PART_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(PART_LAYOUT)/gds.log; exit 1; }
+
+$(PART_LAYOUT)/final.png: $(PART_LAYOUT)/final.def flow/final_image.tcl
+	LAYOUT_LEVEL=kbr_part LAYOUT_DIR=$(PART_LAYOUT) QT_QPA_PLATFORM=offscreen \
+	 openroad -threads $(LAYOUT_THREADS) -exit -no_splash flow/final_image.tcl > $(PART_LAYOUT)/final_image.log 2>&1 \
+	 || { tail -n 20 $(PART_LAYOUT)/final_image.log; exit 1; }
+
+.PHONY: cts-kbr_part global-route-kbr_part detail-route-kbr_part finish-kbr_part abstract-kbr_part
+cts-kbr_part: $(PART_LAYOUT)/7_cts.odb
+global-route-kbr_part: $(PART_LAYOUT)/8_global_route.odb
+detail-route-kbr_part: $(PART_LAYOUT)/9_detail_route.odb
+finish-kbr_part: $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.gds $(PART_LAYOUT)/final.png
+abstract-kbr_part: $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF)
+
+# ------------------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------------------
 
+# Each corner's view is written in a session of its own, from constraints
+# without the driving cell, which would otherwise be counted into every arc.
 build/kbr_part/layout/abstract.inputs: $(LAYOUT_COMMON) flow/kbr_part.cfg.tcl flow/abstract.tcl \
-		build/kbr_part/layout/6_detail_place.odb $(LAYOUT_VIEW_SDC_kbr_part) FORCE
+		build/kbr_part/layout/10_finish.odb $(LAYOUT_VIEW_SDC_kbr_part) FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) &: build/kbr_part/layout/abstract.inputs
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
-	@echo "layout kbr_part: abstract.tcl"
+	@echo "layout kbr_part: abstract.tcl, SS"
 	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) \
-	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract.log 2>&1 \
-	 || { tail -n 20 build/kbr_part/layout/abstract.log; exit 1; }
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=SS \
+	 LAYOUT_VIEW_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_VIEW_LIB=$(LAYOUT_BLOCK_LIB) \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_SS.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/abstract_SS.log; exit 1; }
+
+$(LAYOUT_BLOCK_LIB_FF): build/kbr_part/layout/abstract.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "layout kbr_part: abstract.tcl, FF"
+	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=FF LAYOUT_VIEW_LIB=$@ \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_FF.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/abstract_FF.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Pictures and checks

@@ -37,10 +37,13 @@ if {[info exists timing_corners]} {
 
 # Constraints of mode func for the stages from the clock tree on. The scan
 # enable is freed from its case analysis there, so that hold repair also sees
-# the shift paths into SI.
+# the shift paths into SI, and it gets the shift mode's hold budget, so that
+# its paths into SE are repaired too.
 proc read_constraints {} {
     read_sdc $::env(LAYOUT_SDC)
-    unset_case_analysis [get_ports $::scan(enable)]
+    set enable [get_ports $::scan(enable)]
+    unset_case_analysis $enable
+    set_input_delay -min 0.0 {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] $enable
     source $::kit(rc)
     set_wire_rc -clock -layer $::cts(wire_layer)
 }

@@ -1,0 +1,66 @@
+# ==============================================================================
+# finish.tcl: fill, final views and routed timing
+# ==============================================================================
+
+set timing_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/9_detail_route.odb
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+
+# Fillers only: decap cells put in after routing can break spacing to wires.
+filler_placement $finish(fillers)
+global_connect
+
+# Fillers have no Liberty view, so the netlist leaves them out by name.
+set filler_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $finish(fillers) {
+        if {[string match $pattern $master]} {
+            dict set filler_masters $master 1
+        }
+    }
+}
+set filler_masters [dict keys $filler_masters]
+if {[catch {check_placement -verbose} message]} {
+    error "check_placement: $message"
+}
+
+write_db      $out_dir/10_finish.odb
+write_def     $out_dir/final.def
+write_verilog -remove_cells $filler_masters $out_dir/final.v
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the writes above.
+set ::clock_tree_built 1
+read_constraints
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+set report [open $out_dir/finish.rpt w]
+foreach corner $timing_corners {
+    foreach {check path_delay} {setup max hold min} {
+        sta::with_output_to_variable text \
+            {report_checks -corner $corner -path_delay $path_delay -group_path_count 1 -format end}
+        regexp {([-\d.]+) \((?:MET|VIOLATED)\)} $text -> slack
+        puts $report [format "%-28s %8.1f ps" "worst $check slack ($corner)" $slack]
+    }
+}
+puts $report [format "%-28s %8.1f ps" "total negative slack" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+close $report
+
+foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay min -group_path_count 3 -format end
+    report_checks -corner $corner -path_delay max -group_path_count 3 -format end
+    report_clock_skew -corner $corner
+}
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 \
+    > $out_dir/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
