@@ -55,6 +55,36 @@ foreach corner $timing_corners {
 puts $report [format "%-28s %8.1f ps" "total negative slack" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $report
 
+# ------------------------------------------------------------------------------
+# Margin for the 1,100 MHz revision
+# ------------------------------------------------------------------------------
+
+# The ECO revision runs at 909 ps, 29 ps shorter, so every endpoint under
+# 29 ps of setup slack at SS is work for the ECO. The one-cycle loops cannot
+# be retimed there, so their own worst slack is reported apart.
+if {![info exists finish(loops)]} {
+    set finish(loops) {}
+}
+set report [open $out_dir/eco_margin.rpt w]
+set short [find_timing_paths -corner SS -path_delay max -slack_max $finish(eco_margin) \
+    -group_path_count 1000000 -endpoint_path_count 1]
+puts $report [format "%-34s %8d" "endpoints under $finish(eco_margin) ps (SS)" [llength $short]]
+foreach {loop pattern} $finish(loops) {
+    set loop_pins [get_pins -quiet -hierarchical $pattern]
+    if {![llength $loop_pins]} {
+        error "no register of the $loop loop matches $pattern"
+    }
+    set worst [find_timing_paths -corner SS -path_delay max -to $loop_pins]
+    if {![llength $worst]} {
+        error "no path to the $loop loop"
+    }
+    puts $report [format "%-34s %8.1f ps" "worst $loop loop slack (SS)" [get_property [lindex $worst 0] slack]]
+}
+foreach path $short {
+    puts $report [format "%-60s %8.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $report
+
 foreach corner $timing_corners {
     report_checks -corner $corner -path_delay min -group_path_count 3 -format end
     report_checks -corner $corner -path_delay max -group_path_count 3 -format end

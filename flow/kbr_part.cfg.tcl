@@ -47,7 +47,9 @@ set pins(order) {
 set pdn(rail_width)   0.018
 set pdn(m5_width)     0.120
 set pdn(m5_spacing)   0.072
-set pdn(m5_pitch)     5.400
+# At a 5.4 um pitch the static drop on VSS was 1.26% against the
+# partition's 1% share, mostly along the M1 and M2 rails between straps.
+set pdn(m5_pitch)     2.700
 set pdn(m5_offset)    0.300
 set pdn(pin_layer)    M5
 
@@ -124,6 +126,8 @@ set route(iterations)      64
 # ------------------------------------------------------------------------------
 
 set finish(fillers)        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set finish(eco_margin)     29
+set finish(loops)          {insertion */slots_5*/D transmittance */transmittance_6*/D colour */color_sum_8*/D}
 
 # ------------------------------------------------------------------------------
 # Checks

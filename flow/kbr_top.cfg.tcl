@@ -11,6 +11,12 @@ set level_cfg(macro_libs)  [list \
     $kit(macro_dir)/lib/NLDM/fakeram7_64x256.lib \
     $::env(LAYOUT_BLOCK_LIB)]
 
+# The SRAMs have one view for every corner, the partition one for each.
+set level_cfg(macro_libs,SS) $level_cfg(macro_libs)
+if {[info exists ::env(LAYOUT_BLOCK_LIB_FF)]} {
+    set level_cfg(macro_libs,FF) [lreplace $level_cfg(macro_libs) end end $::env(LAYOUT_BLOCK_LIB_FF)]
+}
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -44,6 +50,7 @@ set floorplan(partitions) {
 # ------------------------------------------------------------------------------
 
 set pins(pitch)         0.096
+set pins(block_layer)   M4
 set pins(north_layer)   M5
 set pins(south_layer)   M5
 set pins(corner_layer)  M7
@@ -109,6 +116,79 @@ set place(min_layer)   M2
 set place(max_layer)   M7
 set place(density)     0.60
 set place(max_fanout)  16
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts(port_buffer)       BUFx4f_ASAP7_75t_L
+set cts(gate_master)       ICGx3_ASAP7_75t_SL
+set cts(wire_layer)        M5
+set cts(buffers)           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(cluster_size)      64
+set cts(cluster_diameter)  60
+set cts(max_skew)          25.0
+
+# One trunk runs from the clock port's corner of the spine to the hub at the
+# partitions' clock pins, with a repeater at least every trunk span.
+set cts(clock_port)        clk
+set cts(trunk_buffer)      BUFx24_ASAP7_75t_SL
+set cts(trunk_span)        100.0
+set cts(branch_buffer)     BUFx12f_ASAP7_75t_SL
+set cts(edge_gap)          1.0
+
+# The spine's flip-flops are balanced to the partitions' mean insertion from
+# the partition's own clock tree report.
+set cts(partition_report)  [file join [file dirname $::env(LAYOUT_BLOCK_LEF)] cts.rpt]
+set cts(macro_masters)     [list $floorplan(staging_master) $floorplan(flush_master) $floorplan(partition)]
+set cts(delay_buffer)      BUFx4f_ASAP7_75t_L
+set cts(spine_tolerance)   10.0
+set cts(max_delay_stages)  12
+
+# The divider takes an early tap, so that the control flip-flops land on the
+# core flip-flops' mean. Its lead is about 340 ps at SS, and only the trunk's
+# first repeater (stage 1) arrives that far ahead of the hub's branches.
+set cts(divider_tap)       1
+set cts(divider)           {u_clock_reset/divider_q*}
+set cts(divider_buffer)    u_clock_reset/u_divider_buffer/u_cell
+set cts(test_mux)          u_clock_reset/u_clock_mux/u_cell
+set cts(control_cells)     {u_clock_reset/phase_retime_q* u_clock_reset/u_divider_buffer/* u_clock_reset/u_clock_mux/*}
+set cts(tap_tolerance)     10.0
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set repair(setup_margin)   10.0
+set repair(hold_margin)    20.0
+set repair(max_buffers)    30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Over the partitions only M6 and M7 are free for signals.
+set route(min_layer)       M2
+set route(max_layer)       M7
+set route(clock_min_layer) M4
+
+# Capacity held back per layer for the router's pin access and vias.
+set route(adjustment) {
+    M2  0.50
+    M3  0.30
+    M4  0.20
+    M5  0.20
+    M6  0.20
+    M7  0.20
+}
+set route(iterations)      64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set finish(fillers)        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set finish(eco_margin)     29
 
 # ------------------------------------------------------------------------------
 # Checks

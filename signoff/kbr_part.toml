@@ -57,6 +57,15 @@ load_ff    = 4.0
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# The spine's SRAMs are only simulated here, in the top's bench.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
