@@ -10,7 +10,10 @@ Findings
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding was shown
 with a failing case, and the plan was corrected. A second reading of the
-corrected plan found R2-1 to R2-6. The following table gives each finding
+corrected plan found R2-1 to R2-6. L-1 and L-2 were found by the first
+placement and the first bench run, and changed the floorplan and the
+interface specification. They have had no independent review. The
+following table gives each finding
 with its failing case, its severity, the fix and the test or run that covers
 it. Testbench runs are named by their plusarg.
 
@@ -83,9 +86,9 @@ it. Testbench runs are named by their plusarg.
        The die with channels is about 318 by 246 um, and with the channels
        counted as top area the top's utilization is near 32%.
      - serious
-     - The outline is derived from geometry, the spine is as wide as the
-       flush SRAMs and their logic need, and the channels are the
-       partitions' halos, outside the top's utilization.
+     - The outline is derived from geometry and the channels are the
+       partitions' halos, outside the top's utilization. The flush SRAMs
+       stand one above the other in a spine of uniform width (row L-1).
      - top floorplan script, utilization script
    * - DR-8
      - Small splats evict on one group every cycle, and the next blend needs
@@ -147,9 +150,12 @@ it. Testbench runs are named by their plusarg.
        revision could close with a loop that only the RTL can fix, or with
        more endpoints in the last 29 ps than 3% of the instances can repair.
      - serious
-     - Both one-cycle loops must meet 909 ps in placed timing before RTL
-       freeze, and the base sign-off counts endpoints under 29 ps of slack.
-     - placed timing reports, open until placement
+     - Both one-cycle loops must meet 909 ps before RTL freeze, and the
+       base sign-off counts endpoints under 29 ps of slack.
+     - margin report of the partition's finish stage: in the routed
+       partition the insertion, transmittance and colour loops have
+       +98.9, +29.6 and +41.2 ps at 938 ps, and 3 endpoints lie under
+       29 ps
    * - R2-4
      - The plan did not say at which core edge ``clk_ctrl`` rises against
        ``clk_ctrl_phase``, so the block's control clock could run one core
@@ -173,4 +179,24 @@ it. Testbench runs are named by their plusarg.
      - ``scan_mode`` stays high through capture, and the constraints of mode
        ``shift`` fix only ``scan_mode``, so ``scan_en`` is free and shift and
        capture paths are both timed.
-     - sign-off slack in mode ``shift``
+     - sign-off slack in mode ``shift``, capture-mode section of
+       ``+test=control``
+   * - L-1
+     - The first placement of the top read 42.5% utilization at floorplan
+       against 52%. With 160 um tall partitions and the flush SRAMs side by
+       side, the spine's south end is 77.3 um wide, and the 12 um channel
+       limit then fixes a spine core of 21,558 um2 for about 9,200 um2 of
+       cells and macros.
+     - serious
+     - The flush SRAMs stand one above the other, and the spine's uniform
+       width is derived from the 52% target. The top starts at 52.0%.
+     - top floorplan script, floorplan check of the top
+   * - L-2
+     - The first bench run found handshakes at the second edge after a
+       reset falls, because a two-register synchronizer asserts the
+       internal reset only after that edge, and more than four tiles held
+       with the output stopped.
+     - minor
+     - The interface specification states the reset window edge by edge
+       and lets later tiles wait in the staging FIFO. No logic changed.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=backpressure``
