@@ -73,6 +73,32 @@ proc place_port_run {ports edge layer start step pitch offset} {
     }
 }
 
+# Moves a placed macro down by less than one track pitch, so that its pins on
+# a horizontal layer lie on that layer's tracks, since the router finds no
+# access to a block's pin between tracks. Returns the shift in microns.
+proc align_pins {inst layer pitch offset} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set box_centre [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+                set residue [expr {($box_centre - round($offset * $dbu)) % round($pitch * $dbu)}]
+                $inst setPlacementStatus PLACED
+                $inst setLocation $x [expr {$y - $residue}]
+                return [expr {$residue / double($dbu)}]
+            }
+        }
+    }
+    error "[$inst getName] has no signal pin on $layer"
+}
+
 # ------------------------------------------------------------------------------
 # Netlist area
 # ------------------------------------------------------------------------------
@@ -270,6 +296,7 @@ if {$level eq "kbr_part"} {
         set x [expr {$side eq "west" ? 0 : $spine_x1 + $channel}]
         set y [expr {$row eq "south" ? 0 : $north_y}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        set y [expr {$y - [align_pins [$block findInst $name] $pins(block_layer) $kit(m4_pitch) $kit(m4_offset)]}]
         [$block findInst $name] setPlacementStatus FIRM
 
         # Channels are kept free of cells by a hard blockage around each partition.
@@ -304,10 +331,13 @@ if {$level eq "kbr_part"} {
     # --------------------------------------------------------------------------
 
     # Staging banks stand back to back at the north edge with pins facing the
-    # ingest logic on both sides.
+    # ingest logic on both sides. A small gap keeps their M4 obstructions at
+    # the wide-metal spacing.
     set centre [expr {($spine_x0 + $spine_x1) / 2}]
-    foreach inst $staging x [list [expr {$centre - $staging_width}] $centre] orient {R0 MY} {
-        place_macro -macro_name [$inst getName] -location [list [snap_down $x $kit(site_width)] $staging_bottom] \
+    set west_x [snap_down [expr {$centre - $staging_width - $floorplan(staging_gap) / 2}] $kit(site_width)]
+    set east_x [snap_up [expr {$centre + $floorplan(staging_gap) / 2}] $kit(site_width)]
+    foreach inst $staging x [list $west_x $east_x] orient {R0 MY} {
+        place_macro -macro_name [$inst getName] -location [list $x $staging_bottom] \
             -orientation $orient -exact
         $inst setPlacementStatus FIRM
     }
@@ -318,6 +348,7 @@ if {$level eq "kbr_part"} {
     set flush_y $floorplan(flush_band)
     foreach inst $flush {
         place_macro -macro_name [$inst getName] -location [list $flush_x $flush_y] -orientation R0 -exact
+        align_pins $inst $pins(block_layer) $kit(m4_pitch) $kit(m4_offset)
         $inst setPlacementStatus FIRM
         set flush_y [snap_up [expr {$flush_y + $flush_height}] $kit(row_height)]
     }

@@ -29,6 +29,7 @@ set floorplan(channel_max)      12.00
 # SRAM columns of the spine
 set floorplan(staging_master)   fakeram_256x128
 set floorplan(staging_band)     10.80
+set floorplan(staging_gap)      0.108
 set floorplan(flush_master)     fakeram7_64x256
 set floorplan(flush_band)       8.10
 set floorplan(macro_halo)       {2.0 1.08}

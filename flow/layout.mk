@@ -40,7 +40,7 @@ build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).inputs
 	@echo "layout $(1): $(3)"
 	@LAYOUT_LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout LAYOUT_THREADS=$(or $(LAYOUT_THREADS_$(2)),$(LAYOUT_THREADS)) \
 	 LAYOUT_NETLIST=$(LAYOUT_NETLIST_$(1)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
-	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) \
+	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) LAYOUT_BLOCK_LIB_FF=$(LAYOUT_BLOCK_LIB_FF) \
 	 /usr/bin/time -f "$(2) %e s %M kB" -a -o build/$(1)/layout/stage_times.log \
 	 $$(PNR) -exit flow/$(3) > build/$(1)/layout/$(2).log 2>&1 \
 	 || { tail -n 20 build/$(1)/layout/$(2).log; exit 1; }
@@ -96,6 +96,48 @@ global-route-kbr_part: $(PART_LAYOUT)/8_global_route.odb
 detail-route-kbr_part: $(PART_LAYOUT)/9_detail_route.odb
 finish-kbr_part: $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.gds $(PART_LAYOUT)/final.png
 abstract-kbr_part: $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF)
+
+# ------------------------------------------------------------------------------
+# Clock tree to final views of the top
+# ------------------------------------------------------------------------------
+
+# The top's tree is balanced to the partition's own insertion, read from the
+# partition's clock tree report, and repaired on both corners' views.
+TOP_LAYOUT := build/kbr_top/layout
+TOP_BLOCK_VIEWS := $(LAYOUT_BLOCK_LIB_FF) build/kbr_part/layout/cts.rpt
+
+$(eval $(call layout_stage,kbr_top,7_cts,cts.tcl,$(TOP_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
+$(eval $(call layout_stage,kbr_top,8_global_route,global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
+$(eval $(call layout_stage,kbr_top,9_detail_route,detail_route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
+$(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
+
+$(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/10_finish.odb ;
+
+# The partition's routed GDS replaces its abstract. The spine's SRAMs have no
+# GDS, so their cells stay as the LEF draws them.
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PART_LAYOUT)/final.gds $(LAYOUT_BLOCK_LEF) scripts/def_to_gds.py flow/asap7.cfg.tcl
+	python3 scripts/def_to_gds.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	  --lef $(LAYOUT_BLOCK_LEF) --gds $(PART_LAYOUT)/final.gds \
+	  --allow-empty 'fakeram.*' --work $(TOP_LAYOUT)/klayout $< $@ \
+	  > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/gds.log; exit 1; }
+
+$(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.def flow/final_image.tcl
+	LAYOUT_LEVEL=kbr_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) \
+	 LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) QT_QPA_PLATFORM=offscreen \
+	 openroad -threads $(LAYOUT_THREADS) -exit -no_splash flow/final_image.tcl > $(TOP_LAYOUT)/final_image.log 2>&1 \
+	 || { tail -n 20 $(TOP_LAYOUT)/final_image.log; exit 1; }
+
+# Feed points of the drop analysis on the top's M9 straps
+signoff/kbr_top.sources.toml: $(TOP_LAYOUT)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --net VDD --net VSS $< $@
+
+.PHONY: cts-kbr_top global-route-kbr_top detail-route-kbr_top finish-kbr_top
+cts-kbr_top: $(TOP_LAYOUT)/7_cts.odb
+global-route-kbr_top: $(TOP_LAYOUT)/8_global_route.odb
+detail-route-kbr_top: $(TOP_LAYOUT)/9_detail_route.odb
+finish-kbr_top: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.png signoff/kbr_top.sources.toml
 
 # ------------------------------------------------------------------------------
 # Partition abstract

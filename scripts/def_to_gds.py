@@ -17,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[],
+                        help="GDS of a hardened block whose top cell replaces its abstract")
     parser.add_argument("--allow-empty", default="")
     parser.add_argument("--work", required=True)
     parser.add_argument("def_file")
@@ -59,11 +61,18 @@ def main():
         with open(path) as lef:
             macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
+    # Blocks with a GDS of their own
+    blocks = set()
+    for path in args.gds:
+        block = db.Layout()
+        block.read(path)
+        blocks.add(block.top_cell().name)
+
     allow_empty = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []
     replaced = 0
     for cell in list(layout.each_cell()):
-        if cell.cell_index() == top.cell_index() or cell.name not in macros:
+        if cell.cell_index() == top.cell_index() or cell.name not in macros or cell.name in blocks:
             continue
         source = library.cell(cell.name)
         if source is None:
@@ -76,6 +85,21 @@ def main():
         replaced += 1
     if missing:
         sys.exit("cells without GDS: " + ", ".join(sorted(missing)))
+
+    # A block's GDS is read over its abstract. Its own copies of the kit's
+    # cells overwrite the equal ones already in place, so no cell is doubled.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for name in sorted(blocks):
+        layout.cell(name).clear()
+    for path in args.gds:
+        layout.read(path, block_options)
+    for name in sorted(blocks):
+        if layout.cell(name).is_empty():
+            sys.exit(f"block {name} is empty after its GDS was read")
+        replaced += 1
+    if layout.top_cell().name != top.name:
+        sys.exit(f"top cell changed from {top.name} to {layout.top_cell().name}")
 
     layout.write(args.gds_file)
     print(f"{replaced} cells replaced from GDS, top cell {top.name}, written to {args.gds_file}")

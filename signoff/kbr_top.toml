@@ -2,7 +2,10 @@
 # kbr_top.toml: sign-off of the top level
 # ==============================================================================
 
-include = "signoff/kbr_top.limits.toml"
+# The feed points of the drop analysis are computed from the routed layout by
+# scripts/power_sources.py: one per rail every 40 um at most, in each
+# direction, on the M9 straps.
+include = ["signoff/kbr_top.limits.toml", "signoff/kbr_top.sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -31,8 +34,12 @@ sdc  = ["sdc/kbr_top.shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The routed partition, with one timing view for each corner role.
 [[macro]]
 name  = "kbr_part"
+lef   = "build/kbr_part/layout/kbr_part.lef"
+gds   = "build/kbr_part/layout/final.gds"
+lib   = { slow = "build/kbr_part/layout/kbr_part.lib", fast = "build/kbr_part/layout/kbr_part.ff.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
