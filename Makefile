@@ -229,8 +229,9 @@ early: early-part early-top
 early-part: $(PART_PLACED)
 	signoff run signoff/kbr_part.toml --early $(PART_PLACED_DEF) -j $(JOBS)
 
-early-top: $(TOP_NETLIST)
-	signoff run signoff/kbr_top.toml --early $< -j $(JOBS)
+# The top is judged with the routed partition's LEF and timing views.
+early-top: $(TOP_NETLIST) abstract-kbr_part
+	signoff run signoff/kbr_top.toml --early $(TOP_NETLIST) -j $(JOBS)
 
 signoff: signoff-part signoff-top
 
@@ -246,7 +247,7 @@ signoff-top: signoff-part $(TOP_FINAL)
 
 # Every step runs even after a failure, so that one landing shows them all.
 # The mutants need a passing bench and count as failed without one.
-CI_STEPS := bench mutants place-kbr_part layout-check equiv-part-placed early-part early-top
+CI_STEPS := bench mutants four-state place-kbr_part layout-check layout-test equiv-part-placed early-part early-top
 
 .PHONY: ci
 

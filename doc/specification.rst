@@ -639,13 +639,26 @@ instances, so even if all touched instances became SLVT the share would stay
 near 28%. The sizes that the Vt and ECO figures rest on are given in the
 following table.
 
-=================================  ===========  ===========  ===========
-Quantity                           Partition    Top          Block
-=================================  ===========  ===========  ===========
-Standard cells (estimate)          27,000       17,000       125,000
-SRAMs                              20           4            84
-ECO changes at 3% (estimate)       810          510
-=================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========
+Quantity                                 Partition    Top          Block
+=======================================  ===========  ===========  ===========
+Standard cells, first plan (estimate)    27,000       17,000       125,000
+Standard cells after synthesis           38,491       22,707       176,671
+Standard cells placed and routed         47,406
+Planned size of the sign-off limits      54,000       34,000
+SRAMs                                    20           4            84
+ECO changes at 3% of the routed cells    1,422
+=======================================  ===========  ===========  ===========
+
+The lanes per partition stay at four (``LANES`` = 4), because 16 updates per
+cycle and the one-cycle 4x4 footprint need them. The partition came out 43%
+above the first plan after synthesis, mostly in the drain blends, the
+bypass registers of the two loops and the per-lane clock gating, and the
+planned size was corrected rather than the lanes reduced. The synthesis
+figures are from ``make synth`` at the commit that added the 40 ps synthesis
+margin, and the routed figure is from the whole sign-off run of the
+partition on the same RTL (``placed_cells``). The top's cells are the
+spine's own, without the partitions.
 
 ECO revision
 ============
