@@ -268,6 +268,17 @@ def case_hazard():
         else:
             splats.append(wide_group_splat(rng, rng.randint(2, 15), depth))
     beats += tile_beats(*random_tile_coordinates(rng), splats)
+
+    # One group every cycle at depths within 8 of each other, so ties and
+    # near ties meet in the insertion loop. Faint splats keep the
+    # transmittance high, so the order of every blend shows in the colour.
+    target = rng.randrange(16)
+    base = rng.randint(1000, 8000)
+    splats = []
+    for _ in range(24):
+        depth = base + rng.randint(0, 7)
+        splats.append(group_splat(rng, target, depth, sigma_range=(32, 64), opacity=rng.randint(24, 64)))
+    beats += tile_beats(*random_tile_coordinates(rng), splats)
     return beats
 
 

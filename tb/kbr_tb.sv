@@ -356,6 +356,8 @@ module kbr_tb;
   int source_next     = 0;
   int source_end      = 0;
   int source_gap_percent  = 0;
+  int source_gap_max  = 0;
+  int source_idle     = 0;
   bit source_load     = 1'b0;
   int source_load_first;
   int source_load_end;
@@ -374,19 +376,28 @@ module kbr_tb;
   logic [1:0]  edge_rresp;
   logic [1:0]  edge_bresp;
 
+  // With source_gap_max set, every taken beat is followed by 0 to
+  // source_gap_max idle cycles, drawn evenly.
   always begin
     core_step();
-    if (in_taken) source_next++;
+    if (in_taken) begin
+      source_next++;
+      if (source_gap_max > 0) source_idle = $urandom_range(source_gap_max);
+    end
     if (source_load) begin
       source_next = source_load_first;
       source_end  = source_load_end;
       source_load = 1'b0;
+      source_idle = 0;
       s_splat_tvalid = 1'b0;
     end
     if (source_next >= source_end) begin
       s_splat_tvalid = 1'b0;
     end else if (!s_splat_tvalid || in_taken) begin
-      if (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent) begin
+      if (source_idle > 0) begin
+        source_idle--;
+        s_splat_tvalid = 1'b0;
+      end else if (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent) begin
         s_splat_tvalid = 1'b0;
       end else begin
         {s_splat_tlast, s_splat_tuser, s_splat_tdata} = in_mem[source_next];
@@ -397,6 +408,7 @@ module kbr_tb;
 
   task automatic send(input case_t c, input int gap_percent);
     source_gap_percent    = gap_percent;
+    source_gap_max    = 0;
     source_load_first = c.in_base;
     source_load_end   = c.in_base + c.in_count;
     source_load       = 1'b1;
@@ -941,11 +953,41 @@ module kbr_tb;
   endtask
 
   task automatic test_hazard();
-    case_t c;
+    case_t c, short_case;
+    int position;
     load_case("hazard", c);
+    load_case("short", short_case);
     run_case(c, 0, 40000);
     core_cycles(20);
     check_counters(c, 1, "hazard");
+
+    // Idle input cycles between the updates of one pixel move them to every
+    // distance, and put drains right after idle cycles. The result must not
+    // change.
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 60;
+    expect_output(c);
+    send(c, 0);
+    source_gap_max = 6;
+    wait_sent(40000);
+    wait_output(40000);
+    core_cycles(20);
+    check_counters(c, 2, "hazard with input gaps");
+
+    // core reset with updates of one pixel in flight, then the short case
+    for (int round = 0; round < 4; round++) begin
+      sink_mode = SINK_ALWAYS;
+      position = c.in_base + $urandom_range(c.in_count - 2, 4);
+      expect_output(c);
+      send(c, 0);
+      source_gap_max = round % 2 == 0 ? 0 : 3;
+      while (source_load || source_next < position) core_step();
+      core_reset_restart(4, short_case, 0);
+      wait_sent(20000);
+      wait_output(20000);
+      core_cycles(20);
+      check_counters(short_case, 1, $sformatf("short after a core reset at hazard beat %0d", position - c.in_base));
+    end
   endtask
 
   task automatic test_fresh();
@@ -1137,6 +1179,15 @@ module kbr_tb;
       fail($sformatf("input took %0d more beats after stalling at %0d with the output stopped",
                      headers_seen + records_seen - accepted, accepted));
     if (expected_next != expected_first) fail("output beat taken while m_pix_tready was low");
+
+    // Single ready cycles far apart, so each drain waits for room in the
+    // flush buffer and drains arrive several cycles apart.
+    for (int beat = 0; beat < 48 && expected_next < expected_end; beat++) begin
+      sink_mode = SINK_ALWAYS;
+      core_step();
+      sink_mode = SINK_STOP;
+      core_cycles($urandom_range(9, 4));
+    end
 
     // release, then stall again in bursts
     for (int stall = 0; stall < 4 && expected_next < expected_end; stall++) begin
