@@ -14,7 +14,8 @@ set kit(cell_lefs)  [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set kit(corner)     SS
-set kit(corners)    {SS FF}
+# TT serves only the partition's typical timing view, which sign-off reads.
+set kit(corners)    {SS FF TT}
 foreach corner $kit(corners) {
     set kit(libs,$corner) {}
     foreach vt {LVT RVT SLVT} {

@@ -56,20 +56,37 @@ proc clock_buffer {master name x y input_net loads} {
 # on several loads, and a chain may end on a flip-flop that also drives logic.
 set data_ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]
 set port_index 0
+set port_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
         continue
     }
-    set iterms [$net getITerms]
-    set buffered [expr {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1}]
-    if {$buffered || [$bterm getName] ni $data_ports} {
+    if {[$bterm getName] ni $data_ports} {
         continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend port_cells [[lindex $iterms 0] getInst]
+            continue
+        }
+        if {[$master isSequential]} {
+            continue
+        }
     }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $cts(port_buffer) \
         -buffer_name "port_buffer_$port_index" -net_name "port_net_$port_index"
     puts "port [$bterm getName]: buffer port_buffer_$port_index"
+    lappend port_cells [[lindex [[$bterm getNet] getITerms] 0] getInst]
     incr port_index
+}
+
+# Setup repair takes buffers out and rebuilds cones, which left ports on
+# logic gates, so the port buffers are kept as they stand.
+foreach inst $port_cells {
+    $inst setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
@@ -568,10 +585,19 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -hold \
+repair_timing -setup \
     -setup_margin $repair(setup_margin) \
+    -max_buffer_percent $repair(max_buffers)
+
+# Delay cells, where the level names them, serve hold repair alone, so that
+# no slew or setup buffer becomes one.
+if {[info exists repair(delay_cells)]} {
+    unset_dont_use [get_lib_cells $repair(delay_cells)]
+}
+repair_timing -hold \
     -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(max_buffers)
+set_dont_use $kit(dont_use)
 detailed_placement
 estimate_parasitics -placement
 if {[catch {check_placement -verbose} message]} {

@@ -46,9 +46,9 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set report [open $out_dir/finish.rpt w]
 foreach corner $timing_corners {
     foreach {check path_delay} {setup max hold min} {
-        sta::with_output_to_variable text \
-            {report_checks -corner $corner -path_delay $path_delay -group_path_count 1 -format end}
-        regexp {([-\d.]+) \((?:MET|VIOLATED)\)} $text -> slack
+        # Worst over every path group, not the first group listed
+        set paths [find_timing_paths -corner $corner -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+        set slack [get_property [lindex $paths 0] slack]
         puts $report [format "%-28s %8.1f ps" "worst $check slack ($corner)" $slack]
     }
 }

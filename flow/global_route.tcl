@@ -28,10 +28,19 @@ estimate_parasitics -global_routing
 # Repairs move cells, so their nets are routed again within one edit session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold \
+repair_timing -setup \
     -setup_margin $repair(setup_margin) \
+    -max_buffer_percent $repair(max_buffers)
+
+# Delay cells, where the level names them, serve hold repair alone, so that
+# no slew or setup buffer becomes one.
+if {[info exists repair(delay_cells)]} {
+    unset_dont_use [get_lib_cells $repair(delay_cells)]
+}
+repair_timing -hold \
     -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(max_buffers)
+set_dont_use $kit(dont_use)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing

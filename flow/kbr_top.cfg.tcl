@@ -164,6 +164,11 @@ set repair(setup_margin)   10.0
 set repair(hold_margin)    20.0
 set repair(max_buffers)    30
 
+# Most hold repairs here are scan shift hops short by 10 to 30 ps. The kit's
+# delay cells, which the platform's *xp* pattern bars, give that in one cell
+# where buffers take one or two.
+set repair(delay_cells)    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

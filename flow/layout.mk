@@ -15,6 +15,7 @@ LAYOUT_VIEW_SDC_kbr_part ?= build/sdc/kbr_part.func.views.sdc
 LAYOUT_BLOCK_LEF    := build/kbr_part/layout/kbr_part.lef
 LAYOUT_BLOCK_LIB    := build/kbr_part/layout/kbr_part.lib
 LAYOUT_BLOCK_LIB_FF := build/kbr_part/layout/kbr_part.ff.lib
+LAYOUT_BLOCK_LIB_TT := build/kbr_part/layout/kbr_part.tt.lib
 LAYOUT_COMMON       := flow/setup.tcl flow/asap7.cfg.tcl
 LAYOUT_BLOCKS_kbr_part :=
 LAYOUT_BLOCKS_kbr_top  := $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB)
@@ -95,7 +96,7 @@ cts-kbr_part: $(PART_LAYOUT)/7_cts.odb
 global-route-kbr_part: $(PART_LAYOUT)/8_global_route.odb
 detail-route-kbr_part: $(PART_LAYOUT)/9_detail_route.odb
 finish-kbr_part: $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.gds $(PART_LAYOUT)/final.png
-abstract-kbr_part: $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF)
+abstract-kbr_part: $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF) $(LAYOUT_BLOCK_LIB_TT)
 
 # ------------------------------------------------------------------------------
 # Clock tree to final views of the top
@@ -137,7 +138,7 @@ signoff/kbr_top.sources.toml: $(TOP_LAYOUT)/final.def scripts/power_sources.py
 cts-kbr_top: $(TOP_LAYOUT)/7_cts.odb
 global-route-kbr_top: $(TOP_LAYOUT)/8_global_route.odb
 detail-route-kbr_top: $(TOP_LAYOUT)/9_detail_route.odb
-finish-kbr_top: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.png signoff/kbr_top.sources.toml
+finish-kbr_top: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.png signoff/kbr_top.sources.toml $(LAYOUT_BLOCK_LIB_TT)
 
 # ------------------------------------------------------------------------------
 # Partition abstract
@@ -166,6 +167,14 @@ $(LAYOUT_BLOCK_LIB_FF): build/kbr_part/layout/abstract.inputs
 	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=FF LAYOUT_VIEW_LIB=$@ \
 	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_FF.log 2>&1 \
 	 || { tail -n 20 build/kbr_part/layout/abstract_FF.log; exit 1; }
+
+$(LAYOUT_BLOCK_LIB_TT): build/kbr_part/layout/abstract.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "layout kbr_part: abstract.tcl, TT"
+	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=TT LAYOUT_VIEW_LIB=$@ \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_TT.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/abstract_TT.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Pictures and checks

@@ -38,12 +38,15 @@ if {[info exists timing_corners]} {
 # Constraints of mode func for the stages from the clock tree on. The scan
 # enable is freed from its case analysis there, so that hold repair also sees
 # the shift paths into SI, and it gets the shift mode's hold budget, so that
-# its paths into SE are repaired too.
+# its paths into SE are repaired too. Its setup is not checked at the core
+# period, because it switches only in mode shift, at 100 MHz, and sign-off
+# times that mode at its own period.
 proc read_constraints {} {
     read_sdc $::env(LAYOUT_SDC)
     set enable [get_ports $::scan(enable)]
     unset_case_analysis $enable
     set_input_delay -min 0.0 {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] $enable
+    set_false_path -setup -from $enable
     source $::kit(rc)
     set_wire_rc -clock -layer $::cts(wire_layer)
 }

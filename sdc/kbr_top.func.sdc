@@ -122,20 +122,23 @@ set_output_delay {*}$core_edge -min 0.0          $other_out
 # ------------------------------------------------------------------------------
 
 # core_rst_n is asynchronous and enters a two-register synchronizer on clk.
-# It gets the usual half period outside, and its path is bounded to one core
-# period, so that the synchronizer samples it within one edge of the port. It
-# has no hold relation to any clock.
+# Its delay counts from the ideal edge, not from the mean arrival at the
+# registers, because the bound ignores clock latency and an input delay that
+# carries the tree's 490 ps would use up the bound on its own. Half a period
+# is left outside and half for the wire to the first stage, so the reset
+# reaches the synchronizer within one period and the second stage keeps a
+# whole period to resolve. It has no hold relation to any clock.
 set core_reset [get_ports core_rst_n]
-set_input_delay {*}$core_edge -max $other_delay $core_reset
-set_input_delay {*}$core_edge -min 0.0          $core_reset
+set_input_delay -clock clk -max $other_delay $core_reset
+set_input_delay -clock clk -min 0.0          $core_reset
 set_max_delay -ignore_clock_latency $clk_period -from $core_reset
 set_false_path -hold -from $core_reset
 
 # ctrl_rst_n is asynchronous and enters a two-register synchronizer on
-# clk_ctrl. It is bounded in the same way against the control period, and it
-# has no hold relation to any clock.
+# clk_ctrl. It is bounded in the same way against the control period, half
+# outside and half on chip, and it has no hold relation to any clock.
 set control_reset [get_ports ctrl_rst_n]
-set_input_delay {*}$control_edge -max $clk_period $control_reset
-set_input_delay {*}$control_edge -min 0.0         $control_reset
+set_input_delay -clock clk_ctrl -max $clk_period $control_reset
+set_input_delay -clock clk_ctrl -min 0.0         $control_reset
 set_max_delay -ignore_clock_latency [expr {2.0 * $clk_period}] -from $control_reset
 set_false_path -hold -from $control_reset

@@ -65,10 +65,11 @@ set_output_delay {*}$core_edge -min 0.0         $port_out
 
 # core_rst_n and ctrl_rst_n are asynchronous and enter two-register
 # synchronizers, which this mode bypasses but still clocks. As in functional
-# mode, each gets half a period outside and its path is bounded to one
-# period, and neither has a hold relation to any clock.
+# mode, each counts from the ideal edge, because the bound ignores clock
+# latency, and gets half a period outside and half on chip. Neither has a
+# hold relation to any clock.
 set resets [get_ports {core_rst_n ctrl_rst_n}]
-set_input_delay {*}$core_edge -max $port_delay $resets
-set_input_delay {*}$core_edge -min 0.0         $resets
+set_input_delay -clock clk -max $port_delay $resets
+set_input_delay -clock clk -min 0.0         $resets
 set_max_delay -ignore_clock_latency $clk_period -from $resets
 set_false_path -hold -from $resets

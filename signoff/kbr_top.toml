@@ -39,7 +39,7 @@ sdc  = ["sdc/kbr_top.shift.sdc"]
 name  = "kbr_part"
 lef   = "build/kbr_part/layout/kbr_part.lef"
 gds   = "build/kbr_part/layout/final.gds"
-lib   = { slow = "build/kbr_part/layout/kbr_part.lib", fast = "build/kbr_part/layout/kbr_part.ff.lib" }
+lib   = { slow = "build/kbr_part/layout/kbr_part.lib", fast = "build/kbr_part/layout/kbr_part.ff.lib", typical = "build/kbr_part/layout/kbr_part.tt.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
