@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -32,7 +33,7 @@ def read_settings(level):
         set ::env(LAYOUT_BLOCK_LIB) {}
         source ROOT/flow/asap7.cfg.tcl
         source ROOT/flow/LEVEL.cfg.tcl
-        foreach array {kit level_cfg floorplan pins pdn scan place checks} {
+        foreach array {kit level_cfg floorplan pins pdn scan place checks finish} {
             if {![array exists $array]} continue
             foreach key [lsort [array names $array]] {
                 puts "$array\t$key\t[string map {"\\n" " "} [set ${array}($key)]]"
@@ -135,15 +136,18 @@ def check_utilization(design, sizes, settings, failures, figures):
     core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
     excluded = sum((b[2] - b[0]) * (b[3] - b[1]) for b in design["blockages"])
     partition = settings["floorplan"].get("partition")
+    fillers = settings["finish"].get("fillers", "").split()
     used = 0.0
     for component in design["components"].values():
-        if component["master"] != partition:
-            width, height = sizes[component["master"]]
+        master = component["master"]
+        if master != partition and not any(fnmatch.fnmatchcase(master, f) for f in fillers):
+            width, height = sizes[master]
             used += width * height
     utilization = used / (core_area - excluded)
     target = float(settings["floorplan"]["utilization"])
     growth = float(settings["checks"]["utilization_growth"])
     figures["utilization_pct"] = 100 * utilization
+    figures["utilization_window"] = (100 * (target - 0.02), 100 * (target + growth))
     if not target - 0.02 <= utilization <= target + growth:
         failures.append(f"utilization {100 * utilization:.1f}% outside {100 * target:.0f}% "
                         f"to {100 * (target + growth):.0f}%")
@@ -329,6 +333,10 @@ def main():
     parser.add_argument("level", choices=["kbr_part", "kbr_top"])
     parser.add_argument("def_file")
     parser.add_argument("--block-lef", default=str(ROOT / "build/kbr_part/layout/kbr_part.lef"))
+    parser.add_argument("--utilization-only", action="store_true",
+                        help="check only the utilization, on a placed or routed level")
+    parser.add_argument("--growth", type=float,
+                        help="largest rise of utilization over the floorplan's, as a fraction")
     args = parser.parse_args()
 
     if not Path(args.def_file).is_file():
@@ -341,9 +349,19 @@ def main():
     settings["macro_masters"] = {m for m in sizes if not m.endswith(("_R", "_L", "_SL"))}
     design = read_def(args.def_file)
 
+    if args.growth is not None:
+        settings["checks"]["utilization_growth"] = str(args.growth)
+
     failures = []
     figures = {}
     check_utilization(design, sizes, settings, failures, figures)
+    if args.utilization_only:
+        low, high = figures["utilization_window"]
+        print(f"{args.level}: utilization {figures['utilization_pct']:.1f}% (window {low:.0f}% to {high:.0f}%)")
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        print("FAIL" if failures else "PASS")
+        return 1 if failures else 0
     check_keep_outs(design, sizes, settings, failures)
     check_macros(design, sizes, settings, failures)
     check_pins(design, settings, failures)

@@ -1,0 +1,115 @@
+# ==============================================================================
+# checks.mk: checks across the hierarchy on the routed levels
+# ==============================================================================
+
+# These targets read the routed files as they stand and never rebuild a
+# layout stage, so they have no prerequisite in the layout's rules.
+
+HIER_DIR       := build/hier
+CHECK_THREADS  ?= 4
+CHECK_TIMEOUT  ?= 1800
+
+.PHONY: flat-timing clock-check vt-check utilization-check hier-checks hier-checks-test \
+        spef-kbr_part spef-kbr_top
+
+hier-checks: flat-timing clock-check vt-check utilization-check
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# A SPEF is extracted again whenever its DEF or netlist is newer.
+# $(1) level
+define extract_level
+spef-$(1):
+	@test -f build/$(1)/layout/final.def || { echo "FAIL: no routed $(1) at build/$(1)/layout/final.def"; exit 1; }
+	@if [ ! build/$(1)/layout/final.spef -nt build/$(1)/layout/final.def ] || \
+	    [ ! build/$(1)/layout/final.spef -nt build/$(1)/layout/final.v ] || \
+	    [ scripts/extract_parasitics.tcl -nt build/$(1)/layout/final.spef ]; then \
+	  mkdir -p $(HIER_DIR); echo "extract $(1)"; \
+	  EXTRACT_LEVEL=$(1) EXTRACT_DEF=build/$(1)/layout/final.def EXTRACT_SPEF=build/$(1)/layout/final.spef \
+	  EXTRACT_BLOCK_LEF=build/kbr_part/layout/kbr_part.lef EXTRACT_THREADS=$(CHECK_THREADS) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/extract_parasitics.tcl \
+	    > $(HIER_DIR)/extract_$(1).log 2>&1 || { tail -n 20 $(HIER_DIR)/extract_$(1).log; exit 1; }; \
+	fi
+endef
+
+$(foreach level,kbr_part kbr_top,$(eval $(call extract_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# One corner a session, both modes, all four sessions side by side.
+FLAT_SESSIONS     := func.SS func.FF shift.SS shift.FF
+FLAT_PART_NETLIST ?= build/kbr_part/layout/final.v
+FLAT_TOP_NETLIST  ?= build/kbr_top/layout/final.v
+FLAT_INPUTS        = FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+                     FLAT_PART_SPEF=build/kbr_part/layout/final.spef FLAT_TOP_SPEF=build/kbr_top/layout/final.spef
+
+flat-timing: spef-kbr_part spef-kbr_top
+	@mkdir -p $(HIER_DIR)/flat
+	@rm -f $(HIER_DIR)/flat/* $(HIER_DIR)/flat_timing.rpt
+	@for session in $(FLAT_SESSIONS); do \
+	  ( $(FLAT_INPUTS) FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_REPORT=$(HIER_DIR)/flat/$$session.rpt \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl > $(HIER_DIR)/flat/$$session.log 2>&1; \
+	    echo $$? > $(HIER_DIR)/flat/$$session.status ) & \
+	done; wait
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  status=$$(cat $(HIER_DIR)/flat/$$session.status); \
+	  [ "$$status" = 0 ] || failed=1; \
+	  if [ -f $(HIER_DIR)/flat/$$session.rpt ]; then \
+	    grep '^flat timing' $(HIER_DIR)/flat/$$session.log; \
+	  else \
+	    echo "flat timing $$session: did not run (exit $$status)"; grep -m 3 '^Error' $(HIER_DIR)/flat/$$session.log; \
+	  fi; \
+	done > $(HIER_DIR)/flat_timing.rpt; \
+	for session in $(FLAT_SESSIONS); do \
+	  echo; cat $(HIER_DIR)/flat/$$session.rpt 2>/dev/null || echo "no report of $$session"; \
+	done >> $(HIER_DIR)/flat_timing.rpt; \
+	sed -n '1,4p' $(HIER_DIR)/flat_timing.rpt; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+clock-check: spef-kbr_part spef-kbr_top
+	@mkdir -p $(HIER_DIR)
+	@rm -f $(HIER_DIR)/clock_tree.rpt
+	@$(FLAT_INPUTS) CLOCK_REPORT=$(HIER_DIR)/clock_tree.rpt \
+	 timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_tree_check.tcl > $(HIER_DIR)/clock_tree.log 2>&1; \
+	 status=$$?; \
+	 if [ ! -f $(HIER_DIR)/clock_tree.rpt ]; then grep -m 3 '^Error' $(HIER_DIR)/clock_tree.log; echo "clock tree: did not run (exit $$status)"; exit 1; fi; \
+	 sed -n '5,10p' $(HIER_DIR)/clock_tree.rpt; grep '^FAIL' $(HIER_DIR)/clock_tree.rpt; tail -n 1 $(HIER_DIR)/clock_tree.rpt; exit $$status
+
+# ------------------------------------------------------------------------------
+# Vt mix and utilization
+# ------------------------------------------------------------------------------
+
+vt-check:
+	@mkdir -p $(HIER_DIR)
+	python3 scripts/vt_check.py --report $(HIER_DIR)/vt_check.rpt \
+	  kbr_part=build/kbr_part/layout/final.v kbr_top=build/kbr_top/layout/final.v
+
+utilization-check:
+	@mkdir -p $(HIER_DIR)
+	@rm -f $(HIER_DIR)/utilization.rpt
+	@status=0; \
+	for level in kbr_part kbr_top; do \
+	  python3 scripts/check_floorplan.py --utilization-only $$level build/$$level/layout/final.def \
+	    >> $(HIER_DIR)/utilization.rpt 2>&1 || status=1; \
+	done; \
+	cat $(HIER_DIR)/utilization.rpt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Checks of the checks
+# ------------------------------------------------------------------------------
+
+hier-checks-test:
+	tests/flat_timing_bad.sh
+	tests/clock_tree_bad.sh
+	tests/vt_check_bad.sh
+	tests/utilization_bad.sh

@@ -1,0 +1,212 @@
+# ==============================================================================
+# clock_tree_check.tcl: insertion delay and skew across both levels
+# ==============================================================================
+
+set report_file   $::env(CLOCK_REPORT)
+set core_limit    [expr {[info exists ::env(CLOCK_CORE_LIMIT)] ? $::env(CLOCK_CORE_LIMIT) : 595.0}]
+set control_limit [expr {[info exists ::env(CLOCK_CONTROL_LIMIT)] ? $::env(CLOCK_CONTROL_LIMIT) : 714.0}]
+set skew_limit    [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 100.0}]
+set sdc_file      [file normalize [file join [file dirname [info script]] .. sdc kbr_top.func.sdc]]
+
+set ::env(FLAT_CORNER) SS
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set ::clock_tree_built 1
+lassign [logged [list read_sdc $sdc_file]] result sdc_log
+if {[regexp {Warning|Error} $sdc_log]} {
+    error "$sdc_file does not apply cleanly to the flat design"
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$file_master]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$file_master]
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+
+# Late arrival of the clock's rising edge at a sink, derates included.
+proc late_arrival {pin clock} {
+    sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r \[-\\d.\]+:(\[-\\d.\]+)" $text -> late]} {
+        error "no rising $clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Registers that make a generated clock (the divider) lead on purpose and are
+# no flip-flops of the tree. The register files and SRAMs are macros.
+set generators {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        foreach start [get_fanin -to $source -flat -startpoints_only] {
+            lappend generators [get_full_name [get_cells -of_objects $start]]
+        }
+    }
+}
+
+set sram_masters [list $floorplan(staging_master) $floorplan(flush_master)]
+set arrivals {}
+foreach clock {clk clk_ctrl} {
+    set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+    if {![llength $sinks]} {
+        error "no sink of $clock"
+    }
+    foreach pin $sinks {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$master eq $file_master} {
+            set kind file
+        } elseif {$master in $sram_masters} {
+            set kind sram
+        } elseif {[get_full_name $cell] in $generators} {
+            set kind generator
+        } else {
+            set kind flop
+        }
+        lappend arrivals [list [get_full_name $pin] $clock $kind [late_arrival $pin $clock]]
+    }
+}
+
+proc select {clocks kinds} {
+    return [lsort -real -decreasing -index 3 [lmap entry $::arrivals {
+        if {[lindex $entry 1] ni $clocks || [lindex $entry 2] ni $kinds} continue
+        set entry
+    }]]
+}
+
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+
+set core_sinks    [select clk {flop file sram generator}]
+set control_sinks [select clk_ctrl {flop file sram generator}]
+set flops         [select {clk clk_ctrl} flop]
+set core_worst    [lindex $core_sinks 0 3]
+set control_worst [lindex $control_sinks 0 3]
+set flop_latest   [lindex $flops 0 3]
+set flop_earliest [lindex $flops end 3]
+set skew          [expr {$flop_latest - $flop_earliest}]
+
+set failures {}
+if {$core_worst > $core_limit} {
+    lappend failures [format "clk insertion %.1f ps over %.1f ps" $core_worst $core_limit]
+}
+if {$control_worst > $control_limit} {
+    lappend failures [format "clk_ctrl insertion %.1f ps over %.1f ps" $control_worst $control_limit]
+}
+if {$skew > $skew_limit} {
+    lappend failures [format "flip-flop skew %.1f ps over %.1f ps" $skew $skew_limit]
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [open $report_file.new w]
+puts $report "Clock tree of kbr_top and its partitions, flat, mode func, corner SS"
+puts $report "Late arrivals of the rising edge from the clk port, with propagated clocks, extracted"
+puts $report "parasitics and derates. Skew is the spread of those arrivals over the flip-flops."
+puts $report ""
+puts $report [format "%-44s %8d" "clk sinks" [llength $core_sinks]]
+puts $report [format "%-44s %8d" "clk_ctrl sinks" [llength $control_sinks]]
+puts $report [format "%-44s %8d" "flip-flops in the skew" [llength $flops]]
+puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk insertion, worst sink" $core_worst $core_limit]
+puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk_ctrl insertion, worst sink" $control_worst $control_limit]
+puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "flip-flop skew, both levels" $skew $skew_limit]
+puts $report [format "%-44s %8.1f ps" "flip-flop latest" $flop_latest]
+puts $report [format "%-44s %8.1f ps" "flip-flop earliest" $flop_earliest]
+puts $report ""
+
+# Spread of each instance and of the spine
+puts $report [format "%-20s %8s %10s %10s %10s" "flip-flops" "count" "earliest" "mean" "latest"]
+foreach group [concat $partitions spine] {
+    set values {}
+    foreach entry $flops {
+        set inside [string match "$group/*" [lindex $entry 0]]
+        if {($group eq "spine" && ![regexp {^u_part\d+/} [lindex $entry 0]]) || ($group ne "spine" && $inside)} {
+            lappend values [lindex $entry 3]
+        }
+    }
+    if {[llength $values]} {
+        puts $report [format "%-20s %8d %10.1f %10.1f %10.1f" $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+puts $report ""
+
+# The register files' clock pins count under the clk limit above. They are
+# taken early on purpose and held to their own offset budget, so they are
+# left out of the flip-flop skew, as is the divider.
+set files [select clk file]
+puts $report "Register file clock pins are held to their own early-offset budget against"
+puts $report "the mean arrival at their lane's flip-flops, and are excluded from the"
+puts $report "flip-flop skew. Their insertion counts under the clk limit."
+puts $report [format "%-44s %8d" "register file clock pins" [llength $files]]
+if {[llength $files]} {
+    puts $report [format "%-44s %8.1f ps" "register file insertion, latest" [lindex $files 0 3]]
+    puts $report [format "%-44s %8.1f ps" "register file insertion, earliest" [lindex $files end 3]]
+    set offsets {}
+    foreach instance $partitions {
+        foreach lane [lsort -unique [lmap entry $files {
+            if {![regexp "^$instance/.*u_lane(\\d+)/" [lindex $entry 0] -> lane]} continue
+            set lane
+        }]] {
+            set pattern "$instance/*u_lane$lane/*"
+            set lane_files {}
+            set lane_flops {}
+            foreach entry [concat $files $flops] {
+                if {[string match $pattern [lindex $entry 0]]} {
+                    if {[lindex $entry 2] eq "file"} {
+                        lappend lane_files [lindex $entry 3]
+                    } else {
+                        lappend lane_flops [lindex $entry 3]
+                    }
+                }
+            }
+            if {[llength $lane_flops]} {
+                lappend offsets [expr {[mean $lane_flops] - [mean $lane_files]}]
+            }
+        }
+    }
+    if {[llength $offsets]} {
+        puts $report [format "%-44s %8.1f to %.1f ps" "register file offset over the lanes" \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+foreach entry [select clk generator] {
+    puts $report [format "%-44s %8.1f ps" "clock generator [lindex $entry 0]" [lindex $entry 3]]
+}
+puts $report ""
+
+foreach {title entries} [list "Ten latest clk sinks" [lrange $core_sinks 0 9] \
+                             "Ten latest clk_ctrl sinks" [lrange $control_sinks 0 9] \
+                             "Ten latest flip-flops" [lrange $flops 0 9] \
+                             "Ten earliest flip-flops" [lreverse [lrange $flops end-9 end]]] {
+    puts $report $title
+    foreach entry $entries {
+        lassign $entry pin clock kind arrival
+        puts $report [format "  %8.1f ps  %-9s %-8s %s" $arrival $clock $kind $pin]
+    }
+    puts $report ""
+}
+
+foreach failure $failures {
+    puts $report "FAIL: $failure"
+}
+puts $report [expr {[llength $failures] ? "FAIL" : "PASS"}]
+close $report
+check_inputs_unchanged
+file rename -force $report_file.new $report_file
+
+puts [format "clock tree: clk %.1f ps, clk_ctrl %.1f ps, skew %.1f ps: %s" \
+    $core_worst $control_worst $skew [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+if {[llength $failures]} {
+    exit 1
+}
