@@ -219,6 +219,45 @@ verif-test:
 include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views chip integration takes: the top's GDS with its partitions merged
+# in, LEF and a timing view for each corner, the routed netlist, its
+# parasitics and constraints, and the partition's abstract and timing views.
+VIEW_FILES := $(TOP_VIEWS)/kbr_top.gds $(TOP_VIEWS)/kbr_top.lef \
+              $(TOP_VIEWS)/kbr_top_ss.lib $(TOP_VIEWS)/kbr_top_tt.lib $(TOP_VIEWS)/kbr_top_ff.lib \
+              $(TOP_VIEWS)/kbr_top.v $(TOP_VIEWS)/kbr_top.spef \
+              $(TOP_VIEWS)/kbr_top.func.sdc $(TOP_VIEWS)/kbr_top.shift.sdc \
+              $(TOP_VIEWS)/kbr_part.lef $(TOP_VIEWS)/kbr_part_ss.lib $(TOP_VIEWS)/kbr_part_tt.lib \
+              $(TOP_VIEWS)/kbr_part_ff.lib $(TOP_VIEWS)/kbr_part.v $(TOP_VIEWS)/kbr_part.spef
+
+.PHONY: views
+views: $(VIEW_FILES)
+	sha256sum $(VIEW_FILES) > $(TOP_VIEWS)/SHA256SUMS
+
+$(TOP_VIEWS)/kbr_top.gds: build/kbr_top/layout/final.gds
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_top.v: build/kbr_top/layout/final.v
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_top.spef: spef-kbr_top
+	mkdir -p $(@D) && cp build/kbr_top/layout/final.spef $@
+$(TOP_VIEWS)/kbr_top.%.sdc: sdc/kbr_top.%.sdc
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part.lef: $(LAYOUT_BLOCK_LEF)
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part_ss.lib: $(LAYOUT_BLOCK_LIB)
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part_tt.lib: $(LAYOUT_BLOCK_LIB_TT)
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part_ff.lib: $(LAYOUT_BLOCK_LIB_FF)
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part.v: build/kbr_part/layout/final.v
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part.spef: spef-kbr_part
+	mkdir -p $(@D) && cp build/kbr_part/layout/final.spef $@
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

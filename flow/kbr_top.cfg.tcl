@@ -16,6 +16,9 @@ set level_cfg(macro_libs,SS) $level_cfg(macro_libs)
 if {[info exists ::env(LAYOUT_BLOCK_LIB_FF)]} {
     set level_cfg(macro_libs,FF) [lreplace $level_cfg(macro_libs) end end $::env(LAYOUT_BLOCK_LIB_FF)]
 }
+if {[info exists ::env(LAYOUT_BLOCK_LIB_TT)]} {
+    set level_cfg(macro_libs,TT) [lreplace $level_cfg(macro_libs) end end $::env(LAYOUT_BLOCK_LIB_TT)]
+}
 
 # ------------------------------------------------------------------------------
 # Floorplan

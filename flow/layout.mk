@@ -11,6 +11,7 @@ LAYOUT_SDC_kbr_part     ?= sdc/kbr_part.func.sdc
 LAYOUT_SDC_kbr_top      ?= sdc/kbr_top.func.sdc
 
 LAYOUT_VIEW_SDC_kbr_part ?= build/sdc/kbr_part.func.views.sdc
+LAYOUT_VIEW_SDC_kbr_top  ?= build/sdc/kbr_top.func.views.sdc
 
 LAYOUT_BLOCK_LEF    := build/kbr_part/layout/kbr_part.lef
 LAYOUT_BLOCK_LIB    := build/kbr_part/layout/kbr_part.lib
@@ -175,6 +176,42 @@ $(LAYOUT_BLOCK_LIB_TT): build/kbr_part/layout/abstract.inputs
 	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=TT LAYOUT_VIEW_LIB=$@ \
 	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_TT.log 2>&1 \
 	 || { tail -n 20 build/kbr_part/layout/abstract_TT.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Top abstract
+# ------------------------------------------------------------------------------
+
+# The hand-off views of the top: its LEF and one timing view for each corner,
+# each in a session of its own, with the partition's view of that corner.
+TOP_VIEWS := build/kbr_top/views
+
+build/kbr_top/layout/abstract.inputs: $(LAYOUT_COMMON) flow/kbr_top.cfg.tcl flow/abstract.tcl \
+		$(TOP_LAYOUT)/10_finish.odb $(LAYOUT_VIEW_SDC_kbr_top) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF) \
+		$(LAYOUT_BLOCK_LIB_TT) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_VIEWS)/kbr_top.lef $(TOP_VIEWS)/kbr_top_ss.lib &: build/kbr_top/layout/abstract.inputs
+	$(call top_abstract,SS,LAYOUT_VIEW_LEF=$(TOP_VIEWS)/kbr_top.lef LAYOUT_VIEW_LIB=$(TOP_VIEWS)/kbr_top_ss.lib)
+
+$(TOP_VIEWS)/kbr_top_ff.lib: build/kbr_top/layout/abstract.inputs
+	$(call top_abstract,FF,LAYOUT_VIEW_LIB=$@)
+
+$(TOP_VIEWS)/kbr_top_tt.lib: build/kbr_top/layout/abstract.inputs
+	$(call top_abstract,TT,LAYOUT_VIEW_LIB=$@)
+
+# $(call top_abstract,CORNER,VIEW_VARIABLES)
+define top_abstract
+$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+@mkdir -p $(TOP_VIEWS)
+@echo "layout kbr_top: abstract.tcl, $1"
+@LAYOUT_LEVEL=kbr_top LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+ LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_top) LAYOUT_CORNER=$1 $2 \
+ LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) \
+ LAYOUT_BLOCK_LIB_FF=$(LAYOUT_BLOCK_LIB_FF) LAYOUT_BLOCK_LIB_TT=$(LAYOUT_BLOCK_LIB_TT) \
+ $(PNR) -exit flow/abstract.tcl > $(TOP_LAYOUT)/abstract_$1.log 2>&1 \
+ || { tail -n 20 $(TOP_LAYOUT)/abstract_$1.log; exit 1; }
+endef
 
 # ------------------------------------------------------------------------------
 # Pictures and checks

@@ -1,0 +1,14 @@
+name,figure,value
+kbr_part,bench_updates_per_cycle,16
+kbr_part,cell_area_um2,7218.81
+kbr_part,core_area_um2,19481.7
+kbr_part,die_area_um2,20093.8
+kbr_part,excepted_endpoints,0
+kbr_part,exceptions,1
+kbr_part,hold_slack_ns,0.006025
+kbr_part,period_ns,0.938
+kbr_part,power_mw,195.203
+kbr_part,setup_slack_ns,0.032794
+kbr_part,synth_cells,38491
+kbr_part,timed_endpoints,46374
+kbr_part,wire_length_um,336656
