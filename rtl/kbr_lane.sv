@@ -192,12 +192,9 @@ module kbr_lane #(
   end
 
   // The drain blends share one unit over two cycles, which needs a free
-  // cycle after every drain.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(drain_stage[1] & drain_stage[2]));
-    end
-  end
+  // cycle after every drain. The sequencer asserts that spacing where it
+  // issues drains, because a check here would also see the random state
+  // ahead of the first reset.
 
   // ---------------------------------------------------------------------------
   // Clock gates

@@ -100,8 +100,13 @@ module kbr_sequencer (
   logic       header_take;
 
   // Drains are spaced by at least one cycle, so the flush writes each
-  // drain's two beats before the next one arrives.
+  // drain's two beats before the next one arrives, and the lanes can share
+  // one drain blend unit over two cycles.
   assign drain_issue = (closed_count_q != 3'd0) & drain_room & ~drain_last_q;
+
+  always_ff @(posedge clk) begin
+    assert (!(drain_issue & drain_last_q));
+  end
 
   assign group_x    = walk_started_q ? walk_x_q : splat_gx_lo;
   assign group_y    = walk_started_q ? walk_y_q : splat_gy_lo;

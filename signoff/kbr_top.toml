@@ -66,5 +66,5 @@ reason = "scan chains are stitched by location after the first global placement"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ctrl_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain"
+modes  = ["func", "shift"]
+reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain; in shift the synchronizers are bypassed and the tester holds both resets high"
