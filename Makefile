@@ -264,7 +264,7 @@ $(TOP_VIEWS)/kbr_part.spef: spef-kbr_part
 .PHONY: bench mutants early early-part early-top signoff signoff-part signoff-top
 
 bench:
-	signoff run signoff/kbr_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/kbr_top.bench
+	signoff run signoff/kbr_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/kbr_top.bench
 
 mutants:
 	signoff run signoff/kbr_top.toml --only mutants -j $(JOBS) --out build/signoff/kbr_top.mutants
@@ -278,13 +278,18 @@ early-part: $(PART_PLACED)
 early-top: $(TOP_NETLIST) abstract-kbr_part
 	signoff run signoff/kbr_top.toml --early $(TOP_NETLIST) -j $(JOBS)
 
-signoff: signoff-part signoff-top
+# The whole sign-off of each level, one after the other, then the project's
+# own checks of what the command does not judge, and the hand-off views.
+signoff: signoff-part signoff-top signoff-scripts views
 
-signoff-part: $(PART_FINAL)
+signoff-part: finish-kbr_part abstract-kbr_part
 	signoff run signoff/kbr_part.toml -j $(JOBS)
 
-signoff-top: signoff-part $(TOP_FINAL)
+signoff-top: signoff-part finish-kbr_top
 	signoff run signoff/kbr_top.toml -j $(JOBS)
+
+.PHONY: signoff-scripts
+signoff-scripts: four-state scan-sim hier-checks
 
 # ------------------------------------------------------------------------------
 # Continuous integration

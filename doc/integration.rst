@@ -17,24 +17,26 @@ Views
 =====
 
 The views of a revision are built by ``make views`` from a clean checkout and
-written to ``build/kbr_top/views/``. The ECO revision's views are built by
-``make views-eco`` into ``build/kbr_top/eco/views/``. The files are listed
-in the following table.
+written to ``build/kbr_top/views/`` with their checksums. The ECO revision
+is not built yet. The files are listed in the following table.
 
 ================  =================================  ==========================================
 View              File                               Notes
 ================  =================================  ==========================================
 GDS               ``kbr_top.gds``                    partitions merged in
-LEF               ``kbr_top.lef``                    abstract with pins, blockages on M1 to M7
+LEF               ``kbr_top.lef``                    abstract with pins, blockages to M7
 Liberty           ``kbr_top_ss.lib``,                SS 0.63 V 100 C, TT 0.70 V, FF 0.77 V
                   ``kbr_top_tt.lib``,
                   ``kbr_top_ff.lib``
-Netlist           ``kbr_top.v``                      routed, with ``kbr_part``
-SPEF              ``kbr_top_ss.spef``,               one for each corner
-                  ``kbr_top_tt.spef``,
-                  ``kbr_top_ff.spef``
+Netlist           ``kbr_top.v``                      routed, with ``kbr_part`` as a cell
+SPEF              ``kbr_top.spef``                   the kit has one set of RC rules
 SDC               ``kbr_top.func.sdc``,              modes ``func`` and ``shift``
                   ``kbr_top.shift.sdc``
+Partition         ``kbr_part.lef``, ``kbr_part.v``,  for flat timing of the whole block
+                  ``kbr_part.spef``,
+                  ``kbr_part_ss.lib``,
+                  ``kbr_part_tt.lib``,
+                  ``kbr_part_ff.lib``
 ================  =================================  ==========================================
 
 The SRAMs inside the block have one timing model for all corners, so
@@ -47,7 +49,10 @@ The clock ``clk`` enters at the south-west corner of the block, where the
 GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
-other raster units are balanced to these figures.
+other raster units are balanced to these figures. In the flat clock check of
+the layout at commit f51a7dc, at SS, the insertion delay is 465.3 ps at the
+latest ``clk`` sink and 443.6 ps at the latest control clock sink, and the
+skew over the 41,526 flip-flops of both levels is 41.7 ps.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -85,9 +90,9 @@ Ports                                                         Edge
 ``clk``, ``clk_ctrl_phase``, ``core_rst_n``, ``ctrl_rst_n``   south-west corner, on M7
 ============================================================  ===============================
 
-The outline is 325.08 by 329.94 um (placement run of 2026-12-22 22:42) and
-becomes fixed at RTL freeze. Signals are routed on M1 to M7. M8 and M9 carry
-only power.
+The outline is 328.43 by 330.48 um in the floorplan of the layout at commit
+f51a7dc and becomes fixed at RTL freeze. Signals are routed on M1 to M7. M8
+and M9 carry only power.
 
 Power
 =====

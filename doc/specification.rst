@@ -174,12 +174,12 @@ The phase path has three registers. A port register at the south-west
 corner, clocked on the core tree at its mean arrival, captures
 ``clk_ctrl_phase``. A retiming register beside the divider passes it on, and
 the divider register, which has no reset, takes the retiming register's
-output. Only the divider sits on an early tap of the core tree (section 7.3).
-The long route from the corner to the divider at the north end of the spine
-thus has a full core cycle, and only the short hop into the divider loses the
-divider's lead. Two registers ahead of the divider keep the parity, so
-``clk_ctrl`` rises at the core edges at which ``clk_ctrl_phase`` is sampled
-high.
+output. Only the divider sits on an early tap of the core tree (section 7.3),
+and the retiming register stands beside it. The route from the corner to the
+retiming register thus has a full core cycle, and only the short hop into
+the divider loses the divider's lead. Two registers ahead of the divider keep
+the parity, so ``clk_ctrl`` rises at the core edges at which
+``clk_ctrl_phase`` is sampled high.
 
 Modes
 -----
@@ -259,7 +259,7 @@ scripts and the sign-off limits use them.
 Instance                  Module                 Placement
 ========================  =====================  ================================================
 ``kbr_top``               ``kbr_top``            die
-``u_clock_reset``         ``kbr_clock_reset``    spine, divider at the north end
+``u_clock_reset``         ``kbr_clock_reset``    spine, divider beside the trunk
 ``u_csr``                 ``kbr_csr``            spine, north end
 ``u_ingest``              ``kbr_ingest``         spine, north end with the staging SRAMs
 ``u_setup``               ``kbr_setup``          spine, around the centre
@@ -326,37 +326,43 @@ partition holds lane 0, column 0, lanes 1 and 2, column 1 and lane 3, so
 each lane's logic lies beside its own five files. From south to north a
 stack holds ``slot0``, ``slot1``, a crossing gap, ``slot2``, ``slot3`` and
 ``accum``, which puts the accumulator nearest the drain outputs at the north
-end. The files block M1 to M4, so east-west wires cross the columns only in
-the crossing gap of 4.32 um, in the south band of 2.16 um and in the north
-band of 10.8 um. The north band carries the broadcast bundle west to the
+end. The files stand on a pitch of 28.08 um, their height and 0.072 um of
+spacing rounded up to the M4 track pitch of 0.048 um, because the router
+finds no access to a macro's M4 pin that lies between tracks. The files
+block M1 to M4, so east-west wires cross the columns only in the crossing
+gap of 4.32 um, in the south band of 2.16 um and in the north band of
+10.8 um. The north band carries the broadcast bundle west to the
 lanes and the drain outputs back, and holds the edge registers.
 
 The column sets the height and the utilization sets the width. The outline
-is derived in the following table, from the partition's placement run of
-2026-12-22 22:29.
+is derived in the following table, from the floorplan of the layout at
+commit f51a7dc.
 
 =====================================  ===================  ==========================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==========================================
 Register file                          8.36 x 28.0 um       234.08 um2
 Macro area                             4,681.6 um2          20 files
-Standard cell area                     5,757.1 um2          synthesized netlist of that run
-File column height                     144.32 um            5 x 28.0 + 4.32 crossing gap
-Core height                            157.41 um            10.8 + 144.32 + 2.16, rounded up to 583
-                                                            rows of 0.27 um
-Core width from area                   122.81 um            (4,681.6 + 5,757.1) / 54% / 157.41
+Standard cell area                     5,830.4 um2          synthesized netlist of that layout
+File pitch                             28.08 um             28.0 + 0.072, rounded up to the M4 pitch
+                                                            of 0.048 um
+File column height                     144.72 um            5 x 28.08 + 4.32 crossing gap
+Core height                            157.68 um            10.8 + 144.72 + 2.16, exactly 584 rows
+                                                            of 0.27 um
+Core width from area                   123.46 um            (4,681.6 + 5,830.4) / 54% / 157.68
 Core width for the lanes               97.44 um             4 x (8.36 + 16.0 of lane logic at least)
-Core width                             122.90 um            the larger, rounded up to a pair of
+Core width                             123.55 um            the larger, rounded up to a pair of
                                                             0.054 um sites
-Logic width per lane                   22.37 um             (122.90 - 4 x 8.36) / 4
-Outline                                125.06 x 159.57 um   core plus a margin of 1.08 um
-Utilization at floorplan               54.0%                10,438.7 / (122.90 x 157.41)
+Logic width per lane                   22.53 um             (123.55 - 4 x 8.36) / 4
+Outline                                125.71 x 159.84 um   core plus a margin of 1.08 um
+Utilization at floorplan               54.0%                10,512.0 / (123.55 x 157.68)
 =====================================  ===================  ==========================================
 
 Utilization is the area of the standard cells and macros of one level over
 that level's core area. When synthesis changes the cell area, the width is
-recomputed from the same rule with the height kept. The outline becomes a
-limit at RTL freeze.
+recomputed from the same rule with the height kept. In the same layout the
+utilization is 59.1% after placement, with buffers and tap cells, and 61.6%
+after routing. The outline becomes a limit at RTL freeze.
 
 Partition pins
 --------------
@@ -365,14 +371,20 @@ All signal pins and the clock pin lie on the spine-facing edge (the east edge
 of the R0 master), in the quarter of that edge nearest the die centre. The
 partition has 293 pins. On M4 at alternate tracks (0.096 um) they need
 28.1 um, which with a gap of 1.08 um at the corner fits in the quarter of the
-159.57 um edge (39.9 um). In the placement run of 2026-12-22 22:29 they run
-from y 157.41 down to 129.38 um. The pins run southward from the north-east
-corner: the ``bc_*`` bundle first, ordered bit by bit for a matched route,
-then ``clk`` and ``rst``, ``dr_*`` and the scan ports. The four orientations
+159.84 um edge (39.96 um). In the floorplan of the layout at commit f51a7dc
+they run from y 157.68 down to 129.65 um. The pins run southward from the
+north-east corner: the ``bc_*`` bundle first, ordered bit by bit, then
+``clk`` and ``rst``, ``dr_*`` and the scan ports. The four orientations
 bring the pins of all four partitions to the centre of the spine, so the four
-bundles have equal length. The broadcast is routed as a matched bus, bit by
-bit, to keep each bundle even ("Semi-Detailed Bus Routing with Variation
-Reduction", section "Why Bus Routing").
+bundles are of about equal length.
+
+The design calls for the broadcast to be routed as a matched bus, bit by bit,
+to keep each bundle even ("Semi-Detailed Bus Routing with Variation
+Reduction", section "Why Bus Routing"). This is open. The flow has no length
+matching for a bus, and in the routed top of the layout at commit f51a7dc
+the routed lengths per net of the four bundles spread by 21.3, 22.4, 12.4
+and 15.5 um, with mean lengths of 14.1 to 14.8 um (run record "Top from
+placement to GDS", section Open).
 
 Top
 ---
@@ -392,7 +404,7 @@ the ingest logic on both sides. The flush SRAMs stand one above the other on
 the east side of its south end, 8.1 um above the south edge, in R0 with
 their pins facing west across the flush logic. Their column is 33.25 um wide
 and 93.6 um tall and ends about 63 um below the die centre, which leaves a
-band of about 133 um between the two SRAM groups for the setup, the
+band of about 134 um between the two SRAM groups for the setup, the
 sequencer and the broadcast banks. All channels are 10.8 um wide, within
 the 12 um limit. The partitions with the channels around them are their
 halos and are left out of the top's core area, which is the spine alone.
@@ -401,34 +413,35 @@ The spine's width is the larger of two terms. The area term gives 52% over
 the die height and is rounded down, so the utilization at floorplan is never
 below 52%. The geometric term is the widest SRAM row with the logic that its
 pins face. The top's outline is derived in the following table, from the
-placement run of 2026-12-22 22:42.
+floorplan of the layout at commit f51a7dc.
 
 =====================================  ===================  ==========================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==========================================
-Partition outline                      125.06 x 159.57 um   section 6.1
-Half height                            164.97 um            159.57 + 10.8 / 2
-Die height                             329.94 um            2 x 164.97
+Partition outline                      125.71 x 159.84 um   section 6.1
+Half height                            165.24 um            159.84 + 10.8 / 2
+Die height                             330.48 um            2 x 165.24
 Spine macro area                       5,921.2 um2          2 x 1,404.5 (staging) + 2 x 1,556.1
                                                             (flush)
-Spine standard cell area               3,236.1 um2          synthesized netlist of that run
-Spine core area at 52%                 17,610 um2           (5,921.2 + 3,236.1) / 52%
-Spine width from area                  53.37 um             17,610 / 329.94
+Spine standard cell area               3,607.6 um2          synthesized netlist of that layout
+Spine core area at 52%                 18,325 um2           (5,921.2 + 3,607.6) / 52%
+Spine width from area                  55.45 um             18,325 / 330.48
 Spine width for the staging row        49.64 um             2 x (16.72 + 8.1 of ingest logic)
 Spine width for the flush column       44.05 um             33.25 + 10.8 of flush logic
-Spine width                            53.35 um             area term, rounded down to a pair of
+Spine width                            55.40 um             area term, rounded down to a pair of
                                                             0.054 um sites
-Spine core area                        17,603 um2           53.35 x 329.94
-Utilization at floorplan               52.0%                9,157.3 / 17,603
-Die width                              325.08 um            2 x 125.06 + 2 x 10.8 + 53.35
-Die area                               107,257 um2          325.08 x 329.94
+Spine core area                        18,310 um2           55.40 x 330.48
+Utilization at floorplan               52.0%                9,528.8 / 18,310
+Die width                              328.43 um            2 x 125.71 + 2 x 10.8 + 55.40
+Die area                               108,539 um2          328.43 x 330.48
 =====================================  ===================  ==========================================
 
-The logic band beside the flush column is 20.1 um wide. The area term sets
+The logic band beside the flush column is 22.1 um wide. The area term sets
 the width while the spine's standard cell area stays above about 2,600 um2,
 below which the staging row sets it and the utilization falls below 52%. In
-the same run the placed utilization, with buffers and tap cells, is 56.1%.
-The macros are placed and oriented by query in the floorplan script.
+the same layout the utilization, with buffers and tap cells, is 56.3% after
+placement and 59.3% after routing. The macros are placed and oriented by
+query in the floorplan script.
 
 Top pins
 --------
@@ -455,29 +468,40 @@ Insertion and skew
 ------------------
 
 The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
-from the corner to the die centre (about 328 um), where it branches to the
+from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
-table, at SS.
+table, at SS, with the figures measured on the layout at commit f51a7dc.
 
-===============================================================  ==========  ==========
-Quantity                                                         Value       Kind
-===============================================================  ==========  ==========
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit
-Skew over every flip-flop of both levels                         100 ps      limit
-``clk`` port to the four partition clock pins                    330 ps      target
-Partition clock pin to its flip-flops                            220 ps      target
-Margin                                                           45 ps       target
-Spread of flip-flops inside one partition                        60 ps       target
-Spread of the four partition clock pins                          10 ps       target
-Spine flip-flops, control flip-flops included, outside the       30 ps       target
+===============================================================  ==========  ==========  ==========  ==================
+Quantity                                                         Value       Kind        Measured    Measured by
+===============================================================  ==========  ==========  ==========  ==================
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       465.3 ps    flat clock check
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       443.6 ps    flat clock check
+Skew over every flip-flop of both levels                         100 ps      limit       41.7 ps     flat clock check
+``clk`` port to the four partition clock pins                    330 ps      target      236.6 ps    top, clock tree
+                                                                                                     stage
+Partition clock pin to its flip-flops                            220 ps      target      260.0 ps    partition, clock
+                                                                                                     tree stage
+Margin                                                           45 ps       target      129.7 ps    flat clock check
+Spread of flip-flops inside one partition                        60 ps       target      29.4 ps     flat clock check
+Spread of the four partition clock pins                          10 ps       target      1.1 ps      top, clock tree
+                                                                                                     stage
+Spine flip-flops, control flip-flops included, outside the       30 ps       target      9.4 ps      flat clock check
 partitions' spread
-===============================================================  ==========  ==========
+===============================================================  ==========  ==========  ==========  ==================
 
 The partitions' flip-flops of all four instances thus lie within 70 ps of
 each other, and the spine is balanced to that window within the rest of the
-100 ps. The insertion delay of the register files counts under 595 ps as
+100 ps. The flat clock check reads the late arrivals from the ``clk`` port
+over all 41,526 flip-flops of both levels, after extraction and with
+derates. The partitions' flip-flops arrive between 423.5 and 455.9 ps and
+the spine's between 438.9 and 465.3 ps, and the margin is what remains of
+the 595 ps limit. The clock tree stages of the flow report mean arrivals
+from placement parasitics, before extraction, and read higher than the flat
+check. At those stages the partition's own tree misses its 220 ps target by
+about 40 ps, and the trunk, 93 ps under its 330 ps target, makes up for it.
+The insertion delay of the register files counts under 595 ps as
 well, but their clock pins are not flip-flops and are held to a separate
 budget (section 7.2).
 
@@ -487,16 +511,18 @@ Register files
 The register files need 50 ps of hold at all corners. Their clock pins are
 taken from an earlier tap of the lane's clock tree instead of slowing their
 input paths with delay cells. The offset is defined against the mean arrival
-at the lane's flip-flops and has the budget given in the following table.
+at the lane's flip-flops. Its budget is given in the following table, with
+the offsets measured at the partition's clock tree stage of the layout at
+commit f51a7dc.
 
-==========================================================  ==============
-Quantity                                                    Value
-==========================================================  ==============
-Offset at FF, at least                                      45 ps
-Offset at SS                                                75 to 100 ps
-Setup budget of paths into the files' write pins            period less
+==========================================================  ==============  ==============
+Quantity                                                    Value           Measured
+==========================================================  ==============  ==============
+Offset at FF, at least                                      45 ps           35.3 ps
+Offset at SS                                                75 to 100 ps    56.6 ps
+Setup budget of paths into the files' write pins            period less     not reported
                                                             100 ps
-==========================================================  ==============
+==========================================================  ==============  ==============
 
 The lower bound comes from the hold time, the 8 ps hold uncertainty and the
 shortest clock-to-output and route of the lane registers that launch into
@@ -505,16 +531,30 @@ the files (about 13 ps at FF, estimate). The tree's delays at SS are about
 at SS. The upper bound protects the write side, which loses the offset from
 its cycle. The read side gains it. Hold into the files is checked at FF.
 
+The layout misses this budget at both corners. The flat clock check of the
+same layout reads offsets of 56.8 to 67.7 ps at SS over the lanes. Hold into
+the files is met by hold repair instead, and the whole sign-off of the
+partition at commit f51a7dc reads +6.0 ps of hold slack at FF over every
+endpoint.
+
 Control clock
 -------------
 
-The divider sits at the north end of the spine beside the control unit, on a
-tap of the core tree about 135 ps (estimate) ahead of the mean arrival at the
-core flip-flops. That lead covers the divider's clock-to-output,
-``u_divider_buffer``, ``u_clock_mux`` and the control tree, so the control
-flip-flops land inside the skew window of the core flip-flops and well under
-714 ps. Because the divider samples no port, it is free of the limit on the
-clock arrival at port registers.
+The clock tree stage places the divider, its retiming register,
+``u_divider_buffer`` and ``u_clock_mux`` beside the trunk's second buffer,
+whose output is the divider's tap of the core tree. In the layout at commit
+f51a7dc that buffer stands in the spine about 83 um above the south edge.
+The tap is well ahead of the mean arrival at the core flip-flops. That lead
+covers the divider's clock-to-output, ``u_divider_buffer``, ``u_clock_mux``
+and the control tree up to ``u_csr`` at the north end of the spine, so the
+control flip-flops land inside the skew window of the core flip-flops and
+well under 714 ps. Because the divider samples no port, it is free of the
+limit on the clock arrival at port registers.
+
+In the flat clock check of the layout at commit f51a7dc the divider's clock
+pin arrives at 132.4 ps, about 310 ps ahead of the mean arrival at the core
+flip-flops (441 ps). The control flip-flops arrive at 443.6 ps at the latest,
+inside the core flip-flops' window of 423.5 to 465.3 ps.
 
 Power grid and IR drop
 ======================
@@ -578,8 +618,9 @@ across a channel of at most 12 um. The partition is one master, so its port
 budgets must hold for all four instances. They are set at ``u_part3``, the
 instance farthest from the clock corner, where the clock paths are longest
 and the on-chip variation on them is largest. The parts of an input crossing
-at SS are estimated in the following table. The first placed run replaces the
-estimates.
+at SS are estimated in the following table. The routed layout has not
+replaced these estimates part by part. The flat timing of the layout at
+commit f51a7dc covers the crossings as a whole.
 
 ================================================================  =========  ===========
 Part                                                              Side       Estimate

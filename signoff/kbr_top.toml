@@ -68,3 +68,54 @@ scheme = "reset"
 from   = ["core_rst_n", "ctrl_rst_n"]
 modes  = ["func", "shift"]
 reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain; in shift the synchronizers are bypassed and the tester holds both resets high"
+
+# ------------------------------------------------------------------------------
+# Ports the specification ignores
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "s_axil_araddr[0]",
+    "s_axil_araddr[1]",
+    "s_axil_awaddr[0]",
+    "s_axil_awaddr[1]",
+    "s_axil_arprot",
+    "s_axil_awprot",
+    "s_axil_wdata[2]",
+    "s_axil_wdata[3]",
+    "s_axil_wdata[4]",
+    "s_axil_wdata[5]",
+    "s_axil_wdata[6]",
+    "s_axil_wdata[7]",
+    "s_axil_wdata[8]",
+    "s_axil_wdata[9]",
+    "s_axil_wdata[10]",
+    "s_axil_wdata[11]",
+    "s_axil_wdata[12]",
+    "s_axil_wdata[13]",
+    "s_axil_wdata[14]",
+    "s_axil_wdata[15]",
+    "s_axil_wdata[16]",
+    "s_axil_wdata[17]",
+    "s_axil_wdata[18]",
+    "s_axil_wdata[19]",
+    "s_axil_wdata[20]",
+    "s_axil_wdata[21]",
+    "s_axil_wdata[22]",
+    "s_axil_wdata[23]",
+    "s_axil_wdata[24]",
+    "s_axil_wdata[25]",
+    "s_axil_wdata[26]",
+    "s_axil_wdata[27]",
+    "s_axil_wdata[28]",
+    "s_axil_wdata[29]",
+    "s_axil_wdata[30]",
+    "s_axil_wdata[31]",
+    "s_axil_wstrb[1]",
+    "s_axil_wstrb[2]",
+    "s_axil_wstrb[3]",
+    "s_splat_tdata[126]",
+    "s_splat_tdata[127]",
+]
+reason = "the interface specification ignores the AXI4-Lite protection and byte-offset bits and the reserved bits 127:126 of a splat record, and every writable control field lies in bits 1:0, so the upper write data and byte enables are not read"

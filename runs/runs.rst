@@ -1,0 +1,150 @@
+==============================================================================
+Runs of jalousie-kbr
+==============================================================================
+
+.. sectnum::
+
+Table of runs
+=============
+
+Every run of the layout flow and of the sign-off command that moved a
+figure is listed in the following table, in order. Slack and TNS are at SS
+unless stated, in ps and ns. Area is the standard-cell area of the level
+without macros, in um2. A dash stands for a figure the run does not give.
+Runs that decided something have a record of their own, named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 8 8 10 10 8 10 16
+
+   * - No.
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - kbr_part
+     - detailed placement
+     - -52.6
+     - -2.13
+     - --
+     - --
+     - --
+     - 6,650.8
+     - first-placement
+   * - 2
+     - kbr_top
+     - detailed placement
+     - -123
+     - -6.96
+     - --
+     - --
+     - --
+     - --
+     - first-placement
+   * - 3
+     - kbr_top
+     - detailed placement, stacked flush SRAMs
+     - -98
+     - -5.30
+     - --
+     - 40 tracks, scratch route
+     - --
+     - 3,844.8
+     - first-placement
+   * - 4
+     - kbr_top
+     - sign-off bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench-first
+   * - 5
+     - kbr_top
+     - detailed placement, issue stage
+     - -79
+     - -1.01
+     - --
+     - --
+     - --
+     - --
+     - retiming
+   * - 6
+     - kbr_top
+     - detailed placement, round 2
+     - -17.3
+     - -0.12
+     - --
+     - --
+     - --
+     - --
+     - retiming
+   * - 7
+     - kbr_part
+     - detailed placement, colour products registered
+     - -34
+     - -0.51
+     - --
+     - --
+     - --
+     - --
+     - retiming
+   * - 8
+     - kbr_part
+     - detailed placement, 40 ps synthesis margin
+     - -33
+     - -0.32
+     - --
+     - --
+     - --
+     - 6,725.2
+     - retiming
+   * - 9
+     - kbr_part
+     - routed, GDS, views
+     - +25.4
+     - 0
+     - +39.3 SS, +13.1 FF
+     - 3 edges, free tracks
+     - 0
+     - --
+     - partition-route
+   * - 10
+     - kbr_part
+     - whole sign-off
+     - +32.9
+     - 0
+     - +11.3
+     - --
+     - 0 judged
+     - 7,203.4
+     - partition-signoff
+   * - 11
+     - kbr_part
+     - routed, M5 pitch 2.7 um
+     - +26.9
+     - 0
+     - +37.0 SS, +11.1 FF
+     - --
+     - 0
+     - --
+     - partition-signoff
+   * - 12
+     - kbr_top
+     - routed, GDS
+     - -69.3
+     - -1.32
+     - +35.2 SS, +9.9 FF
+     - 33 edges, free tracks
+     - 0
+     - --
+     - top-route
