@@ -148,3 +148,33 @@ column.
      - 0
      - --
      - top-route
+   * - 13
+     - kbr_top
+     - routed, setup split, reset constraints
+     - +13.0
+     - 0
+     - +28.2 SS, +16.4 FF
+     - 8 edges, free tracks
+     - 0
+     - 4,274.9 placed
+     - top-route
+   * - 14
+     - kbr_part
+     - whole sign-off, PASS
+     - +32.8
+     - 0
+     - +6.0
+     - --
+     - 0 judged
+     - 7,218.8
+     - top-signoff
+   * - 15
+     - kbr_top
+     - whole sign-off, FAIL (drc)
+     - +18.9
+     - 0
+     - +13.2
+     - --
+     - 410 in 4 rules
+     - 4,829
+     - top-signoff
