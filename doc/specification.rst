@@ -727,6 +727,23 @@ its limits.
    endpoint, that is about 270 endpoints in the partition and 170 at the top
    (targets).
 
+RTL freeze
+==========
+
+The RTL is frozen at commit f51a7dc. The whole sign-off of both levels at
+that commit found no fault in the RTL, and the testbench covers more than
+90% of its lines and branches. From then on the RTL changes only as a
+reviewed fix, and the timing ECO leaves it as it is. The outlines at
+freeze are given in the following table, from the floorplan of the layout
+at that commit.
+
+============  ============  ============  ==============
+Level         Width         Height        Die area
+============  ============  ============  ==============
+``kbr_part``  125.71 um     159.84 um     20,093.8 um2
+``kbr_top``   328.43 um     330.48 um     108,538.9 um2
+============  ============  ============  ==============
+
 Verification
 ============
 
