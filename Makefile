@@ -14,6 +14,7 @@ JOBS ?= 4
 # ------------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LVT is named first: it gives the flops and clock buffers their flavour.

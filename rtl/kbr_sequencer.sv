@@ -105,7 +105,9 @@ module kbr_sequencer (
   assign drain_issue = (closed_count_q != 3'd0) & drain_room & ~drain_last_q;
 
   always_ff @(posedge clk) begin
-    assert (!(drain_issue & drain_last_q));
+    if (!rst) begin
+      assert (!(drain_issue & drain_last_q));
+    end
   end
 
   assign group_x    = walk_started_q ? walk_x_q : splat_gx_lo;
