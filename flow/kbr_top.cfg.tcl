@@ -87,8 +87,14 @@ set pdn(rail_width)      0.018
 set pdn(m7_width)        0.544
 set pdn(m7_spacing)      0.544
 set pdn(m7_pitch)        10.80
-set pdn(m7_offset)       2.00
-set pdn(m8_width)        1.600
+# Each M7 pair lies wholly on the SRAMs' M4 supply pins or wholly off them. A
+# strap across the end of a pin got a five-cut V4 array, whose 336 nm M5
+# landing is an even multiple of the M5 width.
+set pdn(m7_offset)       3.00
+# The partitions' M5 pins meet M8 through M6 landings as tall as the M8 strap,
+# and M6 may be at most 640 nm wide across its direction. At this width the
+# V6 and V7 arrays also get the same rows, so M7 encloses the end cuts of V7.
+set pdn(m8_width)        0.640
 set pdn(m8_spacing)      1.600
 set pdn(m8_pitch)        20.00
 set pdn(m8_offset)       4.00
