@@ -730,9 +730,10 @@ its limits.
 RTL freeze
 ==========
 
-The RTL is frozen at commit f51a7dc. The whole sign-off of both levels at
-that commit found no fault in the RTL, and the testbench covers more than
-90% of its lines and branches. From then on the RTL changes only as a
+The RTL is frozen at commit 7d39b97, whose netlists equal those of
+f51a7dc. The whole sign-off of both levels at f51a7dc found no fault in
+the RTL, and the testbench covers more than 90% of its lines and
+branches. From then on the RTL changes only as a
 reviewed fix, and the timing ECO leaves it as it is. The outlines at
 freeze are given in the following table, from the floorplan of the layout
 at that commit.

@@ -53,3 +53,18 @@ Not checked
 The narrower M8 straps have fewer cuts to the partitions and to M9. The
 top's drop is not measured, because its power check cannot run (see the
 pending list).
+
+Whole sign-off after the fix
+============================
+
+The whole sign-off of the top on the new layout passed 25 checks, with
+setup +21.7 ps and hold +10.8 ps, drc open on the one marker above, and
+power and ir open as before. It failed levels::
+
+    fail kbr_part: build/signoff/kbr_part/report.json says PASS, but
+      changed since: rtl/kbr_sequencer.sv
+
+The partition's whole run reads every RTL file for its bench, and the
+sequencer's drain assertion had been moved out of reset after that run.
+The netlists did not change. The partition's whole run was started again
+on the frozen RTL.

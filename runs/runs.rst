@@ -178,3 +178,23 @@ column.
      - 410 in 4 rules
      - 4,829
      - top-signoff
+   * - 16
+     - kbr_top
+     - routed, M8 straps 0.64 um, M7 offset 3.0 um
+     - +14.8
+     - 0
+     - +28.9 SS, +11.5 FF
+     - --
+     - 1 in 1 rule
+     - --
+     - top-drc
+   * - 17
+     - kbr_top
+     - whole sign-off, FAIL (levels)
+     - +21.7
+     - 0
+     - +10.8
+     - --
+     - 1 in 1 rule, pending
+     - 4,823.5
+     - top-drc

@@ -13,15 +13,15 @@ kbr_part,synth_cells,38491
 kbr_part,timed_endpoints,46374
 kbr_part,wire_length_um,336656
 kbr_top,bench_updates_per_cycle,16
-kbr_top,cell_area_um2,4829
+kbr_top,cell_area_um2,4823.47
 kbr_top,core_area_um2,18309.9
 kbr_top,die_area_um2,108539
 kbr_top,excepted_endpoints,8
 kbr_top,exceptions,10
-kbr_top,hold_slack_ns,0.013198
+kbr_top,hold_slack_ns,0.010804
 kbr_top,max_delays_ns,12.814
 kbr_top,period_ns,0.938
-kbr_top,setup_slack_ns,0.018901
+kbr_top,setup_slack_ns,0.021718
 kbr_top,synth_cells,23810
 kbr_top,timed_endpoints,37675
-kbr_top,wire_length_um,336766
+kbr_top,wire_length_um,337215
