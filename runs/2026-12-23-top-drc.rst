@@ -68,3 +68,8 @@ The partition's whole run reads every RTL file for its bench, and the
 sequencer's drain assertion had been moved out of reset after that run.
 The netlists did not change. The partition's whole run was started again
 on the frozen RTL.
+
+The partition's whole run on the frozen RTL gave SIGNOFF PASS with 28
+checks passed and its figures unchanged, and the top's levels check then
+passed on its own (``--only levels``). A whole run of the top after that
+was not made, so its last whole verdict remains the one above.
