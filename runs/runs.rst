@@ -198,3 +198,13 @@ column.
      - 1 in 1 rule, pending
      - 4,823.5
      - top-drc
+   * - 18
+     - kbr_part
+     - whole sign-off on the frozen RTL, PASS
+     - +32.8
+     - 0
+     - +6.0
+     - --
+     - 0 judged
+     - 7,218.8
+     - top-drc
