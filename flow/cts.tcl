@@ -142,47 +142,41 @@ if {$level eq "kbr_part"} {
     # Early taps of the register files
     # ------------------------------------------------------------------------------
 
-    # Mean late arrival at SS over the flip-flops, the reference of the offset.
-    set flop_pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $floorplan(file_master)} {
-            lappend flop_pins $pin
-        }
+    # The offset is taken against the mean arrival at each lane's own
+    # flip-flops, as the mean of early and late arrival at SS.
+    proc mid_arrival {pin corner} {
+        return [mean [clock_arrival $pin $corner]]
     }
-    set flop_mean [mean [lmap pin $flop_pins {lindex [clock_arrival $pin SS] 1}]]
-    set file_target [expr {$flop_mean - $cts(file_offset)}]
-
-    # Taps are outputs of the buffers of the ungated trunk, found by walking the
-    # tree down from the clock port through buffers only.
-    set taps {}
-    set pending [list $clock_net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
+    set lane_targets {}
+    for {set lane 0} {$lane < $floorplan(lanes)} {incr lane} {
+        set lane_pins {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] ne $floorplan(file_master) && \
+                [string match "g_lane$lane.*" [get_full_name $cell]]} {
+                lappend lane_pins $pin
             }
-            lappend taps [list $inst [lindex [clock_arrival [get_pins [$inst getName]/Y] SS] 1]]
-            lappend pending [[$inst findITerm Y] getNet]
         }
+        set lane_mean [mean [lmap pin $lane_pins {mid_arrival $pin SS}]]
+        dict set lane_targets $lane [expr {$lane_mean - $cts(file_offset)}]
+        puts [format "lane %d flip-flops: %.1f ps mean over %d" $lane $lane_mean [llength $lane_pins]]
     }
 
-    # Each file's two clock pins load 50 fF, so every file gets a buffer of its
-    # own beside the pins, and each lane's five file buffers hang on one lane
-    # buffer. That stands at the nearest trunk buffer that arrives early enough
-    # for the stages below, so that the trunk gains one short load. Delay buffers
-    # ahead of the lane buffer then bring the lane's files to the target.
+    # The files' branch leaves the clock port beside the tree's root, so that
+    # it adds no load to the flip-flops' tree. Each file's two clock pins load
+    # 50 fF, so every file gets a buffer of its own beside the pins, and each
+    # lane's five file buffers hang on one lane buffer at their centre, fed by
+    # a repeater halfway from the port. Delay buffers ahead of the lane buffer
+    # then bring the lane's files to the target.
     set buffer_master [$db findMaster $cts(file_buffer)]
     set lane_files {}
     dict for {file_inst iterms} $file_pins {
         set x 0
         set y 0
         foreach iterm $iterms {
-            set box [$iterm getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            lassign [pin_centre $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
         }
         set x [expr {$x / [llength $iterms]}]
         set y [expr {$y / [llength $iterms]}]
@@ -191,34 +185,20 @@ if {$level eq "kbr_part"} {
         dict lappend lane_files $lane [list $name $x $y $iterms]
     }
 
+    lassign [pin_centre [lindex [$clock_net getBTerms] 0]] port_x port_y
+    set files_root [clock_buffer [$db findMaster $cts(root_buffer)] clkbuf_files_root $port_x $port_y $clock_net {}]
+    set root_net [[$files_root findITerm Y] getNet]
     set lane_buffers {}
     dict for {lane files} $lane_files {
         set x [mean [lmap entry $files {lindex $entry 1}]]
         set y [mean [lmap entry $files {lindex $entry 2}]]
-        set best ""
-        set best_distance 1e9
-        foreach tap $taps {
-            lassign $tap inst arrival
-            lassign [$inst getLocation] tap_x tap_y
-            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-            if {$arrival + $cts(file_stages) <= $file_target && $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-                set best_arrival $arrival
-            }
-        }
-        if {$best eq ""} {
-            error "no trunk buffer arrives early enough for the files of lane $lane"
-        }
-        puts [format "lane %d files: tap %s at %.1f ps, %.1f um away" $lane [$best getName] $best_arrival $best_distance]
-
-        lassign [$best getLocation] tap_x tap_y
-        set lane_buffer [clock_buffer $buffer_master "clkbuf_files_lane$lane" $tap_x $tap_y \
-            [[$best findITerm Y] getNet] {}]
-        set lane_net [[$lane_buffer findITerm Y] getNet]
+        set feed [clock_buffer $buffer_master "clkbuf_files_feed$lane" \
+            [expr {round(($port_x + $x) / 2)}] [expr {round(($port_y + $y) / 2)}] $root_net {}]
+        set lane_buffer [clock_buffer $buffer_master "clkbuf_files_lane$lane" \
+            [expr {round($x)}] [expr {round($y)}] [[$feed findITerm Y] getNet] {}]
         foreach entry $files {
             lassign $entry name file_x file_y iterms
-            clock_buffer $buffer_master $name $file_x $file_y $lane_net $iterms
+            clock_buffer $buffer_master $name $file_x $file_y [[$lane_buffer findITerm Y] getNet] $iterms
         }
         dict set lane_buffers $lane $lane_buffer
     }
@@ -234,8 +214,9 @@ if {$level eq "kbr_part"} {
                 lappend file_clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
+        set file_target [dict get $lane_targets $lane]
         for {set stage 0} {$stage <= $cts(max_delay_stages)} {incr stage} {
-            set arrival [mean [lmap pin $file_clock_pins {lindex [clock_arrival $pin SS] 1}]]
+            set arrival [mean [lmap pin $file_clock_pins {mid_arrival $pin SS}]]
             puts [format "lane %d files: %.1f ps after %d delay stages, target %.1f ps" $lane $arrival $stage $file_target]
             if {$arrival >= $file_target - $cts(file_tolerance) || $stage == $cts(max_delay_stages)} {
                 break
@@ -646,6 +627,22 @@ if {$level eq "kbr_part"} {
         puts $report [format "%-36s %8.1f ps" "flip-flop late spread ($corner)" $late_spread]
         puts $report [format "%-36s %8.1f ps" "register file mean insertion ($corner)" $file_mean]
         puts $report [format "%-36s %8.1f ps" "register file offset ($corner)" [expr {$mean - $file_mean}]]
+        for {set lane 0} {$lane < $floorplan(lanes)} {incr lane} {
+            set lane_flops {}
+            set lane_files {}
+            foreach pin $flop_pins {
+                if {[string match "g_lane$lane.*" [get_full_name [get_cells -of_objects $pin]]]} {
+                    lappend lane_flops $pin
+                }
+            }
+            foreach pin $file_clock_pins {
+                if {[string match "g_lane$lane.*" [get_full_name [get_cells -of_objects $pin]]]} {
+                    lappend lane_files $pin
+                }
+            }
+            set offset [expr {[lindex [arrival_spread $lane_flops $corner] 0] - [lindex [arrival_spread $lane_files $corner] 0]}]
+            puts $report [format "%-36s %8.1f ps" "register file offset, lane $lane ($corner)" $offset]
+        }
     }
 
 } else {

@@ -85,13 +85,12 @@ set cts(cluster_size)      64
 set cts(cluster_diameter)  60
 set cts(gate_master)       ICGx3_ASAP7_75t_SL
 
-# The register files are clocked this much before the mean flip-flop arrival
-# at SS (late arrivals), for their 50 ps hold. About 45 ps remain at FF.
-set cts(file_offset)       70.0
+# The register files are clocked this much before the mean arrival at their
+# lane's flip-flops at SS, for their 50 ps hold. About 50 ps remain at FF.
+set cts(file_offset)       90.0
 set cts(file_buffer)       BUFx12f_ASAP7_75t_SL
-set cts(file_stages)       60.0
 set cts(delay_buffer)      BUFx4f_ASAP7_75t_L
-set cts(file_tolerance)    10.0
+set cts(file_tolerance)    8.0
 set cts(max_delay_stages)  8
 
 # ------------------------------------------------------------------------------
