@@ -14,10 +14,8 @@ set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clo
 # Routing
 # ------------------------------------------------------------------------------
 
-# Signals stay at or below M5, the partition's top layer, so that the top
-# routes over it from M6 up.
 detailed_route \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $route(detail_min_layer) \
     -top_routing_layer $route(max_layer) \
     -droute_end_iter $route(iterations) \
     -output_drc $out_dir/route_drc.rpt \

@@ -110,6 +110,7 @@ set repair(max_buffers)    30
 set route(min_layer)       M2
 set route(max_layer)       M5
 set route(clock_min_layer) M4
+set route(detail_min_layer) M1
 
 # Capacity held back per layer for the router's pin access and vias.
 set route(adjustment) {

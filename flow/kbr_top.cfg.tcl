@@ -187,6 +187,10 @@ set route(min_layer)       M2
 set route(max_layer)       M7
 set route(clock_min_layer) M4
 
+# Wires on M1 jog between two vias on one cell pin, which the deck's V0.M1
+# rules reject, so the top's detailed routing starts at M2.
+set route(detail_min_layer) M2
+
 # Capacity held back per layer for the router's pin access and vias.
 set route(adjustment) {
     M2  0.50
