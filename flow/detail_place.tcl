@@ -35,6 +35,126 @@ set_dont_use $kit(dont_use)
 set_routing_layers -signal $place(min_layer)-$place(max_layer)
 
 # ------------------------------------------------------------------------------
+# Matched bundles
+# ------------------------------------------------------------------------------
+
+# Each bit of a bundle to a partition leaves its register through an output
+# cell and at times a repair buffer. These cells stand in the spine row that
+# the bit's pin faces, at the edge and in pin order, output cells first, so
+# that every bit crosses the channel on one straight track of about equal
+# length. They are fixed before the rest is legalized around them.
+proc cell_driving {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc first_free_x {row_box x direction width fixed} {
+    while 1 {
+        set moved 0
+        set x0 [expr {$direction > 0 ? $x : $x - $width}]
+        foreach box $fixed {
+            if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} {
+                continue
+            }
+            if {$x0 < [$box xMax] && [$box xMin] < $x0 + $width} {
+                set x [expr {$direction > 0 ? [$box xMax] : [$box xMin]}]
+                set x0 [expr {$direction > 0 ? $x : $x - $width}]
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            return $x
+        }
+    }
+}
+
+set bundle_cells 0
+if {[info exists bus(pins)]} {
+    set block [ord::get_db_block]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+            lappend fixed [$inst getBBox]
+        }
+    }
+
+    foreach partition [$block getInsts] {
+        if {[[$partition getMaster] getName] ne $floorplan(partition)} {
+            continue
+        }
+        set by_row {}
+        foreach iterm [$partition getITerms] {
+            if {![string match $bus(pins) [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set chain {}
+            set net [$iterm getNet]
+            while {[set cell [cell_driving $net]] ne ""} {
+                lappend chain $cell
+                if {[[$cell getMaster] isSequential] || [llength $chain] > $bus(max_chain)} {
+                    break
+                }
+                set inputs [lsearch -all -inline -not [lmap input [$cell getITerms] {
+                    expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : ""}}] {}]
+                if {[llength $inputs] != 1} {
+                    break
+                }
+                set net [lindex $inputs 0]
+            }
+            if {[llength $chain] == 0 || ![[[lindex $chain end] getMaster] isSequential]} {
+                error "bundle pin [$partition getName]/[[$iterm getMTerm] getName] is not driven through buffers from a register"
+            }
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set facing ""
+            set gap 1e12
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                set row_gap [expr {min(abs([$row_box xMin] - $pin_x), abs([$row_box xMax] - $pin_x))}]
+                if {$pin_y >= [$row_box yMin] && $pin_y < [$row_box yMax] && $row_gap < $gap} {
+                    set facing $row
+                    set gap $row_gap
+                }
+            }
+            if {$facing eq ""} {
+                error "bundle pin [$partition getName]/[[$iterm getMTerm] getName] faces no row of the spine"
+            }
+            dict lappend by_row $facing [list $pin_y $chain $pin_x]
+        }
+
+        dict for {row bits} $by_row {
+            set row_box [$row getBBox]
+            set row_y [$row_box yMin]
+            set bits [lsort -real -index 0 $bits]
+            set direction [expr {[lindex $bits 0 2] < [$row_box xMin] ? 1 : -1}]
+            set x [expr {$direction > 0 ? [$row_box xMin] : [$row_box xMax]}]
+            for {set stage 0} {$stage <= $bus(max_chain)} {incr stage} {
+                foreach bit $bits {
+                    set inst [lindex $bit 1 $stage]
+                    if {$inst eq ""} {
+                        continue
+                    }
+                    set width [[$inst getMaster] getWidth]
+                    set x [first_free_x $row_box $x $direction $width $fixed]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation [expr {$direction > 0 ? $x : $x - $width}] $row_y
+                    $inst setPlacementStatus FIRM
+                    lappend fixed [$inst getBBox]
+                    set x [expr {$direction > 0 ? $x + $width : $x - $width}]
+                    incr bundle_cells
+                }
+            }
+        }
+    }
+    puts "matched bundles: $bundle_cells cells fixed at the spine's edges"
+}
+
+# ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 

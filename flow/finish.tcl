@@ -85,6 +85,37 @@ foreach path $short {
 }
 close $report
 
+# ------------------------------------------------------------------------------
+# Matched bundles
+# ------------------------------------------------------------------------------
+
+# Routed length of each bundle net from its output cell to the partition pin.
+if {[info exists bus(pins)]} {
+    set report [open $out_dir/bundles.rpt w]
+    puts $report [format "%-10s %6s %10s %10s %10s %10s" bundle nets "min um" "max um" "mean um" "spread um"]
+    foreach partition [[ord::get_db_block] getInsts] {
+        if {[[$partition getMaster] getName] ne $floorplan(partition)} {
+            continue
+        }
+        set lengths {}
+        foreach iterm [$partition getITerms] {
+            if {![string match $bus(pins) [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire eq "NULL"} {
+                error "bundle net [[$iterm getNet] getName] is not routed"
+            }
+            lappend lengths [expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        }
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest  [tcl::mathfunc::max {*}$lengths]
+        puts $report [format "%-10s %6d %10.2f %10.2f %10.2f %10.2f" [$partition getName] [llength $lengths] \
+            $shortest $longest [expr {[tcl::mathop::+ {*}$lengths] / [llength $lengths]}] [expr {$longest - $shortest}]]
+    }
+    close $report
+}
+
 foreach corner $timing_corners {
     report_checks -corner $corner -path_delay min -group_path_count 3 -format end
     report_checks -corner $corner -path_delay max -group_path_count 3 -format end

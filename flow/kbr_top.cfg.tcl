@@ -127,6 +127,10 @@ set place(max_layer)   M7
 set place(density)     0.60
 set place(max_fanout)  16
 
+# Partition pins whose bundles are placed as matched buses
+set bus(pins)          bc_*
+set bus(max_chain)     3
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

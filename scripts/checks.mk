@@ -9,10 +9,10 @@ HIER_DIR       := build/hier
 CHECK_THREADS  ?= 4
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: flat-timing clock-check vt-check utilization-check hier-checks hier-checks-test \
+.PHONY: flat-timing clock-check vt-check utilization-check bundle-check hier-checks hier-checks-test \
         spef-kbr_part spef-kbr_top
 
-hier-checks: flat-timing clock-check vt-check utilization-check
+hier-checks: flat-timing clock-check vt-check utilization-check bundle-check
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -105,6 +105,19 @@ utilization-check:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Broadcast bundles
+# ------------------------------------------------------------------------------
+
+# Each bundle's routed lengths from the spine's output cells to the partition.
+BUNDLE_LIMITS := --bundles 4 --nets 153 --max-spread 2.0 --max-mean-gap 1.0
+
+bundle-check:
+	@mkdir -p $(HIER_DIR)
+	@python3 scripts/bundle_check.py $(BUNDLE_LIMITS) build/kbr_top/layout/bundles.rpt \
+	  > $(HIER_DIR)/bundle_check.rpt 2>&1; \
+	 status=$$?; cat $(HIER_DIR)/bundle_check.rpt; exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks of the checks
 # ------------------------------------------------------------------------------
 
@@ -113,3 +126,4 @@ hier-checks-test:
 	tests/clock_tree_bad.sh
 	tests/vt_check_bad.sh
 	tests/utilization_bad.sh
+	tests/bundle_check_bad.sh
