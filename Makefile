@@ -218,6 +218,7 @@ verif-test:
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -280,8 +281,9 @@ early-top: $(TOP_NETLIST) abstract-kbr_part
 	signoff run signoff/kbr_top.toml --early $(TOP_NETLIST) -j $(JOBS)
 
 # The whole sign-off of each level, one after the other, then the project's
-# own checks of what the command does not judge, and the hand-off views.
-signoff: signoff-part signoff-top signoff-scripts views
+# own checks of what the command does not judge, and the hand-off views, for
+# the base revision and then for the 1,100 MHz revision.
+signoff: signoff-part signoff-top signoff-scripts views signoff-eco
 
 signoff-part: finish-kbr_part abstract-kbr_part
 	signoff run signoff/kbr_part.toml -j $(JOBS)
@@ -291,6 +293,15 @@ signoff-top: signoff-part finish-kbr_top
 
 .PHONY: signoff-scripts
 signoff-scripts: four-state scan-sim hier-checks
+
+.PHONY: signoff-eco signoff-part-eco signoff-top-eco
+signoff-eco: signoff-part-eco signoff-top-eco eco-checks eco-views
+
+signoff-part-eco: eco-src eco-kbr_part
+	signoff run signoff/kbr_part.eco.toml -j $(JOBS)
+
+signoff-top-eco: signoff-part-eco eco-kbr_top
+	signoff run signoff/kbr_top.eco.toml -j $(JOBS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -44,8 +44,11 @@ $(foreach level,kbr_part kbr_top,$(eval $(call extract_level,$(level))))
 FLAT_SESSIONS     := func.SS func.FF shift.SS shift.FF
 FLAT_PART_NETLIST ?= build/kbr_part/layout/final.v
 FLAT_TOP_NETLIST  ?= build/kbr_top/layout/final.v
+FLAT_PART_SPEF    ?= build/kbr_part/layout/final.spef
+FLAT_TOP_SPEF     ?= build/kbr_top/layout/final.spef
+FLAT_SDC_DIR      ?= sdc
 FLAT_INPUTS        = FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-                     FLAT_PART_SPEF=build/kbr_part/layout/final.spef FLAT_TOP_SPEF=build/kbr_top/layout/final.spef
+                     FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC_DIR=$(FLAT_SDC_DIR)
 
 flat-timing: spef-kbr_part spef-kbr_top
 	@mkdir -p $(HIER_DIR)/flat
@@ -127,3 +130,4 @@ hier-checks-test:
 	tests/vt_check_bad.sh
 	tests/utilization_bad.sh
 	tests/bundle_check_bad.sh
+	tests/eco_check_bad.sh

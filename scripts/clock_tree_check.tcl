@@ -6,7 +6,8 @@ set report_file   $::env(CLOCK_REPORT)
 set core_limit    [expr {[info exists ::env(CLOCK_CORE_LIMIT)] ? $::env(CLOCK_CORE_LIMIT) : 595.0}]
 set control_limit [expr {[info exists ::env(CLOCK_CONTROL_LIMIT)] ? $::env(CLOCK_CONTROL_LIMIT) : 714.0}]
 set skew_limit    [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 100.0}]
-set sdc_file      [file normalize [file join [file dirname [info script]] .. sdc kbr_top.func.sdc]]
+set sdc_dir       [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : [file join [file dirname [info script]] .. sdc]}]
+set sdc_file      [file normalize [file join $sdc_dir kbr_top.func.sdc]]
 
 set ::env(FLAT_CORNER) SS
 source [file join [file dirname [info script]] flat_design.tcl]

@@ -4,7 +4,9 @@
 
 set mode        $::env(FLAT_MODE)
 set report_file $::env(FLAT_REPORT)
-set sdc_file    [file normalize [file join [file dirname [info script]] .. sdc kbr_top.$mode.sdc]]
+# The ECO revision's constraints stand in a folder of their own.
+set sdc_dir     [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : [file join [file dirname [info script]] .. sdc]}]
+set sdc_file    [file normalize [file join $sdc_dir kbr_top.$mode.sdc]]
 
 source [file join [file dirname [info script]] flat_design.tcl]
 

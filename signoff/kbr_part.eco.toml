@@ -1,0 +1,90 @@
+# ==============================================================================
+# kbr_part.eco.toml: sign-off of the partition, 1,100 MHz revision
+# ==============================================================================
+
+# The same limits as the base revision. The revision's own targets are the
+# 909 ps period of its constraints and design file, which make writes from
+# eco/revision.patch, and the frozen layout below.
+include = "signoff/kbr_part.limits.toml"
+name    = "kbr_part_eco"
+design  = "build/eco/src/designs/kbr_part.json"
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/kbr_part/synth/kbr_part.v"
+def   = "build/kbr_part/eco/final.def"
+gds   = "build/kbr_part/eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/eco/src/sdc/kbr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco/src/sdc/kbr_part.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Frozen design
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/kbr_part/layout/final.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the revision may only resize, swap Vt and add buffers on the routed base revision; RTL, macros, floorplan, partition pins and the clock tree are frozen"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Every functional port is registered on both sides of the channel, and the
+# spine's side takes 60% of the period (derived at u_part3 in the block
+# specification).
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# The spine's SRAMs are only simulated here, in the top's bench.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
