@@ -110,7 +110,11 @@ set repair(max_buffers)    30
 set route(min_layer)       M2
 set route(max_layer)       M5
 set route(clock_min_layer) M4
-set route(detail_min_layer) M1
+
+# The router jogs on M1 between two vias on one cell pin, which the deck's
+# V0.M1 rules reject, so detailed routing starts at M2 and M1 keeps only
+# the cells' own pins.
+set route(detail_min_layer) M2
 
 # Capacity held back per layer for the router's pin access and vias.
 set route(adjustment) {
