@@ -39,6 +39,7 @@ set kit(rc)             $platform_dir/setRC.tcl
 set kit(tap_cell)       TAPCELL_ASAP7_75t_R
 set kit(tap_distance)   25
 set kit(dont_use)       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set kit(max_slvt)       35.0
 set kit(m4_pitch)       0.048
 set kit(m4_offset)      0.012
 set kit(m5_pitch)       0.048

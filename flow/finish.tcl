@@ -5,7 +5,34 @@
 set timing_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
+source [file join [file dirname [info script]] vt_swap.tcl]
+
 read_db $out_dir/9_detail_route.odb
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+# From run to run, placement and routing leave a level's slowest paths a few
+# ps either side of the margin, so the last misses are swapped to SLVT here,
+# on the routed wires.
+set ::clock_tree_built 1
+read_constraints
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+set counted 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        incr counted
+    }
+}
+set swapped [swap_to_slvt SS $finish(setup_margin) $finish(max_rounds) $finish(max_swaps) \
+    [expr {int($counted * $kit(max_slvt) / 100.0)}]]
+set channel [open $out_dir/swaps.rpt w]
+dict for {name from} $swapped {
+    puts $channel [format "%-60s %-28s %s" $name $from [[[[ord::get_db_block] findInst $name] getMaster] getName]]
+}
+close $channel
 
 # ------------------------------------------------------------------------------
 # Fill and supplies
@@ -53,6 +80,7 @@ foreach corner $timing_corners {
     }
 }
 puts $report [format "%-28s %8.1f ps" "total negative slack" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "%-28s %8d" "cells swapped to SLVT" [dict size $swapped]]
 close $report
 
 # ------------------------------------------------------------------------------

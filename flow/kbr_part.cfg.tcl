@@ -131,6 +131,11 @@ set route(iterations)      64
 
 set finish(fillers)        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set finish(eco_margin)     29
+# Setup slack at SS that the finish stage's swaps to SLVT restore, above
+# the flow's extraction, which reads a few ps under sign-off's.
+set finish(setup_margin)   10.0
+set finish(max_rounds)     100
+set finish(max_swaps)      500
 set finish(loops)          {insertion */slots_5*/D transmittance */transmittance_6*/D colour */color_sum_8*/D}
 
 # ------------------------------------------------------------------------------
