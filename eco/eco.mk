@@ -46,7 +46,7 @@ $(ECO_SRC)/sdc/%.views.sdc: $(ECO_SRC)/sdc/%.sdc
 
 # $(1) level, $(2) further inputs, $(3) further variables
 define eco_round
-build/$(1)/eco/round.inputs: eco/eco.tcl $(LAYOUT_COMMON) flow/$(1).cfg.tcl build/$(1)/layout/10_finish.odb \
+build/$(1)/eco/round.inputs: eco/eco.tcl flow/vt_swap.tcl $(LAYOUT_COMMON) flow/$(1).cfg.tcl build/$(1)/layout/10_finish.odb \
 		$(ECO_SRC)/sdc/$(1).func.sdc $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new

@@ -76,7 +76,7 @@ PART_LAYOUT := build/kbr_part/layout
 $(eval $(call layout_stage,kbr_part,7_cts,cts.tcl,$(PART_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_part)))
 $(eval $(call layout_stage,kbr_part,8_global_route,global_route.tcl,$(PART_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_part)))
 $(eval $(call layout_stage,kbr_part,9_detail_route,detail_route.tcl,$(PART_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_part)))
-$(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_part)))
+$(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_part) flow/vt_swap.tcl))
 
 $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v: $(PART_LAYOUT)/10_finish.odb ;
 
@@ -111,7 +111,7 @@ TOP_BLOCK_VIEWS := $(LAYOUT_BLOCK_LIB_FF) build/kbr_part/layout/cts.rpt
 $(eval $(call layout_stage,kbr_top,7_cts,cts.tcl,$(TOP_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,kbr_top,8_global_route,global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,kbr_top,9_detail_route,detail_route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
-$(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
+$(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS) flow/vt_swap.tcl))
 
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/10_finish.odb ;
 

@@ -7,12 +7,14 @@
 # on every path still under the margin at the corner, the slowest cell that
 # has a faster flavour, until no path is left, no cell can be swapped, or a
 # limit on swaps or on SLVT cells is reached. Returns instance and old master
-# of each swap. Cells held by dont_touch, the clock tree's and the port
-# buffers, stay as they are.
+# of each swap. The clock trees stay as they are. Port buffers, held by
+# dont_touch against repair that would take them out, may change flavour.
 
 proc faster_master {inst} {
-    if {[$inst isDoNotTouch]} {
-        return ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return ""
+        }
     }
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavour]} {
@@ -30,7 +32,8 @@ proc swap_to_slvt {corner margin max_rounds max_swaps max_slvt} {
     set block [ord::get_db_block]
     set slvt 0
     foreach inst [$block getInsts] {
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER" && [string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
         }
     }
@@ -77,7 +80,10 @@ proc swap_to_slvt {corner margin max_rounds max_swaps max_slvt} {
                 break
             }
             dict set swapped $name [[$inst getMaster] getName]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             replace_cell $name [[faster_master $inst] getName]
+            $inst setDoNotTouch $kept
             incr slvt
         }
         puts [format "round %d: %d endpoints under %.1f ps, %d cells swapped in all, worst %.1f ps" \
