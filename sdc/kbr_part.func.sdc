@@ -58,5 +58,12 @@ set part_outputs [get_ports {dr_* scan_out*}]
 
 set_input_delay  {*}$outside -max [expr {$outside_share * $clk_period}] $part_inputs
 set_input_delay  {*}$outside -min 0.0                                   $part_inputs
+
+# Scan inputs come unregistered from the top's scan ports and cross at least
+# 37.6 ps of the top's buffers and wires at FF, so their hold budget starts
+# 37 ps after the clock. At 0 the flow buried each chain's input behind about
+# 130 ps of hold buffers at SS, which the top's setup from the port missed.
+set scan_min 37.0
+set_input_delay  {*}$outside -min $scan_min [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$outside_share * $clk_period}] $part_outputs
 set_output_delay {*}$outside -min 0.0                                   $part_outputs

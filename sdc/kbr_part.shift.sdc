@@ -47,5 +47,9 @@ set part_outputs [all_outputs]
 
 set_input_delay  {*}$outside -max [expr {$port_share * $clk_period}] $part_inputs
 set_input_delay  {*}$outside -min 0.0                                $part_inputs
+
+# Scan inputs cross at least 37.6 ps of the top's buffers and wires at FF.
+set scan_min 37.0
+set_input_delay  {*}$outside -min $scan_min [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$port_share * $clk_period}] $part_outputs
 set_output_delay {*}$outside -min 0.0                                $part_outputs

@@ -43,6 +43,23 @@ reason = "the revision may only resize, swap Vt and add buffers on the routed ba
 # Port budgets
 # ------------------------------------------------------------------------------
 
+# Scan inputs cross at least 37.6 ps of the top's wires at FF, so their
+# hold budget starts at 37 ps (section Partition ports of the block
+# specification).
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [4.1, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_pct  = [0.37, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
 # Every functional port is registered on both sides of the channel, and the
 # spine's side takes 60% of the period (derived at u_part3 in the block
 # specification).
