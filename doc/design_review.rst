@@ -105,7 +105,8 @@ it. Testbench runs are named by their plusarg.
      - serious
      - Skew is measured over flip-flops, and the files' offset has a budget
        of its own, with hold checked at FF and insertion under 595 ps.
-     - skew and insertion script, sign-off slack (hold at FF)
+     - skew and insertion script with the files' offsets per lane, the
+       partition's clock tree report, sign-off slack (hold at FF)
    * - DR-10
      - Drains write both flush SRAMs in the same cycles, so tiles of one
        splat leave at 48 cycles a tile against the output's 32.

@@ -16,9 +16,11 @@ are targets.
 Views
 =====
 
-The views of a revision are built by ``make views`` from a clean checkout and
-written to ``build/kbr_top/views/`` with their checksums. The ECO revision
-is not built yet. The files are listed in the following table.
+The views of the base revision are built by ``make views`` from a clean
+checkout and written to ``build/kbr_top/views/`` with their checksums, and
+those of the ECO revision by ``make eco`` to ``build/kbr_top/eco_views/``.
+The ECO revision's set also holds the partition's GDS. The files are listed
+in the following table.
 
 ================  =================================  ==========================================
 View              File                               Notes
@@ -50,9 +52,10 @@ GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
 other raster units are balanced to these figures. In the flat clock check of
-the layout at commit f51a7dc, at SS, the insertion delay is 465.3 ps at the
-latest ``clk`` sink and 443.6 ps at the latest control clock sink, and the
-skew over the 41,526 flip-flops of both levels is 41.7 ps.
+the layout at commit f25eaf2, at SS, the insertion delay is 482.0 ps at the
+latest ``clk`` sink and 459.6 ps at the latest control clock sink, and the
+skew over the 41,526 flip-flops of both levels is 52.8 ps. The ECO revision
+keeps the clock tree as it is.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -114,17 +117,18 @@ input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 ==============================  ============  ==============  ==============
 Ports                           Clock         At 1,066 MHz    At 1,100 MHz
 ==============================  ============  ==============  ==============
-``s_splat_*``                   ``clk``       375.0 ps        363.5 ps
+``s_splat_*``                   ``clk``       375.0 ps        363.4 ps
 ``m_pix_*``                     ``clk``       470.0 ps        455.5 ps
-``s_axil_*``, ``irq``           ``clk_ctrl``  1,030.0 ps      998.2 ps
+``s_axil_*``, ``irq``           ``clk_ctrl``  1,030.0 ps      998.3 ps
 ``clk_ctrl_phase``              ``clk``       469.0 ps        454.5 ps
 ==============================  ============  ==============  ==============
 
 ECO revision
 ============
 
-The ECO revision runs ``clk`` at 1,100 MHz (909.1 ps) and the control clock
-at 550 MHz. It changes only cells inside the block, so the outline, pins,
+The ECO revision runs ``clk`` at 1,100 MHz and the control clock at
+550 MHz. Its constraints use a period of 909.0 ps, a little under the exact
+909.1 ps, and the port budgets in the table above follow from it. It changes only cells inside the block, so the outline, pins,
 clock entry and power connection stay as in the base revision, and its views
 replace the base views one for one. The port budgets keep the same fractions
 of the period, as in the table above.

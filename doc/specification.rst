@@ -378,13 +378,26 @@ north-east corner: the ``bc_*`` bundle first, ordered bit by bit, then
 bring the pins of all four partitions to the centre of the spine, so the four
 bundles are of about equal length.
 
-The design calls for the broadcast to be routed as a matched bus, bit by bit,
-to keep each bundle even ("Semi-Detailed Bus Routing with Variation
-Reduction", section "Why Bus Routing"). This is open. The flow has no length
-matching for a bus, and in the routed top of the layout at commit f51a7dc
-the routed lengths per net of the four bundles spread by 21.3, 22.4, 12.4
-and 15.5 um, with mean lengths of 14.1 to 14.8 um (run record "Top from
-placement to GDS", section Open).
+The broadcast is routed as a matched bus, bit by bit, to keep each bundle
+even ("Semi-Detailed Bus Routing with Variation Reduction", section "Why
+Bus Routing"). Each bit leaves its edge register through an output cell,
+an inverter after the scan flip-flop's QN. The detailed placement of the
+top fixes the cells of every bit in the spine row that faces the bit's
+pin, at the spine's edge and in pin order, so that all bits of a bundle
+cross the channel on one straight track each, with the same topology. The
+routed length of each bundle net, from the output cell to the partition
+pin, is held to the targets in the following table, which gives the
+figures of the layout at commit f25eaf2.
+
+=================================================  ==========  ==============
+Quantity                                           Target      Measured
+=================================================  ==========  ==============
+Spread of routed lengths within one bundle         2.0 um      0.42 to 0.56 um
+Spread of the four bundles' mean lengths           1.0 um      0.11 um
+=================================================  ==========  ==============
+
+The mean lengths are 11.15 to 11.26 um. ``make bundle-check`` measures
+both from the finish stage's report.
 
 Top
 ---
@@ -471,23 +484,23 @@ The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
 from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
-table, at SS, with the figures measured on the layout at commit f51a7dc.
+table, at SS, with the figures measured on the layout at commit f25eaf2.
 
 ===============================================================  ==========  ==========  ==========  ==================
 Quantity                                                         Value       Kind        Measured    Measured by
 ===============================================================  ==========  ==========  ==========  ==================
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       465.3 ps    flat clock check
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       443.6 ps    flat clock check
-Skew over every flip-flop of both levels                         100 ps      limit       41.7 ps     flat clock check
-``clk`` port to the four partition clock pins                    330 ps      target      236.6 ps    top, clock tree
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       482.0 ps    flat clock check
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       459.6 ps    flat clock check
+Skew over every flip-flop of both levels                         100 ps      limit       52.8 ps     flat clock check
+``clk`` port to the four partition clock pins                    330 ps      target      237.8 ps    top, clock tree
                                                                                                      stage
-Partition clock pin to its flip-flops                            220 ps      target      260.0 ps    partition, clock
+Partition clock pin to its flip-flops                            220 ps      target      265.0 ps    partition, clock
                                                                                                      tree stage
-Margin                                                           45 ps       target      129.7 ps    flat clock check
-Spread of flip-flops inside one partition                        60 ps       target      29.4 ps     flat clock check
-Spread of the four partition clock pins                          10 ps       target      1.1 ps      top, clock tree
+Margin                                                           45 ps       target      113.0 ps    flat clock check
+Spread of flip-flops inside one partition                        60 ps       target      27.8 ps     flat clock check
+Spread of the four partition clock pins                          10 ps       target      1.3 ps      top, clock tree
                                                                                                      stage
-Spine flip-flops, control flip-flops included, outside the       30 ps       target      9.4 ps      flat clock check
+Spine flip-flops, control flip-flops included, outside the       30 ps       target      22.0 ps     flat clock check
 partitions' spread
 ===============================================================  ==========  ==========  ==========  ==================
 
@@ -495,12 +508,15 @@ The partitions' flip-flops of all four instances thus lie within 70 ps of
 each other, and the spine is balanced to that window within the rest of the
 100 ps. The flat clock check reads the late arrivals from the ``clk`` port
 over all 41,526 flip-flops of both levels, after extraction and with
-derates. The partitions' flip-flops arrive between 423.5 and 455.9 ps and
-the spine's between 438.9 and 465.3 ps, and the margin is what remains of
-the 595 ps limit. The clock tree stages of the flow report mean arrivals
+derates. The partitions' flip-flops arrive between 429.2 and 460.0 ps and
+the spine's between 453.2 and 482.0 ps, and the margin is what remains of
+the 595 ps limit after the latest flip-flop. The clock tree stages of the flow report mean arrivals
 from placement parasitics, before extraction, and read higher than the flat
 check. At those stages the partition's own tree misses its 220 ps target by
-about 40 ps, and the trunk, 93 ps under its 330 ps target, makes up for it.
+45 ps, and the trunk, 93 ps under its 330 ps target, makes up for it. Three
+settings of the tree builder were tried against this miss, and the best
+gave 251.0 ps but left the register files of lane 0 short of their offset
+(run record "Register file clocks and partition insertion").
 The insertion delay of the register files counts under 595 ps as
 well, but their clock pins are not flip-flops and are held to a separate
 budget (section 7.2).
@@ -509,17 +525,22 @@ Register files
 --------------
 
 The register files need 50 ps of hold at all corners. Their clock pins are
-taken from an earlier tap of the lane's clock tree instead of slowing their
-input paths with delay cells. The offset is defined against the mean arrival
-at the lane's flip-flops. Its budget is given in the following table, with
-the offsets measured at the partition's clock tree stage of the layout at
-commit f51a7dc.
+clocked early instead of slowing their input paths with delay cells. The
+files' clock comes from a branch of its own, which leaves the partition's
+clock pin beside the root of the flip-flops' tree and adds no load to that
+tree. The branch has a repeater halfway to each lane, a lane buffer at the
+centre of the lane's five files and a buffer beside each file, and delay
+buffers ahead of each lane buffer bring the lane's files to their target.
+The offset of a lane is defined against the mean arrival, early and late
+averaged, at that lane's flip-flops. Its budget is given in the following
+table, with the offsets measured at the partition's clock tree stage of the
+layout at commit f25eaf2.
 
 ==========================================================  ==============  ==============
 Quantity                                                    Value           Measured
 ==========================================================  ==============  ==============
-Offset at FF, at least                                      45 ps           35.3 ps
-Offset at SS                                                75 to 100 ps    56.6 ps
+Offset at FF, at least                                      45 ps           49.3 to 68.0 ps
+Offset at SS                                                75 to 100 ps    82.1 to 90.2 ps
 Setup budget of paths into the files' write pins            period less     not reported
                                                             100 ps
 ==========================================================  ==============  ==============
@@ -527,15 +548,11 @@ Setup budget of paths into the files' write pins            period less     not 
 The lower bound comes from the hold time, the 8 ps hold uncertainty and the
 shortest clock-to-output and route of the lane registers that launch into
 the files (about 13 ps at FF, estimate). The tree's delays at SS are about
-1.7 times those at FF, so an offset that gives 45 ps at FF gives about 75 ps
-at SS. The upper bound protects the write side, which loses the offset from
-its cycle. The read side gains it. Hold into the files is checked at FF.
-
-The layout misses this budget at both corners. The flat clock check of the
-same layout reads offsets of 56.8 to 67.7 ps at SS over the lanes. Hold into
-the files is met by hold repair instead, and the whole sign-off of the
-partition at commit f51a7dc reads +6.0 ps of hold slack at FF over every
-endpoint.
+1.5 to 1.7 times those at FF, so the flow aims at 90 ps at SS. The upper
+bound protects the write side, which loses the offset from its cycle. The
+read side gains it. Hold into the files is checked at FF. The flat clock
+check of the same layout reads offsets of 77.9 to 89.2 ps at SS over the
+lanes.
 
 Control clock
 -------------
@@ -543,7 +560,7 @@ Control clock
 The clock tree stage places the divider, its retiming register,
 ``u_divider_buffer`` and ``u_clock_mux`` beside the trunk's second buffer,
 whose output is the divider's tap of the core tree. In the layout at commit
-f51a7dc that buffer stands in the spine about 83 um above the south edge.
+f25eaf2 that buffer stands in the spine about 83 um above the south edge.
 The tap is well ahead of the mean arrival at the core flip-flops. That lead
 covers the divider's clock-to-output, ``u_divider_buffer``, ``u_clock_mux``
 and the control tree up to ``u_csr`` at the north end of the spine, so the
@@ -551,10 +568,10 @@ control flip-flops land inside the skew window of the core flip-flops and
 well under 714 ps. Because the divider samples no port, it is free of the
 limit on the clock arrival at port registers.
 
-In the flat clock check of the layout at commit f51a7dc the divider's clock
-pin arrives at 132.4 ps, about 310 ps ahead of the mean arrival at the core
-flip-flops (441 ps). The control flip-flops arrive at 443.6 ps at the latest,
-inside the core flip-flops' window of 423.5 to 465.3 ps.
+In the flat clock check of the layout at commit f25eaf2 the divider's clock
+pin arrives at 132.3 ps, about 317 ps ahead of the mean arrival at the core
+flip-flops (about 449 ps). The control flip-flops arrive at 459.6 ps at the
+latest, inside the core flip-flops' window of 429.2 to 482.0 ps.
 
 Power grid and IR drop
 ======================
@@ -620,7 +637,7 @@ instance farthest from the clock corner, where the clock paths are longest
 and the on-chip variation on them is largest. The parts of an input crossing
 at SS are estimated in the following table. The routed layout has not
 replaced these estimates part by part. The flat timing of the layout at
-commit f51a7dc covers the crossings as a whole.
+commit f25eaf2 covers the crossings as a whole.
 
 ================================================================  =========  ===========
 Part                                                              Side       Estimate
@@ -645,6 +662,14 @@ other order and uses the same split, with about 360 ps left on the spine side
 and 230 ps inside the partition. ``rst`` crosses like ``bc_*``. ``scan_en``
 is timed in mode ``shift`` only, and the scan ports take 50% of the shift
 period.
+
+The scan inputs are not registered in the spine. They come from the top's
+scan ports through the top's buffers and wires, which take 62 to 149 ps at
+SS and at least 37.6 ps at FF in the routed top at commit 5e1f308. Their
+hold budget at the partition therefore starts 37 ps after the clock in
+both modes. With a budget starting at the clock edge, the flow put about
+130 ps of hold buffers at SS behind each chain's input, and the top missed
+setup by 8.5 ps from ``scan_in[15]`` to ``u_part3`` in mode ``func``.
 
 Block ports
 -----------
@@ -727,6 +752,21 @@ its limits.
    endpoint, that is about 270 endpoints in the partition and 170 at the top
    (targets).
 
+The revision is built by ``make eco`` from the routed base revision. Its
+constraints and design files are copies of the base revision's with
+``eco/revision.patch`` applied, which sets the period to 909.0 ps, a little
+under the exact 909.1 ps. The base files stay as they are. Each level's
+round (``eco/eco.tcl``) reads that level's routed database, extracts its
+wires and swaps to SLVT, round by round, the slowest cell of every path
+under 8 ps of setup slack at SS. The three Vt flavours of a cell are drawn
+alike but for their threshold layers, so no cell moves and no wire
+changes. The partition's round runs first, and its views serve the top's
+round. ``signoff/kbr_part.eco.toml`` and ``signoff/kbr_top.eco.toml``
+include the same limits as the base revision and freeze the ports, logic,
+clock tree, placement, pins and outline against the base layout.
+``make eco-checks`` counts the touched instances and the moves against the
+base layout, the Vt mix, and flat timing of the revision.
+
 RTL freeze
 ==========
 
@@ -749,7 +789,8 @@ Verification
 ============
 
 The sign-off configurations are ``signoff/kbr_top.toml`` and
-``signoff/kbr_part.toml``. The partition is tested where it stands, by the
+``signoff/kbr_part.toml``, and ``signoff/kbr_top.eco.toml`` and
+``signoff/kbr_part.eco.toml`` for the ECO revision. The partition is tested where it stands, by the
 top's testbench, with ``dut.u_part3`` as its instance. The workload run of
 the testbench prints ``FIGURE updates_per_cycle``, measured over a
 conflict-free stretch of aligned 4x4 splats. The project's own scripts cover

@@ -1,27 +1,27 @@
 name,figure,value
 kbr_part,bench_updates_per_cycle,16
-kbr_part,cell_area_um2,7218.81
+kbr_part,cell_area_um2,7201.51
 kbr_part,core_area_um2,19481.7
 kbr_part,die_area_um2,20093.8
 kbr_part,excepted_endpoints,0
 kbr_part,exceptions,1
-kbr_part,hold_slack_ns,0.006025
+kbr_part,hold_slack_ns,0.013628
 kbr_part,period_ns,0.938
-kbr_part,power_mw,195.203
-kbr_part,setup_slack_ns,0.032794
+kbr_part,power_mw,195.334
+kbr_part,setup_slack_ns,0.029904
 kbr_part,synth_cells,38491
 kbr_part,timed_endpoints,46374
-kbr_part,wire_length_um,336656
+kbr_part,wire_length_um,340498
 kbr_top,bench_updates_per_cycle,16
-kbr_top,cell_area_um2,4823.47
+kbr_top,cell_area_um2,4850.42
 kbr_top,core_area_um2,18309.9
 kbr_top,die_area_um2,108539
 kbr_top,excepted_endpoints,8
 kbr_top,exceptions,10
-kbr_top,hold_slack_ns,0.010804
+kbr_top,hold_slack_ns,0.014045
 kbr_top,max_delays_ns,12.814
 kbr_top,period_ns,0.938
-kbr_top,setup_slack_ns,0.021718
+kbr_top,setup_slack_ns,0.043706
 kbr_top,synth_cells,23810
 kbr_top,timed_endpoints,37675
-kbr_top,wire_length_um,337215
+kbr_top,wire_length_um,344128

@@ -1,0 +1,51 @@
+==============================================================================
+ECO revision, round 1
+==============================================================================
+
+.. sectnum::
+
+Result
+======
+
+The 1,100 MHz revision closes in one round of Vt swaps on each level's
+routed database, with no cell moved and no wire changed. The round's
+figures at SS over 909.0 ps, from the flow's extraction, are given in the
+following table for the base layout at commit f25eaf2.
+
+==========  ======  =======  ============  ============  ============  ==========
+Level       Cells   Swapped  Touched       Setup before  Setup after   Hold at FF
+==========  ======  =======  ============  ============  ============  ==========
+kbr_part    51,065  119      0.23%         -6.2 ps       +8.1 ps       +13.3 ps
+kbr_top     36,819  1        0.00%         +7.0 ps       +12.1 ps      +13.9 ps
+==========  ======  =======  ============  ============  ============  ==========
+
+The partition's swaps apply to all four instances, since they are copies
+of one master. The SLVT share rises from 10.6% to 10.7% in the partition
+and stays at 5.3% at the top (``make eco-vt-check``). ``make eco-check``
+finds no cell added, removed or moved against the base DEF of each level,
+and the NETS and SPECIALNETS sections of each level's DEF are the same as
+the base revision's.
+
+Method
+======
+
+``eco/eco.tcl`` reads the level's ``10_finish.odb``, the revision's
+constraints (``eco/revision.patch`` applied to copies) and extracted
+parasitics. Each round takes every endpoint under 8 ps of setup slack at
+SS and swaps the slowest LVT or RVT cell of its worst path to the SLVT cell
+of the same size. The three flavours have the same footprint and pins, so
+the placement, routing and fill stay valid. The round stops when no path
+is under the margin, when no cell on the failing paths can change, at 3%
+of the instances, or at 35% SLVT. Clock tree cells are never swapped.
+
+The first trial of the round counted the filler cells of the partition
+(about 217,000, many of them SLVT) as SLVT cells and stopped before its
+first swap. Fill is now left out of the count.
+
+Not checked
+===========
+
+Hold is not repaired by the round, only checked (it fails below 3 ps at
+FF). The round's slack comes from the flow's extraction, not from
+sign-off's, which the whole runs of ``signoff/kbr_part.eco.toml`` and
+``signoff/kbr_top.eco.toml`` judge.
