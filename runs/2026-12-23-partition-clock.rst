@@ -11,19 +11,19 @@ The register files' early clock offset now meets its budget in every lane
 at both corners. The partition's own insertion delay still misses its
 220 ps target after three attempts and stays open with its best figure.
 
-The offsets at the partition's clock tree stage are given in the following
-table, in ps, against the mean of early and late arrival at each lane's
-flip-flops.
+The offsets at the partition's clock tree stage of the layout at commit
+f25eaf2 are given in the following table, in ps, against the mean of early
+and late arrival at each lane's flip-flops.
 
-==========  ===========  ===========  ============  ==========
-Lane        Before, SS   After, SS    Before, FF    After, FF
-==========  ===========  ===========  ============  ==========
-0 to 3      56.6 (mean)  82.0 to 90.2 35.3 (mean)   49.3 to 67.9
-Budget      75 to 100    75 to 100    45 or more    45 or more
-==========  ===========  ===========  ============  ==========
+==========  ============  ==============  ============  ==============
+Lane        Before, SS    After, SS       Before, FF    After, FF
+==========  ============  ==============  ============  ==============
+0 to 3      56.6 (mean)   82.1 to 90.2    35.3 (mean)   49.3 to 68.0
+Budget      75 to 100     75 to 100       45 or more    45 or more
+==========  ============  ==============  ============  ==============
 
-The flat clock check of the routed block at commit 96a88f6 reads offsets
-of 84.2 to 92.9 ps at SS over the lanes.
+The flat clock check of the routed block at commit f25eaf2 reads offsets
+of 77.9 to 89.2 ps at SS over the lanes.
 
 Register file branch
 ====================

@@ -208,3 +208,173 @@ column.
      - 0 judged
      - 7,218.8
      - top-drc
+   * - 19
+     - kbr_part
+     - routed, register files on a branch of their own
+     - +27.7
+     - 0
+     - +38.6 SS, +6.5 FF
+     - --
+     - --
+     - --
+     - partition-clock
+   * - 20
+     - kbr_top
+     - routed, matched bundles, detailed routing from M2
+     - +11.9
+     - 0
+     - +40.2 SS, +14.0 FF
+     - --
+     - --
+     - --
+     - matched-bundles
+   * - 21
+     - kbr_part
+     - whole sign-off, FAIL (drc)
+     - +33.4
+     - 0
+     - +3.9
+     - --
+     - 1 in 1 rule
+     - 7,205.5
+     - signoff-round2
+   * - 22
+     - kbr_part
+     - routed from M2
+     - +28.8
+     - 0
+     - +9.7 FF
+     - --
+     - 0 (drc only, two draws)
+     - --
+     - signoff-round2
+   * - 23
+     - kbr_top
+     - routed, finish-stage swaps to SLVT (17 cells)
+     - +1.9
+     - 0
+     - +25.0 SS, +16.2 FF
+     - --
+     - --
+     - --
+     - signoff-round2
+   * - 24
+     - kbr_part
+     - whole sign-off, PASS
+     - +35.2
+     - 0
+     - +8.3
+     - --
+     - 0
+     - 7,205.5
+     - signoff-round2
+   * - 25
+     - kbr_top
+     - whole sign-off, stopped after slack FAIL
+     - -8.5
+     - -0.01
+     - --
+     - --
+     - --
+     - --
+     - signoff-round2
+   * - 26
+     - kbr_part
+     - routed, scan-input hold budget 37 ps
+     - +22.8
+     - 0
+     - +27.7 SS, +13.3 FF
+     - --
+     - --
+     - --
+     - signoff-round2
+   * - 27
+     - kbr_top
+     - routed on the new partition views
+     - +36.0
+     - 0
+     - +24.2 SS, +13.9 FF
+     - --
+     - --
+     - --
+     - signoff-round2
+   * - 28
+     - kbr_part
+     - whole sign-off, PASS
+     - +29.9
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 7,201.5
+     - signoff-round2
+   * - 29
+     - kbr_top
+     - whole sign-off, FAIL (stale pending row for drc), power and ir open
+     - +43.7
+     - 0
+     - +14.0
+     - --
+     - 0 (row left over)
+     - 4,850.4
+     - signoff-round2
+   * - 30
+     - kbr_top
+     - sign-off, drc only, with the pending list corrected
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - signoff-round2
+   * - 31
+     - kbr_part
+     - ECO round 1 at 909 ps, 119 cells swapped
+     - +8.1
+     - 0
+     - +13.3 FF
+     - --
+     - --
+     - --
+     - eco-round1
+   * - 32
+     - kbr_top
+     - ECO round 1 at 909 ps, 1 cell swapped
+     - +12.1
+     - 0
+     - +13.9 FF
+     - --
+     - --
+     - --
+     - eco-round1
+   * - 33
+     - kbr_part
+     - ECO revision, whole sign-off at 909 ps, PASS
+     - +13.0
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 7,201.5
+     - eco-round1
+   * - 34
+     - kbr_top
+     - ECO revision, whole sign-off at 909 ps, OPEN (power and ir)
+     - +15.5
+     - 0
+     - +14.0
+     - --
+     - 0
+     - 4,850.4
+     - eco-round1
+   * - 35
+     - kbr_top
+     - whole sign-off, OPEN (power and ir)
+     - +43.7
+     - 0
+     - +14.0
+     - --
+     - 0
+     - 4,850.4
+     - signoff-round2

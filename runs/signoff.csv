@@ -12,6 +12,19 @@ kbr_part,setup_slack_ns,0.029904
 kbr_part,synth_cells,38491
 kbr_part,timed_endpoints,46374
 kbr_part,wire_length_um,340498
+kbr_part_eco,bench_updates_per_cycle,16
+kbr_part_eco,cell_area_um2,7201.51
+kbr_part_eco,core_area_um2,19481.7
+kbr_part_eco,die_area_um2,20093.8
+kbr_part_eco,excepted_endpoints,0
+kbr_part_eco,exceptions,1
+kbr_part_eco,hold_slack_ns,0.013628
+kbr_part_eco,period_ns,0.909
+kbr_part_eco,power_mw,199.729
+kbr_part_eco,setup_slack_ns,0.012952
+kbr_part_eco,synth_cells,38491
+kbr_part_eco,timed_endpoints,46374
+kbr_part_eco,wire_length_um,340498
 kbr_top,bench_updates_per_cycle,16
 kbr_top,cell_area_um2,4850.42
 kbr_top,core_area_um2,18309.9
@@ -25,3 +38,16 @@ kbr_top,setup_slack_ns,0.043706
 kbr_top,synth_cells,23810
 kbr_top,timed_endpoints,37675
 kbr_top,wire_length_um,344128
+kbr_top_eco,bench_updates_per_cycle,16
+kbr_top_eco,cell_area_um2,4850.42
+kbr_top_eco,core_area_um2,18309.9
+kbr_top_eco,die_area_um2,108539
+kbr_top_eco,excepted_endpoints,8
+kbr_top_eco,exceptions,10
+kbr_top_eco,hold_slack_ns,0.014045
+kbr_top_eco,max_delays_ns,12.727
+kbr_top_eco,period_ns,0.909
+kbr_top_eco,setup_slack_ns,0.015476
+kbr_top_eco,synth_cells,23810
+kbr_top_eco,timed_endpoints,37675
+kbr_top_eco,wire_length_um,344128
