@@ -12,7 +12,8 @@ and worked from the requirements and the plan alone. Each finding was shown
 with a failing case, and the plan was corrected. A second reading of the
 corrected plan found R2-1 to R2-6. L-1 and L-2 were found by the first
 placement and the first bench run, and changed the floorplan and the
-interface specification. They have had no independent review. The
+interface specification. L-3 was found by the top's sign-off and changed
+the partition's port budgets. They have had no independent review. The
 following table gives each finding
 with its failing case, its severity, the fix and the test or run that covers
 it. Testbench runs are named by their plusarg.
@@ -201,3 +202,14 @@ it. Testbench runs are named by their plusarg.
      - The interface specification states the reset window edge by edge
        and lets later tiles wait in the staging FIFO. No logic changed.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=backpressure``
+   * - L-3
+     - The scan inputs reach the partitions unregistered from the top's
+       ports, through 62 to 149 ps of the top's buffers and wires at SS.
+       The partition's budget let them change at the clock edge, so its
+       flow put about 130 ps of hold buffers behind each chain's input,
+       and the top missed setup by 8.5 ps from ``scan_in[15]`` to
+       ``u_part3`` in mode ``func``.
+     - minor
+     - The partition's scan-input hold budget starts at 37 ps, under the
+       top's shortest scan path of 37.6 ps at FF, in both modes.
+     - sign-off slack of both levels in modes ``func`` and ``shift``
