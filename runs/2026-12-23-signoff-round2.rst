@@ -64,6 +64,18 @@ now starts at 37 ps in both modes. The rebuilt partition and top gave
 the top. The run of the top on the old layout was stopped after the slack
 check.
 
+Rebuild from a clean clone
+==========================
+
+``make signoff`` was run in a fresh clone of commit 5d60d68 with an empty
+build folder. It rebuilt both levels and the ECO revision from the RTL in
+72 minutes and gave the same verdicts: ``kbr_part`` PASS (28 checks),
+``kbr_top`` OPEN (28 passed), ``kbr_part_eco`` PASS (29 checks) and
+``kbr_top_eco`` OPEN (29 passed), power and ir open at both tops. The
+record check, which compares the main figures with ``runs/signoff.csv``,
+passed in all four runs, and flat timing, the clock check, the bundle
+check and the ECO checks read the figures above.
+
 Not checked
 ===========
 

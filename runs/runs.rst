@@ -378,3 +378,13 @@ column.
      - 0
      - 4,850.4
      - signoff-round2
+   * - 36
+     - both
+     - make signoff from a clean clone of commit 5d60d68, both revisions: kbr_part PASS, kbr_top OPEN, kbr_part_eco PASS, kbr_top_eco OPEN (power and ir); record check passed on all four
+     - +29.9 / +43.7
+     - 0
+     - +13.6 / +14.0
+     - --
+     - 0
+     - --
+     - signoff-round2
