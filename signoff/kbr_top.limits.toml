@@ -50,7 +50,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [power]
-macro_mw.fakeregfile_64x64 = 2.5
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_64x256 = 4.0
 
@@ -64,3 +63,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 108640.0
