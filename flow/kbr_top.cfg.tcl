@@ -94,13 +94,18 @@ set pdn(m7_offset)       3.00
 # The partitions' M5 pins meet M8 through M6 landings as tall as the M8 strap,
 # and M6 may be at most 640 nm wide across its direction. At this width the
 # V6 and V7 arrays also get the same rows, so M7 encloses the end cuts of V7.
+# Each 0.12 um M5 pin has 3.9 ohm/um, so the M8 straps stand as close as the
+# 1 um spacing of long M8 edges allows, and the stacks come within 1.6 um of
+# any point of a pin.
 set pdn(m8_width)        0.640
-set pdn(m8_spacing)      1.600
-set pdn(m8_pitch)        20.00
+set pdn(m8_spacing)      1.000
+set pdn(m8_pitch)        3.280
 set pdn(m8_offset)       4.00
-set pdn(m9_width)        1.600
-set pdn(m9_spacing)      1.600
-set pdn(m9_pitch)        20.00
+# M9 straps at the widest 2 um and the 1 um spacing of long edges, so that a
+# feed point's current spreads over the mesh within a few um.
+set pdn(m9_width)        2.000
+set pdn(m9_spacing)      1.000
+set pdn(m9_pitch)        6.000
 set pdn(m9_offset)       4.00
 set pdn(cut_pitch_m6_m7) 0.078
 set pdn(cut_pitch_m8_m9) 0.114

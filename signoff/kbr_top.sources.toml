@@ -3,5 +3,5 @@
 # one per rail every 40 um in each direction, on the M9 straps.
 
 [power]
-sources.VDD = [["M9", 7.200, 25.920], ["M9", 7.200, 65.920], ["M9", 7.200, 105.920], ["M9", 7.200, 145.920], ["M9", 7.200, 185.920], ["M9", 7.200, 225.920], ["M9", 7.200, 265.920], ["M9", 7.200, 305.920], ["M9", 47.200, 25.920], ["M9", 47.200, 65.920], ["M9", 47.200, 105.920], ["M9", 47.200, 145.920], ["M9", 47.200, 185.920], ["M9", 47.200, 225.920], ["M9", 47.200, 265.920], ["M9", 47.200, 305.920], ["M9", 87.200, 25.920], ["M9", 87.200, 65.920], ["M9", 87.200, 105.920], ["M9", 87.200, 145.920], ["M9", 87.200, 185.920], ["M9", 87.200, 225.920], ["M9", 87.200, 265.920], ["M9", 87.200, 305.920], ["M9", 127.200, 25.920], ["M9", 127.200, 65.920], ["M9", 127.200, 105.920], ["M9", 127.200, 145.920], ["M9", 127.200, 185.920], ["M9", 127.200, 225.920], ["M9", 127.200, 265.920], ["M9", 127.200, 305.920], ["M9", 187.200, 25.920], ["M9", 187.200, 65.920], ["M9", 187.200, 105.920], ["M9", 187.200, 145.920], ["M9", 187.200, 185.920], ["M9", 187.200, 225.920], ["M9", 187.200, 265.920], ["M9", 187.200, 305.920], ["M9", 227.200, 25.920], ["M9", 227.200, 65.920], ["M9", 227.200, 105.920], ["M9", 227.200, 145.920], ["M9", 227.200, 185.920], ["M9", 227.200, 225.920], ["M9", 227.200, 265.920], ["M9", 227.200, 305.920], ["M9", 267.200, 25.920], ["M9", 267.200, 65.920], ["M9", 267.200, 105.920], ["M9", 267.200, 145.920], ["M9", 267.200, 185.920], ["M9", 267.200, 225.920], ["M9", 267.200, 265.920], ["M9", 267.200, 305.920], ["M9", 307.200, 25.920], ["M9", 307.200, 65.920], ["M9", 307.200, 105.920], ["M9", 307.200, 145.920], ["M9", 307.200, 185.920], ["M9", 307.200, 225.920], ["M9", 307.200, 265.920], ["M9", 307.200, 305.920]]
-sources.VSS = [["M9", 4.000, 23.680], ["M9", 4.000, 63.680], ["M9", 4.000, 103.680], ["M9", 4.000, 143.680], ["M9", 4.000, 183.680], ["M9", 4.000, 223.680], ["M9", 4.000, 263.680], ["M9", 4.000, 303.680], ["M9", 44.000, 23.680], ["M9", 44.000, 63.680], ["M9", 44.000, 103.680], ["M9", 44.000, 143.680], ["M9", 44.000, 183.680], ["M9", 44.000, 223.680], ["M9", 44.000, 263.680], ["M9", 44.000, 303.680], ["M9", 84.000, 23.680], ["M9", 84.000, 63.680], ["M9", 84.000, 103.680], ["M9", 84.000, 143.680], ["M9", 84.000, 183.680], ["M9", 84.000, 223.680], ["M9", 84.000, 263.680], ["M9", 84.000, 303.680], ["M9", 124.000, 23.680], ["M9", 124.000, 63.680], ["M9", 124.000, 103.680], ["M9", 124.000, 143.680], ["M9", 124.000, 183.680], ["M9", 124.000, 223.680], ["M9", 124.000, 263.680], ["M9", 124.000, 303.680], ["M9", 164.000, 23.680], ["M9", 164.000, 63.680], ["M9", 164.000, 103.680], ["M9", 164.000, 143.680], ["M9", 164.000, 183.680], ["M9", 164.000, 223.680], ["M9", 164.000, 263.680], ["M9", 164.000, 303.680], ["M9", 204.000, 23.680], ["M9", 204.000, 63.680], ["M9", 204.000, 103.680], ["M9", 204.000, 143.680], ["M9", 204.000, 183.680], ["M9", 204.000, 223.680], ["M9", 204.000, 263.680], ["M9", 204.000, 303.680], ["M9", 244.000, 23.680], ["M9", 244.000, 63.680], ["M9", 244.000, 103.680], ["M9", 244.000, 143.680], ["M9", 244.000, 183.680], ["M9", 244.000, 223.680], ["M9", 244.000, 263.680], ["M9", 244.000, 303.680], ["M9", 284.000, 23.680], ["M9", 284.000, 63.680], ["M9", 284.000, 103.680], ["M9", 284.000, 143.680], ["M9", 284.000, 183.680], ["M9", 284.000, 223.680], ["M9", 284.000, 263.680], ["M9", 284.000, 303.680], ["M9", 324.000, 23.680], ["M9", 324.000, 63.680], ["M9", 324.000, 103.680], ["M9", 324.000, 143.680], ["M9", 324.000, 183.680], ["M9", 324.000, 223.680], ["M9", 324.000, 263.680], ["M9", 324.000, 303.680]]
+sources.VDD = [["M9", 7.000, 25.320], ["M9", 7.000, 65.320], ["M9", 7.000, 105.320], ["M9", 7.000, 145.320], ["M9", 7.000, 185.320], ["M9", 7.000, 225.320], ["M9", 7.000, 265.320], ["M9", 7.000, 305.320], ["M9", 49.000, 25.320], ["M9", 49.000, 65.320], ["M9", 49.000, 105.320], ["M9", 49.000, 145.320], ["M9", 49.000, 185.320], ["M9", 49.000, 225.320], ["M9", 49.000, 265.320], ["M9", 49.000, 305.320], ["M9", 91.000, 25.320], ["M9", 91.000, 65.320], ["M9", 91.000, 105.320], ["M9", 91.000, 145.320], ["M9", 91.000, 185.320], ["M9", 91.000, 225.320], ["M9", 91.000, 265.320], ["M9", 91.000, 305.320], ["M9", 133.000, 25.320], ["M9", 133.000, 65.320], ["M9", 133.000, 105.320], ["M9", 133.000, 145.320], ["M9", 133.000, 185.320], ["M9", 133.000, 225.320], ["M9", 133.000, 265.320], ["M9", 133.000, 305.320], ["M9", 175.000, 25.320], ["M9", 175.000, 65.320], ["M9", 175.000, 105.320], ["M9", 175.000, 145.320], ["M9", 175.000, 185.320], ["M9", 175.000, 225.320], ["M9", 175.000, 265.320], ["M9", 175.000, 305.320], ["M9", 217.000, 25.320], ["M9", 217.000, 65.320], ["M9", 217.000, 105.320], ["M9", 217.000, 145.320], ["M9", 217.000, 185.320], ["M9", 217.000, 225.320], ["M9", 217.000, 265.320], ["M9", 217.000, 305.320], ["M9", 259.000, 25.320], ["M9", 259.000, 65.320], ["M9", 259.000, 105.320], ["M9", 259.000, 145.320], ["M9", 259.000, 185.320], ["M9", 259.000, 225.320], ["M9", 259.000, 265.320], ["M9", 259.000, 305.320], ["M9", 301.000, 25.320], ["M9", 301.000, 65.320], ["M9", 301.000, 105.320], ["M9", 301.000, 145.320], ["M9", 301.000, 185.320], ["M9", 301.000, 225.320], ["M9", 301.000, 265.320], ["M9", 301.000, 305.320]]
+sources.VSS = [["M9", 4.000, 23.680], ["M9", 4.000, 63.680], ["M9", 4.000, 103.680], ["M9", 4.000, 143.680], ["M9", 4.000, 183.680], ["M9", 4.000, 223.680], ["M9", 4.000, 263.680], ["M9", 4.000, 303.680], ["M9", 46.000, 23.680], ["M9", 46.000, 63.680], ["M9", 46.000, 103.680], ["M9", 46.000, 143.680], ["M9", 46.000, 183.680], ["M9", 46.000, 223.680], ["M9", 46.000, 263.680], ["M9", 46.000, 303.680], ["M9", 88.000, 23.680], ["M9", 88.000, 63.680], ["M9", 88.000, 103.680], ["M9", 88.000, 143.680], ["M9", 88.000, 183.680], ["M9", 88.000, 223.680], ["M9", 88.000, 263.680], ["M9", 88.000, 303.680], ["M9", 130.000, 23.680], ["M9", 130.000, 63.680], ["M9", 130.000, 103.680], ["M9", 130.000, 143.680], ["M9", 130.000, 183.680], ["M9", 130.000, 223.680], ["M9", 130.000, 263.680], ["M9", 130.000, 303.680], ["M9", 172.000, 23.680], ["M9", 172.000, 63.680], ["M9", 172.000, 103.680], ["M9", 172.000, 143.680], ["M9", 172.000, 183.680], ["M9", 172.000, 223.680], ["M9", 172.000, 263.680], ["M9", 172.000, 303.680], ["M9", 214.000, 23.680], ["M9", 214.000, 63.680], ["M9", 214.000, 103.680], ["M9", 214.000, 143.680], ["M9", 214.000, 183.680], ["M9", 214.000, 223.680], ["M9", 214.000, 263.680], ["M9", 214.000, 303.680], ["M9", 256.000, 23.680], ["M9", 256.000, 63.680], ["M9", 256.000, 103.680], ["M9", 256.000, 143.680], ["M9", 256.000, 183.680], ["M9", 256.000, 223.680], ["M9", 256.000, 263.680], ["M9", 256.000, 303.680], ["M9", 298.000, 23.680], ["M9", 298.000, 63.680], ["M9", 298.000, 103.680], ["M9", 298.000, 143.680], ["M9", 298.000, 183.680], ["M9", 298.000, 223.680], ["M9", 298.000, 263.680], ["M9", 298.000, 303.680]]
