@@ -6,6 +6,9 @@ set report_file   $::env(CLOCK_REPORT)
 set core_limit    [expr {[info exists ::env(CLOCK_CORE_LIMIT)] ? $::env(CLOCK_CORE_LIMIT) : 595.0}]
 set control_limit [expr {[info exists ::env(CLOCK_CONTROL_LIMIT)] ? $::env(CLOCK_CONTROL_LIMIT) : 714.0}]
 set skew_limit    [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 100.0}]
+# The partition's share of the insertion: from its clock pin to its latest
+# flip-flop (section Insertion and skew of the block specification).
+set part_limit    [expr {[info exists ::env(CLOCK_PARTITION_LIMIT)] ? $::env(CLOCK_PARTITION_LIMIT) : 280.0}]
 set sdc_dir       [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : [file join [file dirname [info script]] .. sdc]}]
 set sdc_file      [file normalize [file join $sdc_dir kbr_top.func.sdc]]
 
@@ -95,7 +98,37 @@ set flop_latest   [lindex $flops 0 3]
 set flop_earliest [lindex $flops end 3]
 set skew          [expr {$flop_latest - $flop_earliest}]
 
+# Each partition's clock pin is a hierarchical pin, so its arrival is read at
+# the cells that the pin's net reaches inside the partition, the latest of
+# them. The partition's share is its latest flip-flop after that arrival.
+set pin_arrivals {}
+foreach instance $partitions {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend loads [late_arrival $pin clk]
+        }
+    }
+    if {![llength $loads]} {
+        error "no cell on the clock pin of $instance"
+    }
+    set values [lmap entry $flops {
+        if {![string match "$instance/*" [lindex $entry 0]]} continue
+        lindex $entry 3
+    }]
+    if {![llength $values]} {
+        error "no flip-flop in $instance"
+    }
+    set pin_arrival [tcl::mathfunc::max {*}$loads]
+    dict set pin_arrivals $instance [list $pin_arrival [llength $loads] \
+        [expr {[mean $values] - $pin_arrival}] [expr {[tcl::mathfunc::max {*}$values] - $pin_arrival}]]
+}
+set part_worst [tcl::mathfunc::max {*}[lmap {instance entry} $pin_arrivals {lindex $entry 3}]]
+
 set failures {}
+if {$part_worst > $part_limit} {
+    lappend failures [format "partition insertion %.1f ps over %.1f ps" $part_worst $part_limit]
+}
 if {$core_worst > $core_limit} {
     lappend failures [format "clk insertion %.1f ps over %.1f ps" $core_worst $core_limit]
 }
@@ -121,6 +154,7 @@ puts $report [format "%-44s %8d" "flip-flops in the skew" [llength $flops]]
 puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk insertion, worst sink" $core_worst $core_limit]
 puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk_ctrl insertion, worst sink" $control_worst $control_limit]
 puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "flip-flop skew, both levels" $skew $skew_limit]
+puts $report [format "%-44s %8.1f ps   target %5.1f ps" "partition insertion, clock pin to latest" $part_worst $part_limit]
 puts $report [format "%-44s %8.1f ps" "flip-flop latest" $flop_latest]
 puts $report [format "%-44s %8.1f ps" "flip-flop earliest" $flop_earliest]
 puts $report ""
@@ -139,6 +173,14 @@ foreach group [concat $partitions spine] {
         puts $report [format "%-20s %8d %10.1f %10.1f %10.1f" $group [llength $values] \
             [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
     }
+}
+puts $report ""
+
+# The trunk to each partition's clock pin and the partition's own share
+puts $report [format "%-20s %8s %10s %10s %10s" "clock pin" "cells" "arrival" "mean after" "latest after"]
+dict for {instance entry} $pin_arrivals {
+    lassign $entry pin_arrival count mean_after latest_after
+    puts $report [format "%-20s %8d %10.1f %10.1f %10.1f" $instance/clk $count $pin_arrival $mean_after $latest_after]
 }
 puts $report ""
 

@@ -1,9 +1,9 @@
 #!/bin/sh
 # ==============================================================================
-# clock_tree_bad.sh: clock tree check must fail on a tightened skew limit
+# clock_tree_bad.sh: clock tree check must fail on tightened limits
 # ==============================================================================
 
-set -eu
+set -euf
 
 work=build/hier/tests
 mkdir -p $work
@@ -14,19 +14,28 @@ for file in build/kbr_part/layout/final.spef build/kbr_top/layout/final.spef; do
     fi
 done
 
-# A skew limit of 1 ps holds no real tree.
-rm -f $work/tight_skew.rpt $work/tight_skew.rpt.new
-if env FLAT_PART_NETLIST=build/kbr_part/layout/final.v FLAT_TOP_NETLIST=build/kbr_top/layout/final.v \
-       FLAT_PART_SPEF=build/kbr_part/layout/final.spef FLAT_TOP_SPEF=build/kbr_top/layout/final.spef \
-       CLOCK_REPORT=$work/tight_skew.rpt CLOCK_SKEW_LIMIT=1.0 \
-       timeout 1800 sta -no_splash -exit scripts/clock_tree_check.tcl > $work/tight_skew.log 2>&1; then
-    echo "FAIL: the clock tree check passed a skew limit of 1 ps"
-    exit 1
-fi
-if ! grep -q "^FAIL: flip-flop skew .* over 1.0 ps" $work/tight_skew.rpt 2>/dev/null; then
-    echo "FAIL: the clock tree check failed for another reason"
-    grep '^Error' $work/tight_skew.log
-    exit 1
-fi
-grep "^FAIL" $work/tight_skew.rpt
-echo "PASS: the tightened skew limit was caught"
+# A skew limit of 1 ps holds no real tree, and no partition reaches its
+# flip-flops 100 ps after its clock pin.
+for case in "skew CLOCK_SKEW_LIMIT=1.0 flip-flop skew .* over 1.0 ps" \
+            "partition CLOCK_PARTITION_LIMIT=100.0 partition insertion .* over 100.0 ps"; do
+    set -- $case
+    name=$1
+    setting=$2
+    shift 2
+    message="$*"
+    rm -f $work/tight_$name.rpt $work/tight_$name.rpt.new
+    if env FLAT_PART_NETLIST=build/kbr_part/layout/final.v FLAT_TOP_NETLIST=build/kbr_top/layout/final.v \
+           FLAT_PART_SPEF=build/kbr_part/layout/final.spef FLAT_TOP_SPEF=build/kbr_top/layout/final.spef \
+           CLOCK_REPORT=$work/tight_$name.rpt $setting \
+           timeout 1800 sta -no_splash -exit scripts/clock_tree_check.tcl > $work/tight_$name.log 2>&1; then
+        echo "FAIL: the clock tree check passed $setting"
+        exit 1
+    fi
+    if ! grep -q "^FAIL: $message" $work/tight_$name.rpt 2>/dev/null; then
+        echo "FAIL: the clock tree check failed for another reason under $setting"
+        grep '^Error' $work/tight_$name.log
+        exit 1
+    fi
+    grep "^FAIL: $message" $work/tight_$name.rpt
+    echo "PASS: $setting was caught"
+done
