@@ -2,9 +2,10 @@
 # kbr_part.eco.toml: sign-off of the partition, 1,100 MHz revision
 # ==============================================================================
 
-# The same limits as the base revision. The revision's own targets are the
-# 909 ps period of its constraints and design file, which make writes from
-# eco/revision.patch, and the frozen layout below.
+# The same limits as the base revision. The revision's own
+# targets are goals at the end of this file: the 909 ps period (which the
+# constraints and design file carry, written by make from eco/revision.patch)
+# and the share of touched cells; the frozen layout below keeps the rest.
 include = "signoff/kbr_part.limits.toml"
 name    = "kbr_part_eco"
 design  = "build/eco/src/designs/kbr_part.json"
@@ -105,3 +106,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ------------------------------------------------------------------------------
+# The revision's own targets
+# ------------------------------------------------------------------------------
+
+# 1,100 MHz: the core clock's period. The control clock follows at half the
+# rate from the divider.
+[[goal]]
+figure = "period_ns"
+max    = 0.909
+
+# At most 3% of the level's cells touched: added, removed or resized against
+# the start of the frozen check, over the level's logic cells. Removed cells
+# count as touched too. The [frozen] table keeps placement, so no start cell
+# moves at all, which is stricter than the 5 um allowed.
+[[goal]]
+figure = "touched_pct"
+value  = "100.0 * (cells_added + cells_removed + cells_resized) / logic_cells"
+max    = 3.0

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # The same limits and feed points as the base revision. The revision's own
-# targets are the 909 ps period of its constraints and design file, which
-# make writes from eco/revision.patch, and the frozen layout below.
+# targets are goals at the end of this file: the 909 ps period (which the
+# constraints and design file carry, written by make from eco/revision.patch)
+# and the share of touched cells; the frozen layout below keeps the rest.
 
 # The feed points of the drop analysis are computed from the routed layout by
 # scripts/power_sources.py: one per rail every 40 um at most, in each
@@ -135,3 +136,22 @@ names  = [
     "s_splat_tdata[127]",
 ]
 reason = "the interface specification ignores the AXI4-Lite protection and byte-offset bits and the reserved bits 127:126 of a splat record, and every writable control field lies in bits 1:0, so the upper write data and byte enables are not read"
+
+# ------------------------------------------------------------------------------
+# The revision's own targets
+# ------------------------------------------------------------------------------
+
+# 1,100 MHz: the core clock's period. The control clock follows at half the
+# rate from the divider.
+[[goal]]
+figure = "period_ns"
+max    = 0.909
+
+# At most 3% of the level's cells touched: added, removed or resized against
+# the start of the frozen check, over the level's logic cells. Removed cells
+# count as touched too. The [frozen] table keeps placement, so no start cell
+# moves at all, which is stricter than the 5 um allowed.
+[[goal]]
+figure = "touched_pct"
+value  = "100.0 * (cells_added + cells_removed + cells_resized) / logic_cells"
+max    = 3.0
