@@ -226,12 +226,13 @@ include eco/eco.mk
 
 # The views chip integration takes: the top's GDS with its partitions merged
 # in, LEF and a timing view for each corner, the routed netlist, its
-# parasitics and constraints, and the partition's abstract and timing views.
+# parasitics and constraints, and the partition's layout, abstract, timing
+# views, netlist and parasitics for flat timing.
 VIEW_FILES := $(TOP_VIEWS)/kbr_top.gds $(TOP_VIEWS)/kbr_top.lef \
               $(TOP_VIEWS)/kbr_top_ss.lib $(TOP_VIEWS)/kbr_top_tt.lib $(TOP_VIEWS)/kbr_top_ff.lib \
               $(TOP_VIEWS)/kbr_top.v $(TOP_VIEWS)/kbr_top.spef \
               $(TOP_VIEWS)/kbr_top.func.sdc $(TOP_VIEWS)/kbr_top.shift.sdc \
-              $(TOP_VIEWS)/kbr_part.lef $(TOP_VIEWS)/kbr_part_ss.lib $(TOP_VIEWS)/kbr_part_tt.lib \
+              $(TOP_VIEWS)/kbr_part.gds $(TOP_VIEWS)/kbr_part.lef $(TOP_VIEWS)/kbr_part_ss.lib $(TOP_VIEWS)/kbr_part_tt.lib \
               $(TOP_VIEWS)/kbr_part_ff.lib $(TOP_VIEWS)/kbr_part.v $(TOP_VIEWS)/kbr_part.spef
 
 .PHONY: views
@@ -245,6 +246,8 @@ $(TOP_VIEWS)/kbr_top.v: build/kbr_top/layout/final.v
 $(TOP_VIEWS)/kbr_top.spef: spef-kbr_top
 	mkdir -p $(@D) && cp build/kbr_top/layout/final.spef $@
 $(TOP_VIEWS)/kbr_top.%.sdc: sdc/kbr_top.%.sdc
+	mkdir -p $(@D) && cp $< $@
+$(TOP_VIEWS)/kbr_part.gds: build/kbr_part/layout/final.gds
 	mkdir -p $(@D) && cp $< $@
 $(TOP_VIEWS)/kbr_part.lef: $(LAYOUT_BLOCK_LEF)
 	mkdir -p $(@D) && cp $< $@
@@ -282,14 +285,17 @@ early-top: $(TOP_NETLIST) abstract-kbr_part
 
 # The whole sign-off of each level, one after the other, then the project's
 # own checks of what the command does not judge, and the hand-off views, for
-# the base revision and then for the 1,100 MHz revision.
+# the base revision and then for the 1,100 MHz revision. SIGNOFF_FLAGS adds
+# options to each run, such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-part signoff-top signoff-scripts views signoff-eco
 
 signoff-part: finish-kbr_part abstract-kbr_part
-	signoff run signoff/kbr_part.toml -j $(JOBS)
+	signoff run signoff/kbr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part finish-kbr_top
-	signoff run signoff/kbr_top.toml -j $(JOBS)
+	signoff run signoff/kbr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-scripts
 signoff-scripts: four-state scan-sim hier-checks
@@ -298,10 +304,23 @@ signoff-scripts: four-state scan-sim hier-checks
 signoff-eco: signoff-part-eco signoff-top-eco eco-checks eco-views
 
 signoff-part-eco: eco-src eco-kbr_part
-	signoff run signoff/kbr_part.eco.toml -j $(JOBS)
+	signoff run signoff/kbr_part.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: signoff-part-eco eco-kbr_top
-	signoff run signoff/kbr_top.eco.toml -j $(JOBS)
+	signoff run signoff/kbr_top.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# The release bars on all four configurations, after make signoff, each in
+# a folder of its own. Every configuration runs even after a failure.
+RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco
+
+.PHONY: release
+release:
+	@status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  echo "==> $$config"; \
+	  signoff run signoff/$$config.toml --release -j $(JOBS) --out build/release/$$config || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
