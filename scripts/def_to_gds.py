@@ -101,7 +101,11 @@ def main():
     if layout.top_cell().name != top.name:
         sys.exit(f"top cell changed from {top.name} to {layout.top_cell().name}")
 
-    layout.write(args.gds_file)
+    # No time stamps, so that the same layout always gives the same file and
+    # a sign-off report on it stays valid for the level above.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"{replaced} cells replaced from GDS, top cell {top.name}, written to {args.gds_file}")
 
 
