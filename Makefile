@@ -245,8 +245,16 @@ $(TOP_VIEWS)/kbr_top.v: build/kbr_top/layout/final.v
 	mkdir -p $(@D) && cp $< $@
 $(TOP_VIEWS)/kbr_top.spef: spef-kbr_top
 	mkdir -p $(@D) && cp build/kbr_top/layout/final.spef $@
-$(TOP_VIEWS)/kbr_top.%.sdc: sdc/kbr_top.%.sdc
-	mkdir -p $(@D) && cp $< $@
+# The constraints as they stand on the routed top, without the sign-off
+# command's helper for the mean clock arrival.
+# $(call resolve_sdc,SDC,NETLIST,SPEF,PARTITION_LIB)
+resolve_sdc = mkdir -p $(@D) && \
+              RESOLVE_LIBS="$(CELL_LIBS) $(TOP_MACRO_LIBS) $4" RESOLVE_TOP=kbr_top RESOLVE_NETLIST=$2 RESOLVE_SPEF=$3 \
+              RESOLVE_SDC=$1 RESOLVE_OUT=$@ timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/resolve_sdc.tcl \
+                > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+$(TOP_VIEWS)/kbr_top.%.sdc: sdc/kbr_top.%.sdc $(TOP_VIEWS)/kbr_top.v $(TOP_VIEWS)/kbr_top.spef $(LAYOUT_BLOCK_LIB) scripts/resolve_sdc.tcl
+	$(call resolve_sdc,$<,$(TOP_VIEWS)/kbr_top.v,$(TOP_VIEWS)/kbr_top.spef,$(LAYOUT_BLOCK_LIB))
 $(TOP_VIEWS)/kbr_part.gds: build/kbr_part/layout/final.gds
 	mkdir -p $(@D) && cp $< $@
 $(TOP_VIEWS)/kbr_part.lef: $(LAYOUT_BLOCK_LEF)

@@ -165,8 +165,6 @@ $(ECO_VIEWS)/kbr_top_ff.lib: $(ECO_TOP)/kbr_top_ff.lib
 $(ECO_VIEWS)/kbr_top_tt.lib: $(ECO_TOP)/kbr_top_tt.lib
 $(ECO_VIEWS)/kbr_top.v: $(ECO_TOP)/final.v
 $(ECO_VIEWS)/kbr_top.spef: $(ECO_TOP)/final.spef
-$(ECO_VIEWS)/kbr_top.func.sdc: $(ECO_SRC)/sdc/kbr_top.func.sdc
-$(ECO_VIEWS)/kbr_top.shift.sdc: $(ECO_SRC)/sdc/kbr_top.shift.sdc
 $(ECO_VIEWS)/kbr_part.gds: $(ECO_PART)/final.gds
 $(ECO_VIEWS)/kbr_part.lef: $(ECO_PART)/kbr_part.lef
 $(ECO_VIEWS)/kbr_part_ss.lib: $(ECO_PART)/kbr_part.lib
@@ -174,8 +172,13 @@ $(ECO_VIEWS)/kbr_part_ff.lib: $(ECO_PART)/kbr_part.ff.lib
 $(ECO_VIEWS)/kbr_part_tt.lib: $(ECO_PART)/kbr_part.tt.lib
 $(ECO_VIEWS)/kbr_part.v: $(ECO_PART)/final.v
 $(ECO_VIEWS)/kbr_part.spef: $(ECO_PART)/final.spef
-$(ECO_VIEW_FILES):
+$(filter-out %.sdc,$(ECO_VIEW_FILES)):
 	mkdir -p $(@D) && cp $< $@
+
+# The constraints as they stand on the revision's routed top.
+$(ECO_VIEWS)/kbr_top.%.sdc: $(ECO_SRC)/sdc/kbr_top.%.sdc $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_PART)/kbr_part.lib \
+                            scripts/resolve_sdc.tcl
+	$(call resolve_sdc,$<,$(ECO_TOP)/final.v,$(ECO_TOP)/final.spef,$(ECO_PART)/kbr_part.lib)
 
 # ------------------------------------------------------------------------------
 # Checks of the revision
