@@ -13,20 +13,27 @@ with a failing case, and the plan was corrected. A second reading of the
 corrected plan found R2-1 to R2-6. L-1 and L-2 were found by the first
 placement and the first bench run, and changed the floorplan and the
 interface specification. L-3 was found by the top's sign-off and changed
-the partition's port budgets. They have had no independent review. The
-following table gives each finding
-with its failing case, its severity, the fix and the test or run that covers
-it. Testbench runs are named by their plusarg.
+the partition's port budgets. L-4 and L-5 were found by the runs of the
+top's drop analysis and of the flat clock check, and changed the top's grid
+and the clock budget split. The L findings have had no independent review.
+
+The following table gives each finding with its failing case, its severity,
+the fix, the test or run that covers it, and its state at release 1.0.
+Testbench runs are named by their plusarg. A finding is closed when its
+covering test or run passes in the release runs of the four sign-off
+configurations and the project's own checks, and open when it still fails
+there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 6 30 8 28 18 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-1
      - A tile that reuses a slot, or the first tile after reset, drains
        groups it never touched and sends out the old tile's pixels or
@@ -38,6 +45,7 @@ it. Testbench runs are named by their plusarg.
        first-touch update writes all five words in all lanes, and an empty
        tile issues 16 drains.
      - ``+test=fresh``
+     - closed
    * - DR-2
      - A one-cycle core event ends before the next control edge, so the
        interrupt never rises and counters read short. A control strobe held
@@ -46,6 +54,7 @@ it. Testbench runs are named by their plusarg.
      - Core events are held or counted until the next control edge, and a
        command acts in exactly one core cycle.
      - ``+test=control``, ``+test=random``
+     - closed
    * - DR-3
      - A registered ``scan_en`` at the partition edge is itself a scan
        flip-flop. It loads chain data on the first shift edge and a 0 closes
@@ -54,6 +63,7 @@ it. Testbench runs are named by their plusarg.
      - ``scan_en`` crosses the partition edge unregistered, as a buffered
        net.
      - scan shift simulation
+     - closed
    * - DR-4
      - The divider sits on an early clock tap about 135 ps ahead of the core
        flip-flops and is also the first register after ``clk_ctrl_phase``,
@@ -64,6 +74,7 @@ it. Testbench runs are named by their plusarg.
        beside the divider keeps the parity, and only the divider is on the
        early tap.
      - sign-off clocks check, ``+test=control``
+     - closed
    * - DR-5
      - ``core_rst_n`` falls just before an edge at which the registered
        ``s_splat_tready`` is still high, and a record is accepted and lost.
@@ -73,6 +84,7 @@ it. Testbench runs are named by their plusarg.
      - The ready and valid outputs of each domain are gated by its reset.
        R2-1 replaced the asynchronous gating with the synchronized reset.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+     - closed
    * - DR-6
      - Each register file is 8.36 by 28 um with all pins on one 28 um side.
        The edges of a 117 um partition hold 7 of the 20 with pins facing
@@ -82,6 +94,7 @@ it. Testbench runs are named by their plusarg.
        beside their lane's logic, and the outline is derived from that
        geometry.
      - partition floorplan script, floorplan check
+     - closed
    * - DR-7
      - The two flush SRAMs side by side (66.5 um) do not fit a 60 um spine.
        The die with channels is about 318 by 246 um, and with the channels
@@ -91,6 +104,7 @@ it. Testbench runs are named by their plusarg.
        partitions' halos, outside the top's utilization. The flush SRAMs
        stand one above the other in a spine of uniform width (row L-1).
      - top floorplan script, utilization script
+     - closed
    * - DR-8
      - Small splats evict on one group every cycle, and the next blend needs
        the new T. With the transmittance multiply pipelined, it blends with
@@ -99,6 +113,7 @@ it. Testbench runs are named by their plusarg.
      - The transmittance loop completes in one cycle, the colour term moves
        to the next stage, and a logarithmic T is the fallback.
      - ``+test=hazard``, sign-off slack of the loop at SS
+     - closed
    * - DR-9
      - The register files' 50 ps hold needs their clocks about 45 ps early
        at FF and 75 ps at SS. Counted as sinks, they leave about 25 ps of the
@@ -108,6 +123,7 @@ it. Testbench runs are named by their plusarg.
        of its own, with hold checked at FF and insertion under 595 ps.
      - skew and insertion script with the files' offsets per lane, the
        partition's clock tree report, sign-off slack (hold at FF)
+     - closed
    * - DR-10
      - Drains write both flush SRAMs in the same cycles, so tiles of one
        splat leave at 48 cycles a tile against the output's 32.
@@ -115,12 +131,14 @@ it. Testbench runs are named by their plusarg.
      - One beat per cycle is written into the SRAM that the output is not
        reading.
      - ``+test=sparse``
+     - closed
    * - DR-11
      - 375 ps over 938.09 ps is 39.975%, and 39.97% is slightly easier than
        the requirement.
      - minor
      - The fractions are rounded up to 39.98%, 50.11% and 54.90%.
      - sign-off sdc check
+     - closed
    * - DR-12
      - Two beats per drain work only if a beat holds two rows of one group,
        because the flush SRAMs cannot write half a beat. The plan only
@@ -129,6 +147,7 @@ it. Testbench runs are named by their plusarg.
      - The group-order beat layout is given in the interface specification,
        section 5.
      - output checker of every run, ``+test=random``
+     - closed
    * - R2-1
      - A reset asserted at the port enters synchronous logic and running
        neighbours unsynchronized. A reset term changes inside the setup
@@ -139,6 +158,7 @@ it. Testbench runs are named by their plusarg.
        registered reset gates ready and valid (interface specification,
        section 9).
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``
+     - closed
    * - R2-2
      - The drain bus has no backpressure. A drain whose beat must go to the
        SRAM the output is reading finds no room and its pixels are lost.
@@ -147,6 +167,7 @@ it. Testbench runs are named by their plusarg.
        cycles, drains in flight count as occupied, and writes have priority
        over output reads.
      - ``+test=backpressure``
+     - closed
    * - R2-3
      - The plan gave no timing margin for the 1,100 MHz ECO. The base
        revision could close with a loop that only the RTL can fix, or with
@@ -158,6 +179,7 @@ it. Testbench runs are named by their plusarg.
        partition the insertion, transmittance and colour loops have
        +98.9, +29.6 and +41.2 ps at 938 ps, and 3 endpoints lie under
        29 ps
+     - closed
    * - R2-4
      - The plan did not say at which core edge ``clk_ctrl`` rises against
        ``clk_ctrl_phase``, so the block's control clock could run one core
@@ -166,6 +188,7 @@ it. Testbench runs are named by their plusarg.
      - ``clk_ctrl`` rises at the core edges at which ``clk_ctrl_phase`` is
        sampled high, and two retiming registers keep the parity.
      - ``+test=control``
+     - closed
    * - R2-5
      - A command written to ``CMD`` while only the core is in reset is
        accepted and lost.
@@ -173,6 +196,7 @@ it. Testbench runs are named by their plusarg.
      - Commands stay pending in the control domain until the core has
        carried them out.
      - ``+test=control``
+     - closed
    * - R2-6
      - In capture the control domain runs on ``clk`` through the test
        multiplexer, and neither mode times that path. Mode ``func`` holds
@@ -183,6 +207,7 @@ it. Testbench runs are named by their plusarg.
        capture paths are both timed.
      - sign-off slack in mode ``shift``, capture-mode section of
        ``+test=control``
+     - closed
    * - L-1
      - The first placement of the top read 42.5% utilization at floorplan
        against 52%. With 160 um tall partitions and the flush SRAMs side by
@@ -193,6 +218,7 @@ it. Testbench runs are named by their plusarg.
      - The flush SRAMs stand one above the other, and the spine's uniform
        width is derived from the 52% target. The top starts at 52.0%.
      - top floorplan script, floorplan check of the top
+     - closed
    * - L-2
      - The first bench run found handshakes at the second edge after a
        reset falls, because a two-register synchronizer asserts the
@@ -202,6 +228,7 @@ it. Testbench runs are named by their plusarg.
      - The interface specification states the reset window edge by edge
        and lets later tiles wait in the staging FIFO. No logic changed.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=backpressure``
+     - closed
    * - L-3
      - The scan inputs reach the partitions unregistered from the top's
        ports, through 62 to 149 ps of the top's buffers and wires at SS.
@@ -213,3 +240,29 @@ it. Testbench runs are named by their plusarg.
      - The partition's scan-input hold budget starts at 37 ps, under the
        top's shortest scan path of 37.6 ps at FF, in both modes.
      - sign-off slack of both levels in modes ``func`` and ``shift``
+     - closed
+   * - L-4
+     - The top's first drop analysis read 14.6% on VDD against its 2%
+       share. The analysis draws each partition's power at the ends and
+       the middle of its 0.12 um M5 pins, 6 um from the nearest M8 stack,
+       and 1.6 um M9 straps carry 10 mA over 5 ohm next to each feed point.
+     - serious
+     - M9 at 2 um on a 6 um pitch and M8 at 0.64 um on a 3.28 um pitch, as
+       wide and dense as the deck allows. The drop falls to 5.27%. Meeting
+       2% would need stacks within a fraction of a micron of every point of
+       the partitions' pins, or wider pins in the partition.
+     - sign-off ir check of ``kbr_top`` and ``kbr_top_eco``
+     - open, 5.27%
+   * - L-5
+     - The plan's split of the 595 ps insertion gave about 330 ps to the
+       partition pins and 220 ps inside the partition. The trunk needs
+       only 188.5 to 191.4 ps, but the partition needs 268.5 ps to its
+       latest flip-flop, because its flip-flops sit behind 26 clock gates
+       with trees of their own and the register files' branch must lead
+       them by at least 75 ps.
+     - minor
+     - The split is derived again from the trunk measured to ``u_part3``:
+       195 ps to the pins, 280 ps inside, 30 ps for the spine, and 90 ps of
+       margin for the other raster units, against 45 ps before.
+     - flat clock check (partition share, insertion, skew)
+     - closed

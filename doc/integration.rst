@@ -17,9 +17,9 @@ Views
 =====
 
 The views of the base revision are built by ``make views`` from a clean
-checkout and written to ``build/kbr_top/views/`` with their checksums, and
-those of the ECO revision by ``make eco`` to ``build/kbr_top/eco_views/``.
-The ECO revision's set also holds the partition's GDS. The files are listed
+checkout and written to ``build/kbr_top/views/``, and those of the ECO
+revision by ``make eco`` to ``build/kbr_top/eco_views/``. Each set holds a
+``SHA256SUMS`` file with the checksums of its files. The files are listed
 in the following table.
 
 ================  =================================  ==========================================
@@ -32,17 +32,27 @@ Liberty           ``kbr_top_ss.lib``,                SS 0.63 V 100 C, TT 0.70 V,
                   ``kbr_top_ff.lib``
 Netlist           ``kbr_top.v``                      routed, with ``kbr_part`` as a cell
 SPEF              ``kbr_top.spef``                   the kit has one set of RC rules
-SDC               ``kbr_top.func.sdc``,              modes ``func`` and ``shift``
+SDC               ``kbr_top.func.sdc``,              modes ``func`` and ``shift``, standalone
                   ``kbr_top.shift.sdc``
-Partition         ``kbr_part.lef``, ``kbr_part.v``,  for flat timing of the whole block
+Partition         ``kbr_part.gds``,                  for flat timing of the whole block
+                  ``kbr_part.lef``, ``kbr_part.v``,
                   ``kbr_part.spef``,
                   ``kbr_part_ss.lib``,
                   ``kbr_part_tt.lib``,
                   ``kbr_part_ff.lib``
 ================  =================================  ==========================================
 
-The SRAMs inside the block have one timing model for all corners, so
-figures in the Liberty views that rest on them are estimates.
+The project's own constraints place the port budgets at the mean clock
+arrival of the built tree through a helper of the sign-off command. The
+SDC files of the views are written from them on the routed top by the
+static timing analyser, with every reference pin and value stated, and read
+without that helper. A timing session for the block reads the kit's SS
+libraries, the two spine SRAMs' views, ``kbr_part_ss.lib``, ``kbr_top.v``,
+``kbr_top.spef`` and then one of the SDC files.
+
+The SRAMs inside the block have one timing model for all corners, with a
+10% derate, so every timing figure of the block and its Liberty views that
+rests on them is an estimate. The same holds for their power.
 
 Clock and reset
 ===============
@@ -52,10 +62,11 @@ GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
 other raster units are balanced to these figures. In the flat clock check of
-the layout at commit f25eaf2, at SS, the insertion delay is 482.0 ps at the
-latest ``clk`` sink and 459.6 ps at the latest control clock sink, and the
-skew over the 41,526 flip-flops of both levels is 52.8 ps. The ECO revision
-keeps the clock tree as it is.
+the layout at commit fcecd8b, at SS, the insertion delay is 486.0 ps at the
+latest ``clk`` sink and 459.9 ps at the latest control clock sink, and the
+skew over the 41,526 flip-flops of both levels is 57.0 ps. That leaves
+109 ps of the 595 ps for the other raster units. The ECO revision keeps the
+clock tree as it is.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -93,19 +104,35 @@ Ports                                                         Edge
 ``clk``, ``clk_ctrl_phase``, ``core_rst_n``, ``ctrl_rst_n``   south-west corner, on M7
 ============================================================  ===============================
 
-The outline is 328.43 by 330.48 um in the floorplan of the layout at commit
-f51a7dc and becomes fixed at RTL freeze. Signals are routed on M1 to M7. M8
+The outline is 328.43 by 330.48 um (108,538.9 um2), fixed at RTL freeze
+from the floorplan of the layout at commit f51a7dc. Signals are routed on M1 to M7. M8
 and M9 carry only power.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
-grid ends in a mesh on M8 and M9, and the GPU's upper grid connects to the M9
-straps at feed points no denser than one per rail every 40 um in each
-direction. The block's static drop, counted from those feed points, is at
-most 3% per rail (18.9 mV), of which 1% is inside the partitions and 2% at
-the top (targets).
+grid ends in a mesh on M8 and M9 (M9 straps 2 um wide on a 6 um pitch per
+rail), and the GPU's upper grid connects to the M9 straps at feed points no
+denser than one per rail every 40 um in each direction. The block's static
+drop, counted from those feed points, is specified at 3% per rail, of which
+1% is inside the partitions and 2% at the top. The measured figures are
+given in the following table, from the whole sign-off runs of the layout at
+commit fcecd8b. Power and drop are estimates, because the SRAMs have only a
+typical model and are counted at the powers of the block specification.
+
+=====================================  ==================  ==================
+Figure                                 Base revision       ECO revision
+=====================================  ==================  ==================
+Power of the block (workload run)      828.7 mW            847.1 mW
+Power of one partition                 195.3 mW            199.7 mW
+Static drop inside the partition       0.61%               0.63%
+Static drop at the top, worst rail     5.27% (not met)     5.39% (not met)
+=====================================  ==================  ==================
+
+The top's drop is worst at the partitions' supply pins. The integration
+should plan for a drop inside the block of up to 5.9% of the supply per
+rail, against the specified 3%, until it is closed.
 
 Port budgets
 ============
@@ -128,7 +155,27 @@ ECO revision
 
 The ECO revision runs ``clk`` at 1,100 MHz and the control clock at
 550 MHz. Its constraints use a period of 909.0 ps, a little under the exact
-909.1 ps, and the port budgets in the table above follow from it. It changes only cells inside the block, so the outline, pins,
-clock entry and power connection stay as in the base revision, and its views
-replace the base views one for one. The port budgets keep the same fractions
-of the period, as in the table above.
+909.1 ps, and the port budgets in the table above follow from it. It
+changes only cells inside the block, so the outline, pins, clock entry and
+power connection stay as in the base revision, and its views replace the
+base views one for one.
+
+Timing figures
+==============
+
+The worst slacks of both revisions are given in the following table, from
+the whole sign-off runs of each level (every mode, SS and FF, extracted,
+with 5% OCV) and from the project's flat timing of the whole block. Every
+figure rests in part on the SRAMs' single typical model and is an estimate
+where an SRAM path is the worst. The runs are listed in ``runs/runs.rst``.
+
+===============================  ==================  ==================
+Figure                           Base, 938 ps        ECO, 909 ps
+===============================  ==================  ==================
+Setup, partition                 +29.9 ps            +13.0 ps
+Hold, partition (FF)             +13.6 ps            +13.6 ps
+Setup, top                       +61.3 ps            +32.3 ps
+Hold, top (FF)                   +14.7 ps            +14.7 ps
+Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.8 ps
+Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps
+===============================  ==================  ==================

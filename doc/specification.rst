@@ -313,6 +313,20 @@ are stitched by location after the first global placement, so the RTL ties
 Floorplan
 =========
 
+The routed partition and top level are shown in the following pictures,
+written by ``flow/final_image.tcl`` from the layout at commit fcecd8b with
+M2 to M5 shown, and reduced in size. The partition's lanes lie between and
+beside the two columns of register files. At the top the four partitions
+stand at the corners and the spine runs north to south between them.
+
+.. image:: images/kbr_part.png
+   :width: 300
+   :alt: routed partition kbr_part
+
+.. image:: images/kbr_top.png
+   :width: 420
+   :alt: routed top level kbr_top with its four partitions
+
 Partition
 ---------
 
@@ -387,12 +401,12 @@ pin, at the spine's edge and in pin order, so that all bits of a bundle
 cross the channel on one straight track each, with the same topology. The
 routed length of each bundle net, from the output cell to the partition
 pin, is held to the targets in the following table, which gives the
-figures of the layout at commit f25eaf2.
+figures of the layout at commit fcecd8b.
 
 =================================================  ==========  ==============
 Quantity                                           Target      Measured
 =================================================  ==========  ==============
-Spread of routed lengths within one bundle         2.0 um      0.42 to 0.56 um
+Spread of routed lengths within one bundle         2.0 um      0.42 to 0.61 um
 Spread of the four bundles' mean lengths           1.0 um      0.11 um
 =================================================  ==========  ==============
 
@@ -484,42 +498,46 @@ The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
 from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
-table, at SS, with the figures measured on the layout at commit f25eaf2.
+table, at SS, with the figures of the flat clock check on the layout at
+commit fcecd8b.
 
-===============================================================  ==========  ==========  ==========  ==================
-Quantity                                                         Value       Kind        Measured    Measured by
-===============================================================  ==========  ==========  ==========  ==================
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       482.0 ps    flat clock check
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       459.6 ps    flat clock check
-Skew over every flip-flop of both levels                         100 ps      limit       52.8 ps     flat clock check
-``clk`` port to the four partition clock pins                    330 ps      target      237.8 ps    top, clock tree
-                                                                                                     stage
-Partition clock pin to its flip-flops                            220 ps      target      265.0 ps    partition, clock
-                                                                                                     tree stage
-Margin                                                           45 ps       target      113.0 ps    flat clock check
-Spread of flip-flops inside one partition                        60 ps       target      27.8 ps     flat clock check
-Spread of the four partition clock pins                          10 ps       target      1.3 ps      top, clock tree
-                                                                                                     stage
-Spine flip-flops, control flip-flops included, outside the       30 ps       target      22.0 ps     flat clock check
-partitions' spread
-===============================================================  ==========  ==========  ==========  ==================
+===============================================================  ==========  ==========  ==========
+Quantity                                                         Value       Kind        Measured
+===============================================================  ==========  ==========  ==========
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       486.0 ps
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       459.9 ps
+Skew over every flip-flop of both levels                         100 ps      limit       57.0 ps
+``clk`` port to the four partition clock pins                    195 ps      target      190.4 ps
+Partition clock pin to its latest flip-flop                      280 ps      target      268.6 ps
+Spine flip-flops later than the partitions' latest               30 ps       target      26.9 ps
+Margin left for the other raster units                           90 ps       target      109.0 ps
+Spread of flip-flops inside one partition                        60 ps       target      27.8 ps
+Spread of the four partition clock pins                          10 ps       target      2.1 ps
+===============================================================  ==========  ==========  ==========
 
-The partitions' flip-flops of all four instances thus lie within 70 ps of
-each other, and the spine is balanced to that window within the rest of the
-100 ps. The flat clock check reads the late arrivals from the ``clk`` port
-over all 41,526 flip-flops of both levels, after extraction and with
-derates. The partitions' flip-flops arrive between 429.2 and 460.0 ps and
-the spine's between 453.2 and 482.0 ps, and the margin is what remains of
-the 595 ps limit after the latest flip-flop. The clock tree stages of the flow report mean arrivals
-from placement parasitics, before extraction, and read higher than the flat
-check. At those stages the partition's own tree misses its 220 ps target by
-45 ps, and the trunk, 93 ps under its 330 ps target, makes up for it. Three
-settings of the tree builder were tried against this miss, and the best
-gave 251.0 ps but left the register files of lane 0 short of their offset
-(run record "Register file clocks and partition insertion").
-The insertion delay of the register files counts under 595 ps as
-well, but their clock pins are not flip-flops and are held to a separate
-budget (section 7.2).
+The split was first set at about 330 ps to the partition pins and 220 ps
+inside the partition, with 45 ps of margin. The layout showed the reverse
+balance. The trunk reaches the partition pins in 188.3 to 190.4 ps, and the
+partition, whose flip-flops sit behind 26 clock gates with a tree of their
+own under each gate, needs 255.1 ps on average and 268.6 ps to its latest
+flip-flop. The register files' branch sets a floor under the partition's
+share, since the files' clock pins arrive at 140 to 182 ps before any
+delay stage and must lead the flip-flops by at least 75 ps. The split
+was therefore derived again from the trunk measured to ``u_part3``, the
+instance farthest from the clock corner (188.3 ps). The trunk and partition shares now
+add up to 475 ps instead of 550 ps, and the margin for the other raster
+units grows from 45 ps to 90 ps. The flat clock check holds the partition's
+share as a target and fails above it.
+
+The flat clock check reads the late arrivals from the ``clk`` port over all
+41,526 flip-flops of both levels, after extraction and with derates. A
+partition clock pin is hierarchical, so its arrival is read at the cells
+that its net reaches inside the partition. The partitions' flip-flops
+arrive between 429.0 and 459.1 ps and the spine's between 457.6 and
+486.0 ps. The clock tree stage of the partition reports its mean insertion
+from placement parasitics as 265.0 ps. The insertion delay of the register
+files counts under 595 ps as well, but their clock pins are not flip-flops
+and are held to a separate budget (section 7.2).
 
 Register files
 --------------
@@ -560,7 +578,7 @@ Control clock
 The clock tree stage places the divider, its retiming register,
 ``u_divider_buffer`` and ``u_clock_mux`` beside the trunk's second buffer,
 whose output is the divider's tap of the core tree. In the layout at commit
-f25eaf2 that buffer stands in the spine about 83 um above the south edge.
+fcecd8b that buffer stands in the spine about 83 um above the south edge.
 The tap is well ahead of the mean arrival at the core flip-flops. That lead
 covers the divider's clock-to-output, ``u_divider_buffer``, ``u_clock_mux``
 and the control tree up to ``u_csr`` at the north end of the spine, so the
@@ -568,33 +586,56 @@ control flip-flops land inside the skew window of the core flip-flops and
 well under 714 ps. Because the divider samples no port, it is free of the
 limit on the clock arrival at port registers.
 
-In the flat clock check of the layout at commit f25eaf2 the divider's clock
-pin arrives at 132.3 ps, about 317 ps ahead of the mean arrival at the core
-flip-flops (about 449 ps). The control flip-flops arrive at 459.6 ps at the
-latest, inside the core flip-flops' window of 429.2 to 482.0 ps.
+In the flat clock check of the layout at commit fcecd8b the divider's clock
+pin arrives at 133.5 ps, about 316 ps ahead of the mean arrival at the core
+flip-flops (about 449 ps). The control flip-flops arrive at 459.9 ps at the
+latest, inside the core flip-flops' window of 429.0 to 486.0 ps.
 
 Power grid and IR drop
 ======================
 
 The partition has M1 and M2 rails with straps up to M5, and its supply pins
-are its M5 straps. The top adds straps on M6 and M7 only where it must reach
-the spine's rails, and a mesh on M8 and M9 that joins the M5 pins of all
-four partitions through stacked vias. The top's grid is fed at points on the
-M9 straps no denser than one per rail every 40 um in each direction, which
-stand for the vias of the GPU's upper grid. On the die of section 6.3 that
-allows about 8 by 8 points per rail. The width and pitch of the grid, not the feed
-points, are changed to meet the limit.
+are its M5 straps (0.12 um wide, one pair every 2.7 um). The top adds straps
+on M6 and M7 only where it must reach the spine's rails, and a mesh on M8
+and M9 that joins the M5 pins of all four partitions through stacked vias.
+The top's grid is fed at points on the M9 straps no denser than one per
+rail every 40 um in each direction, which stand for the vias of the GPU's
+upper grid. On the die of section 6.3 that allows 8 by 8 points per rail.
+The width and pitch of the grid, not the feed points, are changed to meet
+the limit.
+
+The top's straps are given in the following table. M9 is at the deck's
+widest 2 um, and both M8 and M9 keep the 1 um spacing of long edges. M8
+stays at 0.64 um because the stacks to the partitions land on M6, which
+may be at most 0.64 um across its direction.
+
+=====  ========  =========  ========  ===================================
+Layer  Width     Spacing    Pitch     Use
+=====  ========  =========  ========  ===================================
+M7     0.544 um  0.544 um   10.80 um  spine only, to the spine's rails
+M8     0.640 um  1.000 um   3.28 um   mesh, stacks to the partitions' M5
+M9     2.000 um  1.000 um   6.00 um   mesh, feed points
+=====  ========  =========  ========  ===================================
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The split is given in the following table.
+their drops add. The analysis holds the supply at 0.7 V. The split and the
+measured drops are given in the following table, from the whole sign-off
+runs of the layout at commit fcecd8b with the top's grid above.
 
-============  ======  ==============
-Level         Share   At 0.63 V
-============  ======  ==============
-``kbr_part``  1%      6.3 mV
-``kbr_top``   2%      12.6 mV
-Sum           3%      18.9 mV
-============  ======  ==============
+============  ======  ========  ======================================
+Level         Share   At 0.7 V  Measured
+============  ======  ========  ======================================
+``kbr_part``  1%      7 mV      0.61% (4.3 mV)
+``kbr_top``   2%      14 mV     5.27% VSS, 5.15% VDD, at partition pins
+Sum           3%      21 mV     5.9%, not met
+============  ======  ========  ======================================
+
+The top's own cells stay within 2.0%. The top's drop is worst at the
+partitions' supply pins, because the analysis draws each partition's
+power at the two ends and the middle of each M5 pin, so that 2 to 4 mA
+pass through one stack and up to 1.6 um of 3.9 ohm/um pin at each point.
+The spread of each feed point's current over the mesh takes about 14 mV
+on its own (run record "Top power and static drop").
 
 The SRAMs are modelled in the drop analysis at the powers in the following
 table. The standard cells take their activity from the workload run of the
@@ -609,6 +650,10 @@ Macro                   Power each  Count  Total
 ======================  ==========  =====  ==========
 
 Each partition thus carries 50 mW of macro power, and the block 220 mW.
+The analysis adds these figures to the power of the SRAMs' Liberty views.
+The partition draws 195.3 mW in its own run, and the top 828.7 mW, of
+which 781.3 mW are the four partitions, 32.1 mW the spine's SRAMs and
+15.2 mW the spine's cells.
 
 Timing budgets
 ==============
@@ -637,7 +682,7 @@ instance farthest from the clock corner, where the clock paths are longest
 and the on-chip variation on them is largest. The parts of an input crossing
 at SS are estimated in the following table. The routed layout has not
 replaced these estimates part by part. The flat timing of the layout at
-commit f25eaf2 covers the crossings as a whole.
+commit fcecd8b covers the crossings as a whole.
 
 ================================================================  =========  ===========
 Part                                                              Side       Estimate
@@ -763,7 +808,11 @@ alike but for their threshold layers, so no cell moves and no wire
 changes. The partition's round runs first, and its views serve the top's
 round. ``signoff/kbr_part.eco.toml`` and ``signoff/kbr_top.eco.toml``
 include the same limits as the base revision and freeze the ports, logic,
-clock tree, placement, pins and outline against the base layout.
+clock tree, placement, pins and outline against the base layout. They hold
+the revision's own targets as goals that the sign-off command judges: a
+period of at most 0.909 ns, and at most 3% of the level's logic cells
+added, removed or resized against the base layout. Because placement is
+frozen, no cell may move at all, which is stricter than the 5 um allowed.
 ``make eco-checks`` counts the touched instances and the moves against the
 base layout, the Vt mix, and flat timing of the revision.
 
@@ -784,6 +833,9 @@ Level         Width         Height        Die area
 ``kbr_part``  125.71 um     159.84 um     20,093.8 um2
 ``kbr_top``   328.43 um     330.48 um     108,538.9 um2
 ============  ============  ============  ==============
+
+The locked limits of both levels hold these outlines as goals on the die
+area, at most 20,110 um2 for the partition and 108,640 um2 for the top.
 
 Verification
 ============

@@ -70,3 +70,31 @@ Hold is not repaired by the round, only checked (it fails below 3 ps at
 FF). The round's slack comes from the flow's extraction, not from
 sign-off's, which the whole runs of ``signoff/kbr_part.eco.toml`` and
 ``signoff/kbr_top.eco.toml`` judge.
+
+Round 1 on the layout at commit fcecd8b
+=======================================
+
+The top was routed again with the wider M8 and M9 mesh (run record "Top
+power and static drop"), and the round was made again on it. The partition
+is unchanged. The figures are given in the following table, from the round's
+reports, ``make eco-checks`` and the whole sign-off runs of both
+configurations.
+
+=================================  ==================  ==================
+Figure                             ``kbr_part_eco``    ``kbr_top_eco``
+=================================  ==================  ==================
+Cells swapped to SLVT              119                 0
+Touched share of the instances     0.23%               0.00%
+SLVT share                         10.7%               6.3%
+Setup at SS, 909 ps                +13.0 ps            +32.3 ps
+Hold at FF                         +13.6 ps            +14.7 ps
+Setup at FF                        +205.9 ps           +210.5 ps
+Power                              199.7 mW            847.1 mW
+Static drop, worst rail            0.63%               5.39% (open)
+=================================  ==================  ==================
+
+Flat timing of the revision reads +13.8 ps of setup at SS and +15.3 ps of
+hold at FF in mode ``func``. The top's round found +25.2 ps of setup at SS
+before any swap, so the top's revision is the base layout unchanged. The
+sign-off command's frozen check cannot judge a DEF that equals its start,
+and the open list says so (run record "Release 1.0").

@@ -388,3 +388,93 @@ column.
      - 0
      - --
      - signoff-round2
+   * - 37
+     - kbr_top
+     - power and ir only, layout f25eaf2, corrected limits: 828.5 mW, drop 14.61% VDD, 14.45% VSS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top-drop
+   * - 38
+     - kbr_top
+     - to GDS with M9 2.0/6 um, M8 0.64/4 um; power and ir only: 5.51% VDD, 5.11% VSS
+     - +32.0
+     - 0
+     - +10.5 (FF)
+     - --
+     - 0
+     - --
+     - top-drop
+   * - 39
+     - kbr_top
+     - to GDS with M9 2.0/6 um, M8 0.32/2.64 um; power and ir only: 5.82% VDD, 6.12% VSS
+     - +51.9
+     - 0
+     - +10.8 (FF)
+     - --
+     - 0
+     - --
+     - top-drop
+   * - 40
+     - kbr_top
+     - to GDS with M9 2.0/6 um, M8 0.64/3.28 um (kept, fcecd8b); power and ir only: 5.15% VDD, 5.27% VSS
+     - +54.2
+     - 0
+     - +16.3 (FF)
+     - --
+     - 0
+     - --
+     - top-drop
+   * - 41
+     - kbr_top
+     - whole sign-off at fcecd8b, FAIL: levels (the rebuilt partition GDS had a new time stamp, so no partition report matched and the drop analysis counted the partitions at 0 mW), record; drc, lvs, routing and grid pass on the new grid
+     - +61.3
+     - 0
+     - +14.7
+     - --
+     - 0
+     - 4,888.4
+     - top-drop
+   * - 42
+     - kbr_part
+     - whole sign-off after the GDS is written without time stamps, PASS (28 checks incl. goals on the outline), recorded
+     - +29.9
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 7,201.5
+     - release
+   * - 43
+     - kbr_top
+     - whole sign-off at fcecd8b, OPEN (ir: 5.27% VSS, 5.15% VDD); drc, lvs, grid, levels and goals pass; 828.7 mW, recorded
+     - +61.3
+     - 0
+     - +14.7
+     - --
+     - 0
+     - 4,888.4
+     - top-drop
+   * - 44
+     - kbr_part
+     - ECO revision, whole sign-off at 909 ps, PASS (29 checks incl. goals on period and touched share, 0.31%), recorded
+     - +13.0
+     - 0
+     - +13.6
+     - --
+     - 0
+     - --
+     - release
+   * - 45
+     - kbr_top
+     - ECO revision, whole sign-off at 909 ps, FAIL: frozen and goals cannot run on a DEF equal to the base (round swapped no cell), ir open (5.39%), recorded
+     - +32.3
+     - 0
+     - +14.7
+     - --
+     - 0
+     - 4,888.4
+     - release

@@ -1,0 +1,75 @@
+==============================================================================
+Release 1.0
+==============================================================================
+
+.. sectnum::
+
+Result
+======
+
+The closure runs on the layout at commit fcecd8b and its ECO revision were
+made whole, one configuration at a time, in the working build. Their
+verdicts and main figures are given in the following table.
+
+=================  ===================  =========  =========  ==========  ============
+Configuration      Verdict              Setup      Hold       Power       Static drop
+=================  ===================  =========  =========  ==========  ============
+``kbr_part``       PASS, 28 checks      +29.9 ps   +13.6 ps   195.3 mW    0.61%
+``kbr_top``        OPEN, 28 passed      +61.3 ps   +14.7 ps   828.7 mW    5.27%
+``kbr_part_eco``   PASS, 29 checks      +13.0 ps   +13.6 ps   199.7 mW    0.63%
+``kbr_top_eco``    FAIL, 27 passed      +32.3 ps   +14.7 ps   847.1 mW    5.39%
+=================  ===================  =========  =========  ==========  ============
+
+The top's drop is open in both revisions (run record "Top power and static
+drop"). The top's ECO revision failed two more items, for which the open
+list now holds rows that start with 'tool:'::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+    ERROR goals        3 of 4 items passed
+            error touched_pct: this run measured no figure cells_added
+
+The ECO round finds +25.2 ps of setup at 909 ps on the new top layout and
+swaps no cell, so the revision's DEF equals the base DEF byte for byte. The
+command refuses a start that is the final layout itself, and it cannot read
+the router's own database as another start (schema 0.139 against 0.129).
+``make eco-check`` stands in: 0 of 37,261 top instances added, removed,
+resized or moved. The goals on the period (0.909 ns) and on the touched
+share pass in the partition's revision (0.31% of its logic cells).
+
+The results of ``make signoff`` and ``make release`` from a clean clone of
+commit 5ae2519 are given in section 4.
+
+Mutants that survive
+====================
+
+The mutant checks pass their bars at both levels, but the following
+mutants survive in the whole runs. No test was added for them in this
+release. Several change only a register that no port shows; that reading
+was not proved.
+
+============  ========  ==================================================================
+Level         Mutant    Change
+============  ========  ==================================================================
+kbr_part      6, all    address bit 1 of a drain-stage memory write inverted
+kbr_part      19, all   slot write enable no longer needs a first touch or an insert
+kbr_part      90, ctl   ``evicted_5`` stuck at 1
+kbr_part      93, ctl   slot read enable ignores the first-touch bit
+kbr_part      99, ctl   ``inserted_5`` stuck at 1
+kbr_part      101, ctl  ``valid_stage`` loads as if every stage held an update
+kbr_part      109, ctl  ``drain_stage`` loads as if every stage held a drain
+kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared
+kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit
+kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push
+kbr_top       108, ctl  the history clock gate of a lane stays open for two more stages
+============  ========  ==================================================================
+
+A read that a first touch ignores, and a gated clock that stays open, leave
+the ports unchanged by design. ``op_valid`` set during reset lets one
+operation into the lanes in the first cycle after reset, which the reset
+tests of the bench do not show at the ports.
+
+Clean clone
+===========
+
+Filled in after the clean-clone runs.
