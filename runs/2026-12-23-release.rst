@@ -37,8 +37,8 @@ the router's own database as another start (schema 0.139 against 0.129).
 resized or moved. The goals on the period (0.909 ns) and on the touched
 share pass in the partition's revision (0.31% of its logic cells).
 
-The results of ``make signoff`` and ``make release`` from a clean clone of
-commit 5ae2519 are given in section 4.
+The results of ``make signoff`` from a clean clone of commit 5ae2519 are
+given in section 4.
 
 Mutants that survive
 ====================
@@ -72,4 +72,24 @@ tests of the bench do not show at the ports.
 Clean clone
 ===========
 
-Filled in after the clean-clone runs.
+``make signoff`` in a clean clone of commit 5ae2519 with an empty build
+folder, on 10 jobs, rebuilt both revisions from the RTL in 4,069 s. Its
+verdicts are given in the following table. The record check against
+``runs/signoff.csv`` passed in every run.
+
+=================  ===========================================================
+Configuration      Verdict
+=================  ===========================================================
+``kbr_part``       SIGNOFF PASS, 29 passed
+``kbr_top``        SIGNOFF OPEN, 29 passed; open: ir
+``kbr_part_eco``   SIGNOFF PASS, 30 passed
+``kbr_top_eco``    SIGNOFF OPEN, 28 passed; open: frozen, ir, goals
+=================  ===========================================================
+
+The project's checks in the same run gave the figures of the working build:
+flat timing +31.5 ps setup at SS and +15.3 ps hold at FF (ECO revision
++13.8 and +15.3 ps), scan shift through 20 chains, the four-state run
+passed, SLVT 10.7% and 6.3% in the ECO revision, ECO disturbance 0.23% and
+0.00%, utilization 61.5% and 59.6%, bundle check passed. ``make release``
+started in the same clone after these runs and had not finished when this
+record was written, so the release bars are not reported here.

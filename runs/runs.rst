@@ -478,3 +478,13 @@ column.
      - 0
      - 4,888.4
      - release
+   * - 46
+     - both
+     - make signoff from a clean clone of commit 5ae2519, both revisions, 4,069 s: kbr_part PASS, kbr_top OPEN (ir), kbr_part_eco PASS, kbr_top_eco OPEN (ir; frozen and goals under tool: rows); record check passed on all four
+     - +29.9 / +61.3
+     - 0
+     - +13.6 / +14.7
+     - --
+     - 0
+     - --
+     - release
