@@ -37,8 +37,8 @@ the router's own database as another start (schema 0.139 against 0.129).
 resized or moved. The goals on the period (0.909 ns) and on the touched
 share pass in the partition's revision (0.31% of its logic cells).
 
-The results of ``make signoff`` from a clean clone of commit 5ae2519 are
-given in section 4.
+The results of ``make signoff`` and ``make release`` from a clean clone of
+commit 5ae2519 are given in section 4.
 
 Mutants that survive
 ====================
@@ -91,5 +91,14 @@ flat timing +31.5 ps setup at SS and +15.3 ps hold at FF (ECO revision
 +13.8 and +15.3 ps), scan shift through 20 chains, the four-state run
 passed, SLVT 10.7% and 6.3% in the ECO revision, ECO disturbance 0.23% and
 0.00%, utilization 61.5% and 59.6%, bundle check passed. ``make release``
-started in the same clone after these runs and had not finished when this
-record was written, so the release bars are not reported here.
+then ran the release bars on the four configurations in the same clone, in
+3,127 s. The partition passes in both revisions. The top fails in both,
+because an open item fails under the release bars::
+
+    SIGNOFF PASS kbr_part: 29 passed
+    SIGNOFF FAIL kbr_top (not signed off): 29 passed; failed: ir
+    SIGNOFF PASS kbr_part_eco: 30 passed
+    SIGNOFF FAIL kbr_top_eco (not signed off): 28 passed; failed: frozen, ir, goals
+
+Release 1.0 is therefore released with the top's drop and the two 'tool:'
+rows of its ECO revision open, as the open list and the README state.

@@ -488,3 +488,13 @@ column.
      - 0
      - --
      - release
+   * - 47
+     - both
+     - make release in the same clone, 3,127 s: kbr_part PASS, kbr_top FAIL (ir), kbr_part_eco PASS, kbr_top_eco FAIL (frozen, ir, goals)
+     - +29.9 / +61.3
+     - 0
+     - +13.6 / +14.7
+     - --
+     - 0
+     - --
+     - release
