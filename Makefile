@@ -30,6 +30,17 @@ CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
 PART_MACRO_LIBS := $(KIT_LIB)/fakeregfile_64x64.lib
 TOP_MACRO_LIBS  := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_64x256.lib
 
+# Sign-off reads the SRAMs from copies without internal power, so that each
+# draws the specification's power alone. Layout and synthesis read the kit's.
+MACRO_POWER_LIBS := $(patsubst $(KIT_LIB)/%,build/macros/%,$(PART_MACRO_LIBS) $(TOP_MACRO_LIBS))
+
+.PHONY: macro-libs
+macro-libs: $(MACRO_POWER_LIBS)
+
+$(MACRO_POWER_LIBS): build/macros/%.lib: FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/strip_macro_power.py $(KIT_LIB)/$*.lib $@
+
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -243,8 +254,8 @@ $(TOP_VIEWS)/kbr_top.gds: build/kbr_top/layout/final.gds
 	mkdir -p $(@D) && cp $< $@
 $(TOP_VIEWS)/kbr_top.v: build/kbr_top/layout/final.v
 	mkdir -p $(@D) && cp $< $@
-$(TOP_VIEWS)/kbr_top.spef: spef-kbr_top
-	mkdir -p $(@D) && cp build/kbr_top/layout/final.spef $@
+$(TOP_VIEWS)/kbr_top.spef: build/kbr_top/layout/final.spef
+	mkdir -p $(@D) && cp $< $@
 # The constraints as they stand on the routed top, without the sign-off
 # command's helper for the mean clock arrival.
 # $(call resolve_sdc,SDC,NETLIST,SPEF,PARTITION_LIB)
@@ -267,8 +278,8 @@ $(TOP_VIEWS)/kbr_part_ff.lib: $(LAYOUT_BLOCK_LIB_FF)
 	mkdir -p $(@D) && cp $< $@
 $(TOP_VIEWS)/kbr_part.v: build/kbr_part/layout/final.v
 	mkdir -p $(@D) && cp $< $@
-$(TOP_VIEWS)/kbr_part.spef: spef-kbr_part
-	mkdir -p $(@D) && cp build/kbr_part/layout/final.spef $@
+$(TOP_VIEWS)/kbr_part.spef: build/kbr_part/layout/final.spef
+	mkdir -p $(@D) && cp $< $@
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -276,19 +287,19 @@ $(TOP_VIEWS)/kbr_part.spef: spef-kbr_part
 
 .PHONY: bench mutants early early-part early-top signoff signoff-part signoff-top
 
-bench:
+bench: macro-libs
 	signoff run signoff/kbr_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/kbr_top.bench
 
-mutants:
+mutants: macro-libs
 	signoff run signoff/kbr_top.toml --only mutants -j $(JOBS) --out build/signoff/kbr_top.mutants
 
 early: early-part early-top
 
-early-part: $(PART_PLACED)
+early-part: $(PART_PLACED) macro-libs
 	signoff run signoff/kbr_part.toml --early $(PART_PLACED_DEF) -j $(JOBS)
 
 # The top is judged with the routed partition's LEF and timing views.
-early-top: $(TOP_NETLIST) abstract-kbr_part
+early-top: $(TOP_NETLIST) abstract-kbr_part macro-libs
 	signoff run signoff/kbr_top.toml --early $(TOP_NETLIST) -j $(JOBS)
 
 # The whole sign-off of each level, one after the other, then the project's
@@ -297,13 +308,17 @@ early-top: $(TOP_NETLIST) abstract-kbr_part
 # options to each run, such as --record.
 SIGNOFF_FLAGS ?=
 
+# Whole runs take a lock, so that a parallel make still runs one at a time
+# and the layout stages go on beside it.
+SIGNOFF_RUN := flock $(BUILD_DIR)/.signoff.lock signoff run
+
 signoff: signoff-part signoff-top signoff-scripts views signoff-eco
 
-signoff-part: finish-kbr_part abstract-kbr_part
-	signoff run signoff/kbr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+signoff-part: finish-kbr_part abstract-kbr_part macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-part finish-kbr_top
-	signoff run signoff/kbr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+signoff-top: signoff-part finish-kbr_top macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-scripts
 signoff-scripts: four-state scan-sim hier-checks
@@ -311,18 +326,18 @@ signoff-scripts: four-state scan-sim hier-checks
 .PHONY: signoff-eco signoff-part-eco signoff-top-eco
 signoff-eco: signoff-part-eco signoff-top-eco eco-checks eco-views
 
-signoff-part-eco: eco-src eco-kbr_part
-	signoff run signoff/kbr_part.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+signoff-part-eco: eco-src eco-kbr_part macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_part.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: signoff-part-eco eco-kbr_top
-	signoff run signoff/kbr_top.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+signoff-top-eco: signoff-part-eco eco-kbr_top macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_top.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # The release bars on all four configurations, after make signoff, each in
 # a folder of its own. Every configuration runs even after a failure.
 RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco
 
 .PHONY: release
-release:
+release: macro-libs
 	@status=0; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "==> $$config"; \

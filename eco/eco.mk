@@ -215,7 +215,7 @@ eco-vt-check: $(ECO_PART)/final.v $(ECO_TOP)/final.v
 	  kbr_part=$(ECO_PART)/final.v kbr_top=$(ECO_TOP)/final.v
 
 eco-flat-timing: $(ECO_PART)/final.spef $(ECO_TOP)/final.spef $(ECO_SDC_FILES)
-	@$(MAKE) --no-print-directory flat-timing HIER_DIR=build/hier/eco \
+	@$(MAKE) --no-print-directory flat-timing-run HIER_DIR=build/hier/eco \
 	  FLAT_PART_NETLIST=$(ECO_PART)/final.v FLAT_TOP_NETLIST=$(ECO_TOP)/final.v \
 	  FLAT_PART_SPEF=$(ECO_PART)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
 	  FLAT_SDC_DIR=$(ECO_SRC)/sdc

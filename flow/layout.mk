@@ -79,6 +79,7 @@ $(eval $(call layout_stage,kbr_part,9_detail_route,detail_route.tcl,$(PART_LAYOU
 $(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_part) flow/vt_swap.tcl))
 
 $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v: $(PART_LAYOUT)/10_finish.odb ;
+$(PART_LAYOUT)/cts.rpt: $(PART_LAYOUT)/7_cts.odb ;
 
 # The register files have no GDS, so their cells stay as the LEF draws them.
 $(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.def scripts/def_to_gds.py flow/asap7.cfg.tcl
@@ -113,7 +114,7 @@ $(eval $(call layout_stage,kbr_top,8_global_route,global_route.tcl,$(TOP_LAYOUT)
 $(eval $(call layout_stage,kbr_top,9_detail_route,detail_route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS) flow/vt_swap.tcl))
 
-$(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/10_finish.odb ;
+$(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/bundles.rpt: $(TOP_LAYOUT)/10_finish.odb ;
 
 # The partition's routed GDS replaces its abstract. The spine's SRAMs have no
 # GDS, so their cells stay as the LEF draws them.

@@ -2,14 +2,14 @@
 # checks.mk: checks across the hierarchy on the routed levels
 # ==============================================================================
 
-# These targets read the routed files as they stand and never rebuild a
-# layout stage, so they have no prerequisite in the layout's rules.
+# Each check waits for the routed files that it reads, so that a parallel
+# make runs it only after the layout stages that write them.
 
 HIER_DIR       := build/hier
 CHECK_THREADS  ?= 4
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: flat-timing clock-check vt-check utilization-check bundle-check hier-checks hier-checks-test \
+.PHONY: flat-timing flat-timing-run clock-check vt-check utilization-check bundle-check hier-checks hier-checks-test \
         spef-kbr_part spef-kbr_top
 
 hier-checks: flat-timing clock-check vt-check utilization-check bundle-check
@@ -18,20 +18,18 @@ hier-checks: flat-timing clock-check vt-check utilization-check bundle-check
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# A SPEF is extracted again whenever its DEF or netlist is newer.
+# A SPEF is extracted again whenever its DEF, netlist or script is newer.
 # $(1) level
 define extract_level
-spef-$(1):
-	@test -f build/$(1)/layout/final.def || { echo "FAIL: no routed $(1) at build/$(1)/layout/final.def"; exit 1; }
-	@if [ ! build/$(1)/layout/final.spef -nt build/$(1)/layout/final.def ] || \
-	    [ ! build/$(1)/layout/final.spef -nt build/$(1)/layout/final.v ] || \
-	    [ scripts/extract_parasitics.tcl -nt build/$(1)/layout/final.spef ]; then \
-	  mkdir -p $(HIER_DIR); echo "extract $(1)"; \
-	  EXTRACT_LEVEL=$(1) EXTRACT_DEF=build/$(1)/layout/final.def EXTRACT_SPEF=build/$(1)/layout/final.spef \
-	  EXTRACT_BLOCK_LEF=build/kbr_part/layout/kbr_part.lef EXTRACT_THREADS=$(CHECK_THREADS) \
-	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/extract_parasitics.tcl \
-	    > $(HIER_DIR)/extract_$(1).log 2>&1 || { tail -n 20 $(HIER_DIR)/extract_$(1).log; exit 1; }; \
-	fi
+spef-$(1): build/$(1)/layout/final.spef
+
+build/$(1)/layout/final.spef: build/$(1)/layout/final.def build/$(1)/layout/final.v scripts/extract_parasitics.tcl
+	@mkdir -p $(HIER_DIR)
+	@echo "extract $(1)"
+	@EXTRACT_LEVEL=$(1) EXTRACT_DEF=build/$(1)/layout/final.def EXTRACT_SPEF=$$@ \
+	 EXTRACT_BLOCK_LEF=build/kbr_part/layout/kbr_part.lef EXTRACT_THREADS=$(CHECK_THREADS) \
+	 timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/extract_parasitics.tcl \
+	   > $(HIER_DIR)/extract_$(1).log 2>&1 || { tail -n 20 $(HIER_DIR)/extract_$(1).log; exit 1; }
 endef
 
 $(foreach level,kbr_part kbr_top,$(eval $(call extract_level,$(level))))
@@ -51,6 +49,10 @@ FLAT_INPUTS        = FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(F
                      FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC_DIR=$(FLAT_SDC_DIR)
 
 flat-timing: spef-kbr_part spef-kbr_top
+	@$(MAKE) --no-print-directory flat-timing-run
+
+# The sessions alone, on the files that FLAT_INPUTS names
+flat-timing-run:
 	@mkdir -p $(HIER_DIR)/flat
 	@rm -f $(HIER_DIR)/flat/* $(HIER_DIR)/flat_timing.rpt
 	@for session in $(FLAT_SESSIONS); do \
@@ -91,12 +93,12 @@ clock-check: spef-kbr_part spef-kbr_top
 # Vt mix and utilization
 # ------------------------------------------------------------------------------
 
-vt-check:
+vt-check: build/kbr_part/layout/final.v build/kbr_top/layout/final.v
 	@mkdir -p $(HIER_DIR)
 	python3 scripts/vt_check.py --report $(HIER_DIR)/vt_check.rpt \
 	  kbr_part=build/kbr_part/layout/final.v kbr_top=build/kbr_top/layout/final.v
 
-utilization-check:
+utilization-check: build/kbr_part/layout/final.def build/kbr_top/layout/final.def
 	@mkdir -p $(HIER_DIR)
 	@rm -f $(HIER_DIR)/utilization.rpt
 	@status=0; \
@@ -114,7 +116,7 @@ utilization-check:
 # Each bundle's routed lengths from the spine's output cells to the partition.
 BUNDLE_LIMITS := --bundles 4 --nets 153 --max-spread 2.0 --max-mean-gap 1.0
 
-bundle-check:
+bundle-check: build/kbr_top/layout/bundles.rpt
 	@mkdir -p $(HIER_DIR)
 	@python3 scripts/bundle_check.py $(BUNDLE_LIMITS) build/kbr_top/layout/bundles.rpt \
 	  > $(HIER_DIR)/bundle_check.rpt 2>&1; \

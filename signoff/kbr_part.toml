@@ -70,17 +70,22 @@ load_ff    = 4.0
 # Macros
 # ------------------------------------------------------------------------------
 
+# The SRAMs' views are copies of the kit's without internal power (make
+# macro-libs), so each SRAM draws exactly its stated power under [power].
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = "build/macros/fakeregfile_64x64.lib"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 # The spine's SRAMs are only simulated here, in the top's bench.
 [[macro]]
 name  = "fakeram_256x128"
+lib   = "build/macros/fakeram_256x128.lib"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
+lib   = "build/macros/fakeram7_64x256.lib"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------

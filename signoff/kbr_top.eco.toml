@@ -49,16 +49,21 @@ gds    = "build/kbr_part/eco/final.gds"
 lib    = { slow = "build/kbr_part/eco/kbr_part.lib", fast = "build/kbr_part/eco/kbr_part.ff.lib", typical = "build/kbr_part/eco/kbr_part.tt.lib" }
 report = "build/signoff/kbr_part_eco/report.json"
 
+# The SRAMs' views are copies of the kit's without internal power (make
+# macro-libs), so each SRAM draws exactly its stated power under [power].
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = "build/macros/fakeregfile_64x64.lib"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
+lib   = "build/macros/fakeram_256x128.lib"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
+lib   = "build/macros/fakeram7_64x256.lib"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
