@@ -15,7 +15,13 @@ placement and the first bench run, and changed the floorplan and the
 interface specification. L-3 was found by the top's sign-off and changed
 the partition's port budgets. L-4 and L-5 were found by the runs of the
 top's drop analysis and of the flat clock check, and changed the top's grid
-and the clock budget split. The L findings have had no independent review.
+and the clock budget split. L-6 was found by reading the drop analysis's
+power by part, and changed the SRAM views that sign-off reads. The L
+findings have had no independent review. The second grid of the top (an
+M6 and M7 mesh over the partitions, section "Power grid and IR drop" of
+the specification) was reviewed by a reviewer who had no part in it, with
+the requirements, the plan and a routed trial, and G-1 to G-4 are its
+findings.
 
 The following table gives each finding with its failing case, its severity,
 the fix, the test or run that covers it, and its state at release 1.0.
@@ -252,7 +258,7 @@ there.
        2% would need stacks within a fraction of a micron of every point of
        the partitions' pins, or wider pins in the partition.
      - sign-off ir check of ``kbr_top`` and ``kbr_top_eco``
-     - open, 5.27%
+     - closed by L-6 and the mesh of G-1, 1.71%
    * - L-5
      - The plan's split of the 595 ps insertion gave about 330 ps to the
        partition pins and 220 ps inside the partition. The trunk needs
@@ -266,3 +272,54 @@ there.
        margin for the other raster units, against 45 ps before.
      - flat clock check (partition share, insertion, skew)
      - closed
+   * - L-6
+     - The partition's power of 195.3 mW held 167.6 mW of register files,
+       8.4 mW each where the plan gives 2.5 mW. The kit's SRAM views carry
+       1.345 pJ on every edge of both clocks, and the analysis adds the
+       stated power to the view's own.
+     - serious
+     - Sign-off reads copies of the three SRAM views without their internal
+       power groups (``make macro-libs``). The partition draws 80.6 mW and
+       the top 358.2 mW.
+     - sign-off power check of all four configurations
+     - closed
+   * - G-1
+     - The grid places macro-grid straps from each copy's lower left corner
+       and does not mirror them. With the M7 offset of the plan (0.428 um)
+       the mirrored copies ``u_part1`` and ``u_part3`` lost all 2,208 and
+       2,254 of their VSS stacks, because an M7 strap stood 8 nm from the
+       landing of a VSS pin and a VDD strap lay over another VSS pin.
+     - serious
+     - M7 offset of 0.756 um, 0.63 um from the pin pairs' gap centre in both
+       orientations and 0.29 um clear of the landings. Every copy keeps
+       2,208 or 2,254 stacks a rail.
+     - stack count of each copy in the routed DEF, sign-off grid, lvs and
+       ir checks of ``kbr_top``
+     - closed
+   * - G-2
+     - The plan's table of drop pieces split the measured 15.3 mV into
+       three equal parts and halved two of them. Recomputed as current times
+       resistance along the worst pin's path, the feed points' spread is
+       10.6 mV of 14.9 mV and falls to 8.3 mV with the mesh, while the pin
+       piece only falls from 2.2 to 2.0 mV.
+     - minor
+     - The specification gives the computed pieces.
+     - sign-off ir check of ``kbr_top``
+     - closed
+   * - G-3
+     - The plan's figures were wrong: a middle point takes 1.1 mA, not
+       1.4 mA, the M6 straps of a net stand 0.87 and 2.41 um from its
+       stacks, not halfway, and the M6 clearance is 0.25 um, not 0.2 um.
+     - minor
+     - The specification gives the measured figures.
+     - review of the trial's DEF
+     - closed
+   * - G-4
+     - M6 and M7 carry the right-way-on-grid property, and the 3.28 um M6
+       pitch is off the 0.064 um track grid. End-of-line and corner rules
+       of the new shapes were not checked by the review.
+     - minor
+     - None. The deck of the sign-off drc check does not require the tracks,
+       as the existing M7 straps were already off grid.
+     - sign-off drc check of ``kbr_top`` and ``kbr_top_eco``
+     - closed when the whole runs pass drc

@@ -596,46 +596,84 @@ Power grid and IR drop
 
 The partition has M1 and M2 rails with straps up to M5, and its supply pins
 are its M5 straps (0.12 um wide, one pair every 2.7 um). The top adds straps
-on M6 and M7 only where it must reach the spine's rails, and a mesh on M8
-and M9 that joins the M5 pins of all four partitions through stacked vias.
-The top's grid is fed at points on the M9 straps no denser than one per
-rail every 40 um in each direction, which stand for the vias of the GPU's
-upper grid. On the die of section 6.3 that allows 8 by 8 points per rail.
-The width and pitch of the grid, not the feed points, are changed to meet
-the limit.
+on M7 where it must reach the spine's rails, a mesh on M8 and M9 over the
+whole die, and a mesh on M6 and M7 over each partition that joins its M5
+pins to M8. The top's grid is fed at points on the M9 straps no denser than
+one per rail every 40 um in each direction, which stand for the vias of the
+GPU's upper grid. On the die of section 6.3 that allows 8 by 8 points per
+rail. The width and pitch of the grid, not the feed points, are changed to
+meet the limit.
 
 The top's straps are given in the following table. M9 is at the deck's
 widest 2 um, and both M8 and M9 keep the 1 um spacing of long edges. M8
 stays at 0.64 um because the stacks to the partitions land on M6, which
 may be at most 0.64 um across its direction.
 
-=====  ========  =========  ========  ===================================
+=====  ========  =========  ========  ==========================================
 Layer  Width     Spacing    Pitch     Use
-=====  ========  =========  ========  ===================================
+=====  ========  =========  ========  ==========================================
+M6     0.544 um  1.096 um   3.28 um   over the partitions, across the M5 pins
+M7     0.544 um  2.156 um   5.40 um   over the partitions, M6 to M8
 M7     0.544 um  0.544 um   10.80 um  spine only, to the spine's rails
 M8     0.640 um  1.000 um   3.28 um   mesh, stacks to the partitions' M5
 M9     2.000 um  1.000 um   6.00 um   mesh, feed points
-=====  ========  =========  ========  ===================================
+=====  ========  =========  ========  ==========================================
+
+Each M5 pin of a partition meets M8 at every M8 strap of its net, through
+a stack of 8 cuts on each of V5, V6 and V7, one stack every 3.28 um. The M6
+straps over a partition lie midway between M8 straps of opposite nets, so
+each pin also meets an M6 strap of its net 0.87 um from one of its stacks
+and 2.41 um from the next, and no point of a pin is more than 1.21 um from
+a connection. The M7 straps join the M6 straps to M8, and M7 and M8 cross
+at 5.4 by 3.28 um. The M6 straps stand 0.25 um clear of the stacks' M6
+landings. The grid places the straps from the lower left corner of each
+copy and does not mirror them, so the M7 offset is chosen to stand 0.29 um
+clear of the stacks' M7 landings in the plain and the mirrored copies
+alike. Every copy then keeps a stack at each crossing of a pin with an M8
+strap of its net (2,208 or 2,254 a rail, 46 pins by 48 or 49 straps).
+Both meshes are off the M6 and M7 track grids, which the deck does not
+require. The top's signals use about 500 um of M6 and 37 um of M7 over
+the partitions, on 5 nets, and the mesh leaves more than half of the
+tracks there free. Only the VDD straps at the partitions' top edge reach
+0.28 um into the channels, to the M8 strap that they join. The channels
+and the spine keep their tracks.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The analysis holds the supply at 0.7 V. The split and the
-measured drops are given in the following table, from the whole sign-off
-runs of the layout at commit fcecd8b with the top's grid above.
+measured drops are given in the following table.
 
 ============  ======  ========  ======================================
 Level         Share   At 0.7 V  Measured
 ============  ======  ========  ======================================
 ``kbr_part``  1%      7 mV      0.61% (4.3 mV)
-``kbr_top``   2%      14 mV     5.27% VSS, 5.15% VDD, at partition pins
-Sum           3%      21 mV     5.9%, not met
+``kbr_top``   2%      14 mV     1.71% VDD, 1.52% VSS, at partition pins
+Sum           3%      21 mV     2.32% on VDD
 ============  ======  ========  ======================================
 
-The top's own cells stay within 2.0%. The top's drop is worst at the
-partitions' supply pins, because the analysis draws each partition's
-power at the two ends and the middle of each M5 pin, so that 2 to 4 mA
-pass through one stack and up to 1.6 um of 3.9 ohm/um pin at each point.
-The spread of each feed point's current over the mesh takes about 14 mV
-on its own (run record "Top power and static drop").
+The partition's figure is from its whole run, and the top's from the power
+and ir checks of the layout with this grid (run record "Static drop with
+the SRAMs at their stated power"). The 1,100 MHz revision reads 0.63% in
+the partition and 1.72% VDD, 1.54% VSS at the top. The top's drop is worst at the middle of the partitions'
+supply pins. The analysis ties each partition to the two ends and the
+middle of each of its M5 pins, and the grid decides how the current
+divides between them. A middle point of the worst partition takes about
+1.1 mA per rail. The top's part of the drop at the worst pin is split in
+the following table, as current times resistance along the path from the
+feed points, with the analysis's edge currents, on the trial of this grid
+(VDD at ``u_part3``).
+
+====================================================  ==========  ==========
+Piece                                                 M8 only     With mesh
+====================================================  ==========  ==========
+Feed points' spread over the M8 and M9 mesh           10.6 mV     8.3 mV
+Stack from M8 to the M5 pin, 8 cuts a layer           2.2 mV      1.6 mV
+M5 pin from the middle point to the nearest stack     2.2 mV      2.0 mV
+Sum                                                   14.9 mV     11.9 mV
+====================================================  ==========  ==========
+
+The feed points' spread is the largest piece. The M7 straps tie the M8
+straps together across each partition, so the mesh lowers it most. The
+nearest connection to the worst middle point stays a stack 0.83 um away.
 
 The SRAMs are modelled in the drop analysis at the powers in the following
 table. The standard cells take their activity from the workload run of the
@@ -649,11 +687,15 @@ Macro                   Power each  Count  Total
 ``fakeram7_64x256``     4 mW        2      8 mW
 ======================  ==========  =====  ==========
 
-Each partition thus carries 50 mW of macro power, and the block 220 mW.
-The analysis adds these figures to the power of the SRAMs' Liberty views.
-The partition draws 195.3 mW in its own run, and the top 828.7 mW, of
-which 781.3 mW are the four partitions, 32.1 mW the spine's SRAMs and
-15.2 mW the spine's cells.
+The kit's SRAM views carry placeholder switching energies on their clock
+pins, which the analysis would add to these figures. Sign-off therefore
+reads copies of the views without their internal power groups, written
+by ``make macro-libs``. Each SRAM then draws its stated power, its
+Liberty leakage (0.13 mW for a register file) and the switching of its
+output nets. The partition draws 80.6 mW in its own run, of which 52.9 mW
+are the register files. The top draws 358.2 mW, of which 322.4 mW are the
+four partitions. Power and drop remain estimates, because the SRAMs have
+only a typical model.
 
 Timing budgets
 ==============

@@ -108,6 +108,22 @@ set pdn(m9_spacing)      1.000
 set pdn(m9_pitch)        6.000
 set pdn(m9_offset)       4.00
 set pdn(cut_pitch_m6_m7) 0.078
+
+# Over each partition an M6 and M7 mesh joins every M5 pin to M8 between the
+# M8 stacks as well. M6 runs centred between the M8 straps, 0.25 um clear of
+# the stacks' M6 landings. The offsets are strap centres from the lower left
+# corner of each copy, which the grid does not mirror. The pin pairs' gaps
+# lie 0.126 um past a multiple of 2.7 um in the plain copies and 1.386 um
+# past it in the mirrored ones, so M7 stands 0.63 um from the gap's centre
+# in both and stays 0.29 um clear of the stacks' M7 landings.
+set pdn(part_m6_width)   0.544
+set pdn(part_m6_spacing) 1.096
+set pdn(part_m6_pitch)   3.280
+set pdn(part_m6_offset)  1.588
+set pdn(part_m7_width)   0.544
+set pdn(part_m7_spacing) 2.156
+set pdn(part_m7_pitch)   5.400
+set pdn(part_m7_offset)  0.756
 set pdn(cut_pitch_m8_m9) 0.114
 
 # ------------------------------------------------------------------------------

@@ -77,10 +77,18 @@ if {$level eq "kbr_part"} {
     # Partitions and SRAMs
     # --------------------------------------------------------------------------
 
-    # Each partition's M5 supply pins meet the M8 mesh through stacked vias.
+    # Each partition's M5 supply pins meet the M8 mesh through stacked vias,
+    # and through a mesh of M6 and M7 over the partition between them.
     define_pdn_grid -name partitions -macro -cells $floorplan(partition) -voltage_domains CORE \
         -halo {0 0 0 0}
+    add_pdn_stripe -grid partitions -layer M6 -width $pdn(part_m6_width) -spacing $pdn(part_m6_spacing) \
+        -pitch $pdn(part_m6_pitch) -offset $pdn(part_m6_offset)
+    add_pdn_stripe -grid partitions -layer M7 -width $pdn(part_m7_width) -spacing $pdn(part_m7_spacing) \
+        -pitch $pdn(part_m7_pitch) -offset $pdn(part_m7_offset)
     add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
+    add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch $pdn(cut_pitch_m6_m7)
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $pdn(cut_pitch_m6_m7)
+    add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
 
     define_pdn_grid -name srams -macro -cells [list $floorplan(staging_master) $floorplan(flush_master)] \
         -voltage_domains CORE -halo {0 0 0 0}

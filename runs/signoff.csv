@@ -7,7 +7,7 @@ kbr_part,excepted_endpoints,0
 kbr_part,exceptions,1
 kbr_part,hold_slack_ns,0.013628
 kbr_part,period_ns,0.938
-kbr_part,power_mw,195.334
+kbr_part,power_mw,80.5958
 kbr_part,setup_slack_ns,0.029904
 kbr_part,synth_cells,38491
 kbr_part,timed_endpoints,46374
@@ -20,7 +20,7 @@ kbr_part_eco,excepted_endpoints,0
 kbr_part_eco,exceptions,1
 kbr_part_eco,hold_slack_ns,0.013628
 kbr_part_eco,period_ns,0.909
-kbr_part_eco,power_mw,199.729
+kbr_part_eco,power_mw,81.4606
 kbr_part_eco,setup_slack_ns,0.012952
 kbr_part_eco,synth_cells,38491
 kbr_part_eco,timed_endpoints,46374
