@@ -230,6 +230,7 @@ verif-test:
 
 include scripts/checks.mk
 include eco/eco.mk
+include tests/mutants.mk
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -61,7 +61,7 @@ kbr_part      109, ctl  ``drain_stage`` loads as if every stage held a drain
 kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared
 kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit
 kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push
-kbr_top       108, ctl  the history clock gate of a lane stays open for two more stages
+kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle       
 ============  ========  ==================================================================
 
 A read that a first touch ignores, and a gated clock that stays open, leave

@@ -1,0 +1,12 @@
+# ==============================================================================
+# mutants.mk: proofs for mutants that no port can show
+# ==============================================================================
+
+# The mutated copies of the RTL and the proof logs go to the build folder.
+MUTANT_PROOF_WORK   ?= $(BUILD_DIR)/mutant-proofs
+MUTANT_PROOF_BUDGET ?= 600
+MUTANT_PROOF_JOBS   ?= 4
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tests/mutants/prove.py --work $(MUTANT_PROOF_WORK) --timeout $(MUTANT_PROOF_BUDGET) --jobs $(MUTANT_PROOF_JOBS)

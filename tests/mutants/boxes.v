@@ -1,0 +1,35 @@
+// ==============================================================================
+// boxes.v: memories and clock gates left as boxes in the proofs
+// ==============================================================================
+
+(* blackbox *)
+module kbr_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+endmodule
+
+(* blackbox *)
+module kbr_rf_64x64 (
+  input         clk,
+  input         read_enable,
+  input  [5:0]  read_address,
+  output [63:0] read_data,
+  input         write_enable,
+  input  [5:0]  write_address,
+  input  [63:0] write_data
+);
+endmodule
+
+(* blackbox *)
+module kbr_sram_64x256 (
+  input          clk,
+  input          enable,
+  input          write_enable,
+  input  [5:0]   address,
+  input  [255:0] write_data,
+  output [255:0] read_data
+);
+endmodule

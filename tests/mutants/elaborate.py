@@ -1,0 +1,87 @@
+# ==============================================================================
+# elaborate.py: one flat model of a block for the mutant proofs
+# ==============================================================================
+
+import os
+
+from pyosys import libyosys as ys
+
+sources    = os.environ["PROOF_SOURCES"].split()
+top        = os.environ["PROOF_TOP"]
+parameters = os.environ.get("PROOF_PARAMETERS", "").split()
+boxes      = os.environ["PROOF_BOXES"]
+memories   = os.environ["PROOF_MEMORIES"].split()
+name       = os.environ["PROOF_NAME"]
+output     = os.environ["PROOF_OUTPUT"]
+
+
+def identifier(text):
+    return ys.IdString(text)
+
+
+def net_key(signal):
+    bits = []
+    for bit in signal.to_sigbit_vector():
+        if bit.wire is None:
+            return None
+        bits.append(f"{bit.wire.name.str()}[{bit.offset}]")
+    return " ".join(bits)
+
+
+# Flip-flops behind a clock gate become enable flip-flops on the gate's clock,
+# which is what the latch-based gate does for rising-edge flip-flops.
+def open_clock_gates(module):
+    gates = {}
+    for cell in list(module.selected_cells()):
+        if cell.type.str() == "\\kbr_clock_gate":
+            gates[net_key(cell.getPort(identifier("\\gated_clk")))] = cell
+    converted = 0
+    for cell in list(module.selected_cells()):
+        kind = cell.type.str()
+        if kind not in ("$dff", "$dffe"):
+            continue
+        clock = net_key(cell.getPort(identifier("\\CLK")))
+        if clock not in gates:
+            continue
+        gate = gates[clock]
+        enable = module.Or(ys.IdString("$gate_enable$" + str(converted)),
+                           gate.getPort(identifier("\\enable")),
+                           gate.getPort(identifier("\\test_enable")))
+        if kind == "$dffe":
+            own = cell.getPort(identifier("\\EN"))
+            if not cell.getParam(identifier("\\EN_POLARITY")).as_bool():
+                own = module.Not(ys.IdString("$gate_own$" + str(converted)), own)
+            enable = module.And(ys.IdString("$gate_both$" + str(converted)), enable, own)
+        module.addDffe(ys.IdString("$gated$" + str(converted)),
+                       gate.getPort(identifier("\\clk")),
+                       enable,
+                       cell.getPort(identifier("\\D")),
+                       cell.getPort(identifier("\\Q")))
+        module.remove(cell)
+        converted += 1
+    for gate in gates.values():
+        module.remove(gate)
+    print(f"elaborate: {converted} flip-flops behind {len(gates)} clock gates")
+    if gates and converted == 0:
+        raise SystemExit("elaborate: clock gates found but no gated flip-flop")
+
+
+design = ys.Design()
+ys.run_pass(f"read_verilog -sv -lib {boxes}", design)
+options = " ".join(f"-G {parameter}" for parameter in parameters)
+ys.run_pass(f"read_slang --top {top} {options} --ignore-assertions --single-unit {' '.join(sources)}", design)
+ys.run_pass(f"hierarchy -top {top}", design)
+ys.run_pass("proc", design)
+ys.run_pass("flatten", design)
+ys.run_pass("memory", design)
+ys.run_pass("opt_clean", design)
+for module in design.selected_whole_modules_warn():
+    open_clock_gates(module)
+ys.run_pass("opt_clean", design)
+for memory in memories:
+    ys.run_pass(f"expose -evert t:{memory}", design)
+ys.run_pass("opt_clean", design)
+ys.run_pass("select -assert-none t:$dlatch t:$adlatch t:$dlatchsr", design)
+ys.run_pass("select -assert-none t:kbr_clock_gate", design)
+ys.run_pass(f"rename {top} {name}", design)
+ys.run_pass(f"write_verilog -noattr {output}", design)
