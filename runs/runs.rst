@@ -498,3 +498,73 @@ column.
      - 0
      - --
      - release
+   * - 48
+     - kbr_part
+     - power and ir checks with the SRAM views without internal power: 80.6 mW (was 195.3), drop 0.61%; 1,100 MHz revision 81.5 mW, 0.63%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - drop-sram-power
+   * - 49
+     - kbr_part
+     - whole sign-off with the SRAM copies, PASS 28, recorded (power 80.6 mW)
+     - +29.9
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 7,201.5
+     - drop-sram-power
+   * - 50
+     - kbr_top
+     - power and ir checks on the layout at fcecd8b with the SRAM copies: 358.2 mW, drop 2.13% VDD, 2.18% VSS (top share 2%)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - drop-sram-power
+   * - 51
+     - kbr_top
+     - trial: M6/M7 mesh over the partitions, M7 offset 0.428 um, placed and routed again: 1.70% VDD, 1.58% VSS; VSS stacks of u_part1 and u_part3 lost (G-1); not kept
+     - +51.7 (finish)
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - drop-sram-power
+   * - 52
+     - kbr_top
+     - trial: feed points in 7 rows through the partitions' middle lines, layout at fcecd8b: 2.00% VDD, 1.79% VSS; not kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - drop-sram-power
+   * - 53
+     - kbr_top
+     - trial: M6/M7 mesh, M7 offset 0.756 um: 1.71% VDD, 1.52% VSS; grid, routing, lvs, slack and drc checks pass; ECO round 3 cells, 1.72% / 1.54%; kept
+     - +32.8 (finish)
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - drop-sram-power
+   * - 54
+     - kbr_part
+     - 1,100 MHz revision, whole sign-off with the SRAM copies, PASS 29, recorded (power 81.5 mW)
+     - +13.0
+     - 0
+     - +13.6
+     - --
+     - 0
+     - --
+     - drop-sram-power
