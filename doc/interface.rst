@@ -272,6 +272,12 @@ Every beat of a tile carries the tile's ``{tile_y, tile_x}`` on
 AXI4-Stream rules: once ``m_pix_tvalid`` is high, the beat and its sidebands
 hold until taken, except when the core is reset.
 
+While ``m_pix_tvalid`` is low, ``m_pix_tdata``, ``m_pix_tuser`` and
+``m_pix_tlast`` hold the last beat sent. A core reset can change them while
+its internal reset is asserted, and leaves ``m_pix_tuser`` and
+``m_pix_tlast`` at 0 and ``m_pix_tdata`` undefined until the first beat after
+the reset.
+
 Order and conflicts
 ===================
 

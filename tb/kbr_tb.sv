@@ -526,6 +526,7 @@ module kbr_tb;
   bit           prev_ctrl = 1'b0;
   logic [41:0]  prev_axi_out;
   bit           prev_pix_pending = 1'b0;
+  bit           prev_pix_settled = 1'b0;
   logic [272:0] prev_pix_beat;
   bit           prev_b_pending = 1'b0;
   bit           prev_r_pending = 1'b0;
@@ -601,6 +602,7 @@ module kbr_tb;
       prev_axi_out     = axi_out;
       prev_ctrl        = ctrl_edge;
       prev_pix_pending = 1'b0;
+      prev_pix_settled = 1'b0;
       prev_b_pending   = 1'b0;
       prev_r_pending   = 1'b0;
       return;
@@ -656,6 +658,15 @@ module kbr_tb;
         expected_next++;
       end
     end
+
+    // idle payload held
+    // The internal reset last acts at the second edge after the rise, so the
+    // payload seen after that edge is the one that must hold until a beat.
+    if (prev_pix_settled && !core_blocked && m_pix_tvalid === 1'b0 && beat !== prev_pix_beat)
+      fail($sformatf("m_pix payload changed while m_pix_tvalid was low: tuser %04h to %04h, tlast %b to %b, tdata %s",
+                     prev_pix_beat[271:256], beat[271:256], prev_pix_beat[272], beat[272],
+                     beat[255:0] === prev_pix_beat[255:0] ? "held" : "changed"));
+    prev_pix_settled = !core_blocked || core_since_rise == 2;
 
     // AXI4-Stream holding rule
     hold_ok = core_rst_n && core_prev_port && !core_blocked && !core_prev_blocked;
