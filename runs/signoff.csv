@@ -27,30 +27,31 @@ kbr_part_eco,timed_endpoints,46374
 kbr_part_eco,touched_pct,0.30963
 kbr_part_eco,wire_length_um,340498
 kbr_top,bench_updates_per_cycle,16
-kbr_top,cell_area_um2,4888.35
+kbr_top,cell_area_um2,4852.28
 kbr_top,core_area_um2,18309.9
 kbr_top,die_area_um2,108539
 kbr_top,excepted_endpoints,8
 kbr_top,exceptions,10
-kbr_top,hold_slack_ns,0.014694
+kbr_top,hold_slack_ns,0.014402
 kbr_top,max_delays_ns,12.814
 kbr_top,period_ns,0.938
-kbr_top,power_mw,828.666
-kbr_top,setup_slack_ns,0.061254
+kbr_top,power_mw,358.082
+kbr_top,setup_slack_ns,0.039735
 kbr_top,synth_cells,23810
 kbr_top,timed_endpoints,37675
-kbr_top,wire_length_um,345063
+kbr_top,wire_length_um,344334
 kbr_top_eco,bench_updates_per_cycle,16
-kbr_top_eco,cell_area_um2,4888.35
+kbr_top_eco,cell_area_um2,4852.28
 kbr_top_eco,core_area_um2,18309.9
 kbr_top_eco,die_area_um2,108539
 kbr_top_eco,excepted_endpoints,8
 kbr_top_eco,exceptions,10
-kbr_top_eco,hold_slack_ns,0.014694
+kbr_top_eco,hold_slack_ns,0.014402
 kbr_top_eco,max_delays_ns,12.727
 kbr_top_eco,period_ns,0.909
-kbr_top_eco,power_mw,847.069
-kbr_top_eco,setup_slack_ns,0.032254
+kbr_top_eco,power_mw,362.008
+kbr_top_eco,setup_slack_ns,0.018723
 kbr_top_eco,synth_cells,23810
 kbr_top_eco,timed_endpoints,37675
-kbr_top_eco,wire_length_um,345063
+kbr_top_eco,touched_pct,0.0126566
+kbr_top_eco,wire_length_um,344334
