@@ -24,7 +24,8 @@ the requirements, the plan and a routed trial, and G-1 to G-4 are its
 findings.
 
 The following table gives each finding with its failing case, its severity,
-the fix, the test or run that covers it, and its state at release 1.0.
+the fix, the test or run that covers it, and its state after the whole
+runs of the layout at commit 18c455f.
 Testbench runs are named by their plusarg. A finding is closed when its
 covering test or run passes in the release runs of the four sign-off
 configurations and the project's own checks, and open when it still fails
@@ -322,4 +323,4 @@ there.
      - None. The deck of the sign-off drc check does not require the tracks,
        as the existing M7 straps were already off grid.
      - sign-off drc check of ``kbr_top`` and ``kbr_top_eco``
-     - closed when the whole runs pass drc
+     - closed

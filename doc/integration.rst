@@ -62,10 +62,10 @@ GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
 other raster units are balanced to these figures. In the flat clock check of
-the layout at commit fcecd8b, at SS, the insertion delay is 486.0 ps at the
-latest ``clk`` sink and 459.9 ps at the latest control clock sink, and the
-skew over the 41,526 flip-flops of both levels is 57.0 ps. That leaves
-109 ps of the 595 ps for the other raster units. The ECO revision keeps the
+the layout at commit 18c455f, at SS, the insertion delay is 489.2 ps at the
+latest ``clk`` sink and 460.4 ps at the latest control clock sink, and the
+skew over the 41,526 flip-flops of both levels is 56.3 ps. That leaves
+105.8 ps of the 595 ps for the other raster units. The ECO revision keeps the
 clock tree as it is.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
@@ -114,25 +114,26 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
 grid ends in a mesh on M8 and M9 (M9 straps 2 um wide on a 6 um pitch per
 rail), and the GPU's upper grid connects to the M9 straps at feed points no
-denser than one per rail every 40 um in each direction. The block's static
-drop, counted from those feed points, is specified at 3% per rail, of which
-1% is inside the partitions and 2% at the top. The measured figures are
-given in the following table, from the whole sign-off runs of the layout at
-commit fcecd8b. Power and drop are estimates, because the SRAMs have only a
-typical model and are counted at the powers of the block specification.
+denser than one per rail every 40 um in each direction. M6 and M7 over the
+partitions also carry a power mesh, so the GPU must not route over the
+block below M8. The block's static drop, counted from those feed points, is
+specified at 3% per rail, of which 1% is inside the partitions and 2% at
+the top. The measured figures are given in the following table, from the
+whole sign-off runs of the layout at commit 18c455f. Power and drop are
+estimates, because the SRAMs have only a typical model and are counted at
+the powers of the block specification.
 
 =====================================  ==================  ==================
 Figure                                 Base revision       ECO revision
 =====================================  ==================  ==================
-Power of the block (workload run)      828.7 mW            847.1 mW
-Power of one partition                 195.3 mW            199.7 mW
+Power of the block (workload run)      358.1 mW            362.0 mW
+Power of one partition                 80.6 mW             81.5 mW
 Static drop inside the partition       0.61%               0.63%
-Static drop at the top, worst rail     5.27% (not met)     5.39% (not met)
+Static drop at the top, worst rail     1.71% (VDD)         1.72% (VDD)
+Sum of both levels, worst rail         2.32%               2.35%
 =====================================  ==================  ==================
 
-The top's drop is worst at the partitions' supply pins. The integration
-should plan for a drop inside the block of up to 5.9% of the supply per
-rail, against the specified 3%, until it is closed.
+The top's drop is worst at the partitions' supply pins.
 
 Port budgets
 ============
@@ -174,8 +175,8 @@ Figure                           Base, 938 ps        ECO, 909 ps
 ===============================  ==================  ==================
 Setup, partition                 +29.9 ps            +13.0 ps
 Hold, partition (FF)             +13.6 ps            +13.6 ps
-Setup, top                       +61.3 ps            +32.3 ps
-Hold, top (FF)                   +14.7 ps            +14.7 ps
+Setup, top                       +39.7 ps            +18.7 ps
+Hold, top (FF)                   +14.4 ps            +14.4 ps
 Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.8 ps
 Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps
 ===============================  ==================  ==================

@@ -314,7 +314,7 @@ Floorplan
 =========
 
 The routed partition and top level are shown in the following pictures,
-written by ``flow/final_image.tcl`` from the layout at commit fcecd8b with
+written by ``flow/final_image.tcl`` from the layout at commit 18c455f with
 M2 to M5 shown, and reduced in size. The partition's lanes lie between and
 beside the two columns of register files. At the top the four partitions
 stand at the corners and the spine runs north to south between them.
@@ -401,12 +401,12 @@ pin, at the spine's edge and in pin order, so that all bits of a bundle
 cross the channel on one straight track each, with the same topology. The
 routed length of each bundle net, from the output cell to the partition
 pin, is held to the targets in the following table, which gives the
-figures of the layout at commit fcecd8b.
+figures of the layout at commit 18c455f.
 
 =================================================  ==========  ==============
 Quantity                                           Target      Measured
 =================================================  ==========  ==============
-Spread of routed lengths within one bundle         2.0 um      0.42 to 0.61 um
+Spread of routed lengths within one bundle         2.0 um      0.49 to 0.54 um
 Spread of the four bundles' mean lengths           1.0 um      0.11 um
 =================================================  ==========  ==============
 
@@ -499,20 +499,20 @@ from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
 table, at SS, with the figures of the flat clock check on the layout at
-commit fcecd8b.
+commit 18c455f.
 
 ===============================================================  ==========  ==========  ==========
 Quantity                                                         Value       Kind        Measured
 ===============================================================  ==========  ==========  ==========
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       486.0 ps
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       459.9 ps
-Skew over every flip-flop of both levels                         100 ps      limit       57.0 ps
-``clk`` port to the four partition clock pins                    195 ps      target      190.4 ps
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       489.2 ps
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       460.4 ps
+Skew over every flip-flop of both levels                         100 ps      limit       56.3 ps
+``clk`` port to the four partition clock pins                    195 ps      target      195.0 ps
 Partition clock pin to its latest flip-flop                      280 ps      target      268.6 ps
-Spine flip-flops later than the partitions' latest               30 ps       target      26.9 ps
-Margin left for the other raster units                           90 ps       target      109.0 ps
-Spread of flip-flops inside one partition                        60 ps       target      27.8 ps
-Spread of the four partition clock pins                          10 ps       target      2.1 ps
+Spine flip-flops later than the partitions' latest               30 ps       target      25.6 ps
+Margin left for the other raster units                           90 ps       target      105.8 ps
+Spread of flip-flops inside one partition                        60 ps       target      27.7 ps
+Spread of the four partition clock pins                          10 ps       target      2.9 ps
 ===============================================================  ==========  ==========  ==========
 
 The split was first set at about 330 ps to the partition pins and 220 ps
@@ -527,7 +527,10 @@ was therefore derived again from the trunk measured to ``u_part3``, the
 instance farthest from the clock corner (188.3 ps). The trunk and partition shares now
 add up to 475 ps instead of 550 ps, and the margin for the other raster
 units grows from 45 ps to 90 ps. The flat clock check holds the partition's
-share as a target and fails above it.
+share as a target and fails above it. The top was placed again for the
+grid of section "Power grid and IR drop", and its trunk now reaches the
+partition pins in 192.1 to 195.0 ps, at the trunk's target with no room
+left. The block's insertion limit keeps 105.8 ps of room.
 
 The flat clock check reads the late arrivals from the ``clk`` port over all
 41,526 flip-flops of both levels, after extraction and with derates. A
@@ -586,10 +589,10 @@ control flip-flops land inside the skew window of the core flip-flops and
 well under 714 ps. Because the divider samples no port, it is free of the
 limit on the clock arrival at port registers.
 
-In the flat clock check of the layout at commit fcecd8b the divider's clock
-pin arrives at 133.5 ps, about 316 ps ahead of the mean arrival at the core
-flip-flops (about 449 ps). The control flip-flops arrive at 459.9 ps at the
-latest, inside the core flip-flops' window of 429.0 to 486.0 ps.
+In the flat clock check of the layout at commit 18c455f the divider's clock
+pin arrives at 135.5 ps, about 315 ps ahead of the mean arrival at the core
+flip-flops (about 450 ps). The control flip-flops arrive at 460.4 ps at the
+latest, inside the core flip-flops' window of 432.8 to 489.2 ps.
 
 Power grid and IR drop
 ======================
@@ -659,8 +662,10 @@ middle of each of its M5 pins, and the grid decides how the current
 divides between them. A middle point of the worst partition takes about
 1.1 mA per rail. The top's part of the drop at the worst pin is split in
 the following table, as current times resistance along the path from the
-feed points, with the analysis's edge currents, on the trial of this grid
-(VDD at ``u_part3``).
+feed points, with the analysis's edge currents, for VDD at ``u_part3``.
+The mesh column is from the first trial of the mesh, whose M7 offset
+differed but whose VDD stacks were complete, and which read 11.9 mV there
+as the kept grid does.
 
 ====================================================  ==========  ==========
 Piece                                                 M8 only     With mesh
@@ -724,7 +729,7 @@ instance farthest from the clock corner, where the clock paths are longest
 and the on-chip variation on them is largest. The parts of an input crossing
 at SS are estimated in the following table. The routed layout has not
 replaced these estimates part by part. The flat timing of the layout at
-commit fcecd8b covers the crossings as a whole.
+commit 18c455f covers the crossings as a whole.
 
 ================================================================  =========  ===========
 Part                                                              Side       Estimate

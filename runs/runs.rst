@@ -568,3 +568,33 @@ column.
      - 0
      - --
      - drop-sram-power
+   * - 55
+     - both
+     - mutant checks and proofs of the 12 survivors: kbr_part 28 of 30 and 15 of 20, kbr_top 29 of 30 and 16 of 20; 4 proved equal, 7 undecided, 1 without a proof
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants
+   * - 56
+     - kbr_top
+     - mutant check with the bench monitor on the held pixel output: mutant 96 caught, control 17 of 20, all 29 of 30
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants
+   * - 57
+     - both
+     - make signoff JOBS=12 -j3 from a clean clone of commit 18c455f, 4,278 s: kbr_part PASS 28, kbr_top PASS 29, kbr_part_eco PASS 29, kbr_top_eco PASS 30 (frozen: 3 resized; touched 0.013%); recorded
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,201.5 / 4,852.3
+     - drop-sram-power
