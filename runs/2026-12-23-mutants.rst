@@ -8,44 +8,46 @@ Result
 ======
 
 The mutant checks of release 1.0 left seven survivors in the partition and
-five at the top. None of them can be caught at the ports of ``kbr_top``,
-so no test was added and the testbench is unchanged. Each survivor was
-given a proof attempt instead, in which the mutated RTL is compared with the
-original at every output. Four survivors are proved to change no output.
-Seven proofs end undecided within the budget and stay in the proof list as
-failing cases, and mutant 8 has no proof case, so eight survivors remain
-open.
+five at the top. Mutant 96 is now caught by a testbench monitor on the
+pixel output, which the interface specification, section Pixel output,
+now defines while ``m_pix_tvalid`` is low. No other survivor could be
+reached at the ports of ``kbr_top``. Each survivor was given a proof
+attempt, in which the mutated RTL is compared with the original at every
+output. Four survivors are proved to change no output.
+Seven proofs stay undecided after a second attempt with proved invariants
+and stronger engines, and stay in the proof list as failing cases. Mutant 8
+has no proof case, so eight survivors remain open.
 
 The survivors and their answers are given in the following table. The
 changes are those of the sign-off draw, and the proof cases are defined in
 ``tests/mutants/cases.py``.
 
-========  ======  ==================================================================  ============  ==================================
+========  ======  ==================================================================  ============  ==========================================
 Level     Mutant  Change                                                              Answer        Result after
-========  ======  ==================================================================  ============  ==================================
-kbr_part  6       ``drain_stage[2]`` of lane 2 not cleared by reset                   ``part-6``    survives, proof undecided
-kbr_part  19      slot write enable of lane 2 needs no first touch or insert          ``part-19``   survives, proof undecided
-kbr_part  90      ``evicted_5`` of lane 2 stuck at 1                                  ``part-90``   survives, proof undecided
+========  ======  ==================================================================  ============  ==========================================
+kbr_part  6       ``drain_stage[2]`` of lane 2 not cleared by reset                   ``part-6``    survives, proof undecided with invariants
+kbr_part  19      slot write enable of lane 2 needs no first touch or insert          ``part-19``   survives, proof undecided with invariants
+kbr_part  90      ``evicted_5`` of lane 2 stuck at 1                                  ``part-90``   survives, proof undecided with invariants
 kbr_part  93      slot read enable of lane 2 ignores the first-touch bit              ``part-93``   survives, proved equal
-kbr_part  99      ``inserted_5`` of lane 0 stuck at 1                                 ``part-99``   survives, proof undecided
-kbr_part  101     ``valid_stage`` of lane 1 always set                                ``part-101``  survives, proof undecided
-kbr_part  109     ``drain_stage[4]`` of lane 0 also loads in reset                    ``part-109``  survives, proof undecided
-kbr_top   8       ``op_valid`` of ``u_part1`` set in reset                            none          survives, no proof
+kbr_part  99      ``inserted_5`` of lane 0 stuck at 1                                 ``part-99``   survives, proof undecided with invariants
+kbr_part  101     ``valid_stage`` of lane 1 always set                                ``part-101``  survives, proof undecided with invariants
+kbr_part  109     ``drain_stage[4]`` of lane 0 also loads in reset                    ``part-109``  survives, proof undecided with invariants
+kbr_top   8       ``op_valid`` of ``u_part1`` set in reset                            none          survives, no proof (section 5)
 kbr_top   90      slot read enable of ``u_part3`` lane 2 ignores the first-touch bit  ``top-90``    survives, proved equal
 kbr_top   95      slot read enable of ``u_part1`` lane 0 ignores the first-touch bit  ``top-95``    survives, proved equal
-kbr_top   96      flush head register loads in every open cycle                       ``top-96``    survives, proved equal while valid
-kbr_top   108     history clock gate of ``u_part3`` lane 0 always open                ``top-108``   survives, proof undecided
-========  ======  ==================================================================  ============  ==================================
+kbr_top   96      flush head register loads in every open cycle                       monitor       caught by every run                       
+kbr_top   108     history clock gate of ``u_part3`` lane 0 always open                ``top-108``   survives, proof undecided with invariants
+========  ======  ==================================================================  ============  ==========================================
 
-The mutant figures did not change, because the testbench did not change.
-They are given in the following table.
+The mutant figures are given in the following table. Only the monitor
+for mutant 96 changed them.
 
-========  =====================  =====================  ==============================
-Level     All, before and after  Control                Out folders
-========  =====================  =====================  ==============================
-kbr_part  28 of 30 (93.3%)       15 of 20 (75%)         ``part-before``, ``part-after``
-kbr_top   29 of 30 (96.7%)       16 of 20 (80%)         ``top-before``, ``top-after``
-========  =====================  =====================  ==============================
+========  ==================  ==================  ==================  ===================================
+Level     All                 Control, before     Control, after      Out folders
+========  ==================  ==================  ==================  ===================================
+kbr_part  28 of 30 (93.3%)    15 of 20 (75%)      15 of 20 (75%)      ``part-before``, ``part-after``
+kbr_top   29 of 30 (96.7%)    16 of 20 (80%)      17 of 20 (85%)      ``top-before``, ``top-after96``
+========  ==================  ==================  ==================  ===================================
 
 Why no test can catch them
 ==========================
@@ -61,21 +63,31 @@ those registers is qualified by an operation in the same stage. Mutant 108
 keeps the history clock gate open in every cycle, not for two more stages
 as the record "Release 1.0" reads.
 
-Mutants 6 and 8 each let one operation into the lanes of a single
-partition in the first cycle after a reset. It reaches a port only if a
-real drain shares that lane's drain blend unit, or a real update of the
-same pixel follows within the bypass window of five cycles. In the
-testbench the first operation reached a partition 11 cycles and the first
-drain 14 cycles after the partition's reset fell, in the resets of tests
-``reset_core``, ``reset_both``, ``hazard`` and ``fresh``. This was measured
-once with a probe bound to ``kbr_part`` in a copy of the testbench build
-outside the checkout, and it is not proved.
+Mutant 6 keeps a drain flag of lane 2 through a reset that arrives while a
+drain is in stage 2. The lane then runs that drain once more after the
+reset, alone among the lanes of its partition. Every real operation follows
+it by at least two stages, which is the spacing that drains keep anyway, and
+the partition ignores the ``pixel_valid`` of lane 2. A bounded check of the
+lane miter over 24 cycles from reset, with resets and drains free within the
+port rules, found no difference (run ``sby6``).
 
-Mutant 96 reloads the output head register while it is empty. The beat on
-``m_pix_tdata``, ``m_pix_tuser`` and ``m_pix_tlast`` can then change while
-``m_pix_tvalid`` is low (from reading the RTL, not run as a check). The interface specification, section Pixel output,
-defines the beat only while ``m_pix_tvalid`` is high, so a test that judged
-it while low would test beyond the specification.
+Mutant 8 raises ``op_valid`` of partition 1 through its reset, so the
+partition repeats the last operation that it took before the reset in the
+first cycle after it (from reading the RTL). In the testbench the first real
+operation reached a partition 11 cycles and the first drain 14 cycles after
+the partition's reset fell, in the resets of tests ``reset_core``,
+``reset_both``, ``hazard`` and ``fresh``. This was measured once with a probe
+bound to ``kbr_part`` in a copy of the testbench build outside the
+checkout, and it is not proved.
+
+Mutant 96 reloads the output head register while it is empty, so the
+beat on ``m_pix_tdata``, ``m_pix_tuser`` and ``m_pix_tlast`` changes while
+``m_pix_tvalid`` is low. The design holds the last beat sent there, outside
+the core reset. The interface specification, section Pixel output, now
+states that, and the testbench checks it in every run. All twelve runs
+fail on the mutant (earliest at cycle 58) and pass on the design, and the
+top's mutant check (``top-after96``) counts mutant 96 as caught, first by
+run ``test=reset_both``.
 
 Proof method
 ============
@@ -92,13 +104,16 @@ same inputs from a start of zeros and raises ``differ`` when any output or
 memory write differs.
 
 The miters hold the inputs to the rules below, taken from the
-specifications.
+specifications. No other rule on the inputs is used.
 
 * A reset lasts at least four cycles (interface specification, section
   Resets).
 * A drain is followed by a cycle without one (specification, section Tile
   slots and drains).
 * ``scan_en`` is low (mode ``func``).
+
+The miters compare the outputs as follows.
+
 * A lane's ``pixel`` is compared only while the lane's original
   ``pixel_valid`` is high, because the partition captures ``pixel`` only
   then. The ``pixel_valid`` of lanes 1 to 3 is not compared for mutant 6,
@@ -109,16 +124,55 @@ specifications.
   write mutants, one address chosen at the start is modelled exactly, and a
   write that only the mutant makes must store the word already held there
   (bits 48:0 for the slot memories).
-* For mutant 6, no drain arrives in the first 12 cycles after a reset,
-  which rests on the measurement above.
+
+The first attempt kept drains 12 cycles away from the end of a reset for
+mutant 6, on the strength of the measurement in section 2. No port rule
+states that delay, so it was removed.
 
 ABC merges the registers that agree in both versions (``&scorr``) and
 ``dprove`` works on the rest, with a budget of 600 s per case. Only
 "Networks are equivalent" passes. A counterexample, an undecided answer,
 a used-up budget or a failed step fails the case. Three control cases apply
 mutants that the testbench catches (lane 0 mutant 97, lane 1 mutant 9 and
-flush mutant 92), and each must fail. All three failed as required, with
-counterexamples at frames 500, 6 and 6.
+flush mutant 92), and each must fail.
+
+Invariants
+----------
+
+The undecided cases stall on the loops of the lane. A run of hits on one
+pixel carries the insertion, transmittance and colour loop registers from
+one operation to the next, so plain induction of any depth can start both
+versions from different loop values. The lane miter therefore takes
+``INVARIANTS``, under which the loop registers of both versions are brought
+out as ports (``probe_*``, made in ``elaborate.py``) and the conditions in the
+following table are added to ``differ``. They are proved in the same run as
+the outputs and never assumed.
+
+==========================================  ==========================================
+Condition in the original                   Must hold
+==========================================  ==========================================
+outside reset                               stage flags of both versions agree
+                                            (not for mutant 6)
+operation in stage 5                        ``slots_5`` agree
+operations in stages 4 and 5                ``loop_ahead_5`` agree
+operation in stage 6                        ``transmittance_6`` agree
+operation in stage 8                        ``transmittance_8`` and ``color_sum_8`` agree
+update in stage 5 (8) at the tracked        the unwritten slot (accumulator) word
+address without a write                     equals the word held
+==========================================  ==========================================
+
+A first version also required ``loop_ahead_5`` to agree with stage 4 empty.
+The base case disproved it in frame 6, because the original keeps a stale
+``depth_next_3`` while stage 3 is empty. That condition now needs operations
+in both stages.
+
+With the invariants, the same ``&scorr`` and ``dprove`` still end undecided,
+and the invariant cases of the controls fail as required. The other engines
+in section 4 gave no answer either, and each stalled in the induction step.
+The cause was not confirmed. The step starts from a state in which the
+stage registers outside the loops are free in both versions, and each frame
+then asks the solver to show two separate copies of the lane's multipliers
+equal.
 
 Runs
 ====
@@ -133,6 +187,7 @@ Command                                                                  Out fol
 ``signoff run signoff/kbr_top.toml --only mutants -j 4``                 ``top-before``    418 s
 ``signoff run signoff/kbr_part.toml --only mutants -j 4``                ``part-after``    134 s
 ``signoff run signoff/kbr_top.toml --only mutants -j 4``                 ``top-after``     404 s
+``signoff run signoff/kbr_top.toml --only mutants -j 4``                 ``top-after96``   420 s
 ``signoff run signoff/kbr_top.toml --only design,bench,coverage -j 4``   ``bench``         86 s
 ``signoff run signoff/kbr_part.toml --only design,bench,coverage -j 4``  ``bench-part``    71 s
 ``make -f tests/mutants.mk mutant-proofs``                               ``proofs-final``  677 s
@@ -145,27 +200,27 @@ at 16. The twelve runs of the top took 1.73 s of simulation together
 118 branches of the partition. The testbench was not run in the simulator
 of ``tools/README.rst``, because it did not change.
 
-The proof results of the run ``proofs-final`` are given in the following
-table.
+The proof results of the runs ``proofs-final`` (before the invariants) and
+``proofs-invariants`` (after) are given in the following table.
 
-==============  ==============  =========================================
-Case            Result          Reason
-==============  ==============  =========================================
-``part-93``     equal           proved in 63 s
-``top-90``      equal           proved in 61 s
-``top-95``      equal           proved in 62 s
-``top-96``      equal           proved in 19 s
-``part-6``      undecided       ``dprove`` gave up after 306 s
-``part-19``     undecided       ``dprove`` gave up after 279 s
-``part-90``     undecided       ``dprove`` gave up after 257 s
-``part-99``     undecided       ``dprove`` gave up after 257 s
-``part-101``    undecided       ``dprove`` gave up after 315 s
-``part-109``    undecided       budget of 600 s used up
-``top-108``     undecided       ``dprove`` gave up after 292 s
-``control-97``  differ          as required
-``control-9``   differ          as required
-``control-92``  differ          as required
-==============  ==============  =========================================
+==============  =========================  =========================================
+Case            Before                     After
+==============  =========================  =========================================
+``part-93``     equal, 63 s                equal, 63 s
+``top-90``      equal, 61 s                equal, 61 s
+``top-95``      equal, 62 s                equal, 62 s
+``top-96``      equal, 19 s                equal, 17 s
+``part-6``      undecided, 306 s           undecided, ``dprove`` gave up after 369 s
+``part-19``     undecided, 279 s           undecided, ``dprove`` gave up after 292 s
+``part-90``     undecided, 257 s           undecided, budget of 600 s used up
+``part-99``     undecided, 257 s           undecided, budget of 600 s used up
+``part-101``    undecided, 315 s           undecided, ``dprove`` gave up after 312 s
+``part-109``    undecided, budget used up  undecided, budget of 600 s used up
+``top-108``     undecided, 292 s           undecided, ``dprove`` gave up after 259 s
+``control-97``  differ, frame 500          differ, frame 123, with invariants
+``control-9``   differ, frame 6            differ, frame 6, with invariants
+``control-92``  differ, frame 6            differ, frame 6
+==============  =========================  =========================================
 
 In an earlier run of the same cases (out folder ``proofs``), with a
 miter that still allowed resets of three cycles, the reduced
@@ -173,16 +228,60 @@ miters that ``dprove`` left for ``top-108`` and ``part-101`` were also given
 to ABC's ``pdr`` for 500 s, and that of ``top-108`` to ``ind`` with 16
 frames for 573 s, without an answer.
 
+The second attempt used the runs in the following table, all on the lane
+miters with invariants. A stopped run was ended by hand to free its cores
+for the next one.
+
+=============================================================  =====================  ===========  ==========================================
+Engine and case                                                Out folder             Time         Result
+=============================================================  =====================  ===========  ==========================================
+``dprove``, ``part-101``, first invariants                     ``try``                9 s          counterexample, disproved ``loop_ahead_5``
+``ind -F 6``, ``part-101``                                     ``try``                6 s          undecided
+``ind -F 10`` and ``ind -F 14``, ``part-101``                  ``try``                about 8 min  stopped without an answer
+``pdr``, ``part-101``                                          ``try``                about 8 min  stopped without an answer
+``ind -F 8``, ``part-109``                                     ``try``                31 s         undecided
+``ind -F 8``, ``top-108``                                      ``try``                about 3 min  stopped without an answer
+sby, smtbmc with yices, induction depth 6, ``part-101``        ``sby``                3 s          step failed, stage flags disagree
+sby, smtbmc with yices, induction depth 6 and 8, ``part-101``  ``sby``                900 s        base case passed, step timed out
+sby, smtbmc with yices, induction depth 12, ``part-101``       ``sby``                about 9 min  base case passed, step stopped
+sby, smtbmc with yices, BMC depth 24, ``part-6``               ``sby6``               under 50 s   no difference
+``dprove``, ``part-101``, ``top-108``, ``part-19``             ``try``                about 6 min  stopped, repeated in ``proofs-invariants``
+``make mutant-proofs MUTANT_PROOF_JOBS=6``                     ``proofs-invariants``  673 s        exit code 2, seven cases failed
+``prove.py``, controls, ``part-93``, ``part-6``                 ``proofs-check``       372 s        as in ``proofs-invariants``
+=============================================================  =====================  ===========  ==========================================
+
+The run ``proofs-check`` repeated five cases after an unused probe was
+removed from the miter, with the same results. The first sby induction ran
+before the stage flags were required to agree.
+Its counterexample started the two versions with different drain flags, a
+state that no reset reaches, so that condition was added.
+
 Open items
 ==========
 
 The seven undecided proofs fail ``make mutant-proofs`` until they are
-decided. Their registers differ between the two versions in cycles without
-an operation, so register correspondence cannot merge them, and the
-remaining miter needs conditional invariants (a stage's registers agree
-while it holds an operation, the k-buffer words in flight agree with the
-memory) that the engines did not find. Mutant 8 has no proof case, because
-its miter needs the whole partition with a model of the first-touch rule
-and of the memory words that a stray update writes. Mutants 6 and 8 also
-rest on the reset-to-operation delay of the spine, which was measured and
-not proved.
+decided. No engine found a counterexample to the invariants of section 3,
+but none closed the induction step within the budget. A next attempt
+would add the stage registers between the loops to the invariants, so that
+the step needs only one frame, or cut the multipliers out as shared boxes
+fed from both versions.
+
+Mutant 8 has no proof case. The smallest block that contains its effect is
+the top without partitions 0, 2 and 3, for three reasons found in the RTL.
+
+* When the last operation before the reset was a drain, partition 1 raises
+  its own ``dr_valid`` once more. That output of ``kbr_part`` does change,
+  and only ``kbr_broadcast`` hides it, because the flush takes ``dr_valid``
+  from partition 0 alone.
+* When it was an update, the partition writes the words of one pixel in one
+  tile slot. Only the first-touch bits of ``kbr_sequencer`` make those words
+  unused. The specification describes them for the sequencer (section Tile
+  slots and drains), not as a rule of the ``kbr_part`` port.
+* Whether a real drain or update arrives close enough to meet the repeated
+  one depends on the delay from reset through ingest, setup and the
+  sequencer, which was measured and not proved.
+
+A miter of that block holds two copies of partition 1 with its 20 memories,
+the spine and the sequencer's first-touch state, more than ten times the lane
+miter that ``dprove`` already leaves undecided. It was not attempted in the
+budget.

@@ -8,11 +8,19 @@
 # inverted, in the instance named. "differ" marks the control case, whose
 # proof must fail.
 
+# The miters shape their inputs by these rules of the ports and no others:
+#   a reset lasts at least four cycles (interface specification, section Resets)
+#   a drain is followed by a cycle without one (specification, section Tile slots and drains)
+#   scan_en is low in mode func (specification, section Clocks, resets and modes)
+
 LANE = {
     "sources": ["rtl/kbr_lane.sv"],
     "top": "kbr_lane",
     "miter": "lane_miter.sv",
     "memories": ["kbr_rf_64x64"],
+    "probes": ["update_stage[0]", "slots_5[0]", "loop_ahead_5", "transmittance_6",
+               "transmittance_8", "color_sum_8"]
+              + [f"drain_stage[{stage}]" for stage in range(1, 11)],
 }
 
 FLUSH = {
@@ -62,6 +70,7 @@ CASES = [
         "mutant": "101 (g_lane1)",
         "block": LANE,
         "parameters": ["COLUMN=1"],
+        "miter_parameters": {"INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "valid_stage[stage] = update_stage[stage] | drain_stage[stage];",
         "new": "valid_stage[stage] = 1'b1 | drain_stage[stage];",
@@ -73,6 +82,7 @@ CASES = [
         "mutant": "108 (u_part3.g_lane0)",
         "block": LANE,
         "parameters": ["COLUMN=0"],
+        "miter_parameters": {"INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "assign history_enable = valid_stage[6] | valid_stage[7] | valid_stage[8] | valid_stage[9];",
         "new": "assign history_enable = 1'b1 | valid_stage[8] | valid_stage[9];",
@@ -84,6 +94,7 @@ CASES = [
         "mutant": "109 (g_lane0)",
         "block": LANE,
         "parameters": ["COLUMN=0"],
+        "miter_parameters": {"INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "        drain_stage[stage] <= drain_stage[stage-1];\n      end\n    end\n  end\n",
         "new": "        drain_stage[stage] <= drain_stage[stage-1];\n      end\n    end\n    drain_stage[4] <= drain_stage[3];\n  end\n",
@@ -95,7 +106,7 @@ CASES = [
         "mutant": "19 (g_lane2)",
         "block": LANE,
         "parameters": ["COLUMN=2"],
-        "miter_parameters": {"TRACK_WORD": 1},
+        "miter_parameters": {"TRACK_WORD": 1, "INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "assign slot_write_enable        = update_stage[5] & (first_stage[5] | inserted_5);",
         "new": "assign slot_write_enable        = update_stage[5] & 1'b1;",
@@ -107,7 +118,7 @@ CASES = [
         "mutant": "99 (g_lane0)",
         "block": LANE,
         "parameters": ["COLUMN=0"],
-        "miter_parameters": {"TRACK_WORD": 1},
+        "miter_parameters": {"TRACK_WORD": 1, "INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "inserted_5             <= insert_4;",
         "new": "inserted_5             <= 1'b1;",
@@ -119,7 +130,7 @@ CASES = [
         "mutant": "90 (g_lane2)",
         "block": LANE,
         "parameters": ["COLUMN=2"],
-        "miter_parameters": {"TRACK_WORD": 1},
+        "miter_parameters": {"TRACK_WORD": 1, "INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "evicted_5              <= evict;",
         "new": "evicted_5              <= 1'b1;",
@@ -131,7 +142,7 @@ CASES = [
         "mutant": "6 (g_lane2)",
         "block": LANE,
         "parameters": ["COLUMN=2"],
-        "miter_parameters": {"MARKS_DRAIN": 0, "QUIET_AFTER_RESET": 12},
+        "miter_parameters": {"MARKS_DRAIN": 0, "INVARIANTS": 1, "STAGES_AGREE": 0},
         "file": "rtl/kbr_lane.sv",
         "old": "      for (int stage = 1; stage <= 10; stage++) begin\n        drain_stage[stage] <= 1'b0;",
         "new": "      for (int stage = 1; stage <= 10; stage++) begin\n        if (stage != 2) drain_stage[stage] <= 1'b0;",
@@ -154,6 +165,7 @@ CASES = [
         "mutant": "97 (g_lane0), caught by the testbench",
         "block": LANE,
         "parameters": ["COLUMN=0"],
+        "miter_parameters": {"INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "    if (drain_stage[8]) begin\n      third_transmittance",
         "new": "    if (1'b0) begin\n      third_transmittance",
@@ -176,7 +188,7 @@ CASES = [
         "mutant": "9 (g_lane1), caught by the testbench",
         "block": LANE,
         "parameters": ["COLUMN=1"],
-        "miter_parameters": {"TRACK_WORD": 1},
+        "miter_parameters": {"TRACK_WORD": 1, "INVARIANTS": 1},
         "file": "rtl/kbr_lane.sv",
         "old": "inserted_5             <= insert_4;",
         "new": "inserted_5             <= ~insert_4;",

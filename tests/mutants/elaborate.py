@@ -13,6 +13,7 @@ boxes      = os.environ["PROOF_BOXES"]
 memories   = os.environ["PROOF_MEMORIES"].split()
 name       = os.environ["PROOF_NAME"]
 output     = os.environ["PROOF_OUTPUT"]
+probes     = os.environ.get("PROOF_PROBES", "").split()
 
 
 def identifier(text):
@@ -81,6 +82,18 @@ ys.run_pass("opt_clean", design)
 for memory in memories:
     ys.run_pass(f"expose -evert t:{memory}", design)
 ys.run_pass("opt_clean", design)
+
+# Probed registers become outputs named probe_<register>, so that a miter can
+# state invariants between the two versions.
+for module in design.selected_whole_modules_warn():
+    for probe in probes:
+        wire = module.wire(identifier("\\" + probe))
+        if wire is None:
+            raise SystemExit(f"elaborate: no register {probe} to probe")
+        module.rename(wire, identifier("\\probe_" + probe.replace("[0]", "").replace("[", "_").replace("]", "")))
+        wire.port_output = True
+    module.fixup_ports()
+
 ys.run_pass("select -assert-none t:$dlatch t:$adlatch t:$dlatchsr", design)
 ys.run_pass("select -assert-none t:kbr_clock_gate", design)
 ys.run_pass(f"rename {top} {name}", design)

@@ -3,9 +3,10 @@
 // ==============================================================================
 
 module lane_miter #(
-  parameter int QUIET_AFTER_RESET = 0,
   parameter bit TRACK_WORD        = 1'b0,
-  parameter bit MARKS_DRAIN       = 1'b1
+  parameter bit MARKS_DRAIN       = 1'b1,
+  parameter bit INVARIANTS        = 1'b0,
+  parameter bit STAGES_AGREE      = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_in,
@@ -33,8 +34,7 @@ module lane_miter #(
   // A reset lasts at least four cycles, and a drain is followed by a cycle
   // without one (interface specification, section Resets, and specification,
   // section Tile slots and drains). The inputs are shaped so, rather than
-  // assumed. QUIET_AFTER_RESET also keeps drains that many cycles away from
-  // the end of a reset.
+  // assumed.
   logic               rst;
   logic               valid;
   logic               drain;
@@ -47,17 +47,15 @@ module lane_miter #(
   logic        [23:0] color;
   logic        [15:0] depth;
   logic        [2:0]  reset_length;
-  logic        [4:0]  since_reset;
   logic               reset_next;
   logic               drain_allowed;
 
   assign reset_next    = rst_in | (rst & reset_length < 3'd4);
-  assign drain_allowed = !(valid & drain) && 32'(since_reset) >= QUIET_AFTER_RESET;
+  assign drain_allowed = !(valid & drain);
 
   always_ff @(posedge clk) begin
     rst          <= reset_next;
     reset_length <= reset_next ? (reset_length == 3'd7 ? 3'd7 : reset_length + 3'd1) : 3'd0;
-    since_reset  <= reset_next ? 5'd0 : (since_reset == 5'd31 ? 5'd31 : since_reset + 5'd1);
     valid        <= valid_in & (drain_allowed | ~drain_in);
     drain        <= drain_in;
     first        <= first_in;
@@ -89,8 +87,15 @@ module lane_miter #(
   logic [63:0] mutant_write_data [5];
   logic [63:0] gold_read_data [5];
   logic [63:0] mutant_read_data [5];
+  logic [15:0]  probed_update [2];
+  logic [10:1]  probed_drain [2];
+  logic [195:0] probed_slots [2];
+  logic [3:0]   probed_loop_ahead [2];
+  logic [15:0]  probed_transmittance_6 [2];
+  logic [15:0]  probed_transmittance_8 [2];
+  logic [47:0]  probed_color_sum_8 [2];
 
-  `define LANE_PORTS(side) \
+  `define LANE_PORTS(side, index) \
     .clk                       (clk), \
     .rst                       (rst), \
     .scan_en                   (1'b0), \
@@ -135,14 +140,30 @@ module lane_miter #(
     .\u_accum.read_data        (side``_read_data[4]), \
     .\u_accum.write_enable     (side``_write_enable[4]), \
     .\u_accum.write_address    (side``_write_address[4]), \
-    .\u_accum.write_data       (side``_write_data[4])
+    .\u_accum.write_data       (side``_write_data[4]), \
+    .probe_update_stage        (probed_update[index]), \
+    .probe_drain_stage_1       (probed_drain[index][1]), \
+    .probe_drain_stage_2       (probed_drain[index][2]), \
+    .probe_drain_stage_3       (probed_drain[index][3]), \
+    .probe_drain_stage_4       (probed_drain[index][4]), \
+    .probe_drain_stage_5       (probed_drain[index][5]), \
+    .probe_drain_stage_6       (probed_drain[index][6]), \
+    .probe_drain_stage_7       (probed_drain[index][7]), \
+    .probe_drain_stage_8       (probed_drain[index][8]), \
+    .probe_drain_stage_9       (probed_drain[index][9]), \
+    .probe_drain_stage_10      (probed_drain[index][10]), \
+    .probe_slots_5             (probed_slots[index]), \
+    .probe_loop_ahead_5        (probed_loop_ahead[index]), \
+    .probe_transmittance_6     (probed_transmittance_6[index]), \
+    .probe_transmittance_8     (probed_transmittance_8[index]), \
+    .probe_color_sum_8         (probed_color_sum_8[index])
 
   lane_gold u_gold (
-    `LANE_PORTS(gold)
+    `LANE_PORTS(gold, 0)
   );
 
   lane_mutant u_mutant (
-    `LANE_PORTS(mutant)
+    `LANE_PORTS(mutant, 1)
   );
 
   // ----------------------------------------------------------------------------
@@ -166,6 +187,7 @@ module lane_miter #(
   logic [4:0] memory_differ;
   logic       started;
   logic [5:0] tracked_address;
+  logic [63:0] tracked_words [5];
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -179,6 +201,7 @@ module lane_miter #(
     logic [63:0] used;
 
     assign used = memory == 4 ? '1 : 64'(49'h1_FFFF_FFFF_FFFF);
+    assign tracked_words[memory] = tracked_word;
 
     assign extra_write = mutant_write_enable[memory] && !gold_write_enable[memory];
 
@@ -213,6 +236,45 @@ module lane_miter #(
   end
 
   // ----------------------------------------------------------------------------
+  // Invariants
+  // ----------------------------------------------------------------------------
+  // The loop registers of the two versions agree while their stage holds an
+  // operation of the original, and a slot or accumulator word that the
+  // original leaves unwritten at the tracked address equals the word held.
+  // They join differ, so they are proved in the same induction and never
+  // assumed. Without them an unbroken run of hits on one pixel carries the
+  // loop registers from an arbitrary start through any number of frames.
+  logic [10:0] invariant_broken;
+  logic [10:1] gold_valid;
+
+  for (genvar stage = 1; stage <= 10; stage++) begin : g_valid
+    assign gold_valid[stage] = probed_update[0][stage] | probed_drain[0][stage];
+  end
+
+  // Outside reset the stage flags of the two versions agree. Mutant 109 loads
+  // a drain flag in reset, so the agreement is not required there.
+  assign invariant_broken[10] = STAGES_AGREE && !rst
+                             && (probed_update[0][9:1] != probed_update[1][9:1] || probed_drain[0] != probed_drain[1]);
+
+  assign invariant_broken[0] = gold_valid[5] && probed_slots[0] != probed_slots[1];
+  assign invariant_broken[1] = gold_valid[5] && gold_valid[4] && probed_loop_ahead[0] != probed_loop_ahead[1];
+  assign invariant_broken[2] = gold_valid[6] && probed_transmittance_6[0] != probed_transmittance_6[1];
+  assign invariant_broken[3] = gold_valid[8] && probed_transmittance_8[0] != probed_transmittance_8[1];
+  assign invariant_broken[4] = gold_valid[8] && probed_color_sum_8[0] != probed_color_sum_8[1];
+
+  for (genvar memory = 0; memory < 5; memory++) begin : g_held
+    logic        held_stage;
+    logic [63:0] used;
+
+    assign held_stage = memory == 4 ? probed_update[0][8] : probed_update[0][5];
+    assign used       = memory == 4 ? '1 : 64'(49'h1_FFFF_FFFF_FFFF);
+
+    assign invariant_broken[5+memory] = TRACK_WORD && started && held_stage && !gold_write_enable[memory]
+                                     && gold_write_address[memory] == tracked_address
+                                     && ((gold_write_data[memory] ^ tracked_words[memory]) & used) != '0;
+  end
+
+  // ----------------------------------------------------------------------------
   // Outputs
   // ----------------------------------------------------------------------------
   // The partition takes every lane's pixel when lane 0 raises pixel_valid,
@@ -221,6 +283,7 @@ module lane_miter #(
   // and MARKS_DRAIN is cleared for them.
   assign differ = MARKS_DRAIN && gold_pixel_valid != mutant_pixel_valid
                || gold_pixel_valid && gold_pixel != mutant_pixel
-               || |memory_differ;
+               || |memory_differ
+               || INVARIANTS && |invariant_broken;
 
 endmodule

@@ -27,6 +27,7 @@ def elaborate(sources, case, name, output, log):
         "PROOF_PARAMETERS": " ".join(case["parameters"]),
         "PROOF_BOXES": os.path.join(HERE, "boxes.v"),
         "PROOF_MEMORIES": " ".join(case["block"]["memories"]),
+        "PROOF_PROBES": " ".join(case["block"].get("probes", [])),
         "PROOF_NAME": name,
         "PROOF_OUTPUT": output,
     })
