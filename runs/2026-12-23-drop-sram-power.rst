@@ -133,6 +133,30 @@ for the layout at commit fcecd8b, because the top was placed again. The
 1,100 MHz round then swaps 3 top cells (none before), so its DEF differs
 from the base and the frozen check runs again.
 
+Whole runs
+==========
+
+``make signoff JOBS=12 -j3 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 18c455f with an empty build folder took 4,278 s and passed all four
+configurations, with the drops of the trial: top 1.71% VDD and 1.52% VSS,
+1,100 MHz revision 1.72% and 1.54%. The parallel form ran to the end, with
+the whole runs one at a time under their lock. ``make release`` in the same
+clone, brought to commit 08a1bce, gave the verdicts in the following table.
+
+==================  ============================  ==============================
+Configuration       ``make signoff``              ``make release``
+==================  ============================  ==============================
+``kbr_part``        SIGNOFF PASS, 28 checks       SIGNOFF PASS, 29 checks
+``kbr_top``         SIGNOFF PASS, 29 checks       SIGNOFF PASS, 30 checks
+``kbr_part_eco``    SIGNOFF PASS, 29 checks       SIGNOFF PASS, 30 checks
+``kbr_top_eco``     SIGNOFF PASS, 30 checks       SIGNOFF PASS, 31 checks
+==================  ============================  ==============================
+
+The top's setup slack in its whole run is +39.7 ps (+61.3 ps before the
+mesh) and +18.7 ps at 1,100 MHz (+32.3 ps), and the flat timing is
+unchanged at +31.5 ps and +13.8 ps. The trunk to the partitions' clock pins
+now takes 192.1 to 195.0 ps, at its 195 ps target.
+
 Not done
 ========
 

@@ -598,3 +598,13 @@ column.
      - 0
      - 7,201.5 / 4,852.3
      - drop-sram-power
+   * - 58
+     - both
+     - make release in the same clone brought to commit 08a1bce (bench monitor, mutant proofs, documents), 3,644 s: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31; mutants 28 of 30 and 15 of 20 (partition), 29 of 30 and 17 of 20 (top)
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - --
+     - drop-sram-power
