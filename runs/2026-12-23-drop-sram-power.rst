@@ -152,6 +152,13 @@ Configuration       ``make signoff``              ``make release``
 ``kbr_top_eco``     SIGNOFF PASS, 30 checks       SIGNOFF PASS, 31 checks
 ==================  ============================  ==============================
 
+The ir items of the top's whole runs read as follows::
+
+    kbr_top      pass drop/VDD: 1.7054 % (at most 2), 11.9 mV at u_part3 (266.106, 250.536)
+    kbr_top      pass drop/VSS: 1.5233 % (at most 2), 10.7 mV at u_part1 (266.298, 79.92)
+    kbr_top_eco  pass drop/VDD: 1.7237 % (at most 2), 12.1 mV at u_part3 (266.106, 250.536)
+    kbr_top_eco  pass drop/VSS: 1.5397 % (at most 2), 10.8 mV at u_part1 (266.298, 79.92)
+
 The top's setup slack in its whole run is +39.7 ps (+61.3 ps before the
 mesh) and +18.7 ps at 1,100 MHz (+32.3 ps), and the flat timing is
 unchanged at +31.5 ps and +13.8 ps. The trunk to the partitions' clock pins
