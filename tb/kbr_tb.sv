@@ -457,6 +457,7 @@ module kbr_tb;
     expected_next  = c.out_base;
     expected_end   = c.out_base + c.out_count;
     expected_armed = 1'b1;
+    first_beat_edge = 0;
     tlast_edges.delete();
   endtask
 
@@ -522,6 +523,10 @@ module kbr_tb;
   int ctrl_since_rise  = 1000;
   bit ctrl_blocked     = 1'b0;
   bit [2:0] ctrl_ready_seen = '0;
+
+  // edges of the last input tlast and of the first expected output beat
+  int in_tlast_edge   = 0;
+  int first_beat_edge = 0;
 
   bit           prev_ctrl = 1'b0;
   logic [41:0]  prev_axi_out;
@@ -590,6 +595,7 @@ module kbr_tb;
     if (in_taken) begin
       if (s_splat_tuser) headers_seen++;
       else records_seen++;
+      if (s_splat_tlast) in_tlast_edge = edge_number;
     end
     if (out_taken && m_pix_tlast) tiles_out_seen++;
     if (edge_number < MAX_EDGES) begin
@@ -654,6 +660,7 @@ module kbr_tb;
       else if (expected_next >= expected_end) fail($sformatf("extra output beat after %0d expected beats", expected_end - expected_first));
       else begin
         check_beat(beat);
+        if (expected_next == expected_first) first_beat_edge = edge_number;
         if (m_pix_tlast) tlast_edges.push_back(edge_number);
         expected_next++;
       end
@@ -933,6 +940,13 @@ module kbr_tb;
     sink_mode = SINK_ALWAYS;
   endtask
 
+  task automatic core_reset_idle(input int length);
+    core_rst_n = 1'b0;
+    core_cycles(length);
+    core_rst_n = 1'b1;
+    core_cycles(10);
+  endtask
+
   // Core reset of the given length, with the stream and the checker moved to
   // a new case while the block is held, so its first beat waits at the port.
   task automatic core_reset_restart(input int length, input case_t next, input int gap_percent);
@@ -964,7 +978,7 @@ module kbr_tb;
   endtask
 
   task automatic test_hazard();
-    case_t c, short_case;
+    case_t c, short_case, slots;
     int position;
     load_case("hazard", c);
     load_case("short", short_case);
@@ -999,6 +1013,64 @@ module kbr_tb;
       core_cycles(20);
       check_counters(short_case, 1, $sformatf("short after a core reset at hazard beat %0d", position - c.in_base));
     end
+
+    load_case("slot_reuse", slots);
+    hazard_slot_reuse(slots, 100);
+    hazard_slot_reuse(slots, 50);
+  endtask
+
+  // With the output stopped, the four empty tiles of slot_reuse fill the
+  // flush buffer and its four distinct tiles then hold every tile slot. The
+  // first light tile can only take the slot of the first distinct tile once
+  // that tile's drains are issued, so its first updates follow those drains
+  // into the same memory words.
+  task automatic hazard_slot_reuse(input case_t c, input int ready_percent);
+    logic [31:0] updates, stalls;
+    int headers, held_updates, polls;
+    string what;
+    what = $sformatf("slot_reuse released at %0d%% ready", ready_percent);
+
+    headers = 0;
+    held_updates = 0;
+    for (int i = 0; i < c.in_count; i++) begin
+      if (in_mem[c.in_base + i][128]) begin
+        if (++headers > 8) break;
+      end else begin
+        held_updates += splat_groups(in_mem[c.in_base + i][127:0]);
+      end
+    end
+
+    run_command(32'h1, {what, " CLEAR_COUNTERS"});
+    sink_mode = SINK_STOP;
+    expect_output(c);
+    send(c, 0);
+    wait_sent(5000);
+    polls = 0;
+    do begin
+      read_reg(REG_GROUP_UPDATES, updates);
+      polls++;
+    end while (updates < held_updates && polls < 200);
+    core_cycles(100);
+    read_reg(REG_GROUP_UPDATES, updates);
+    if (updates != held_updates)
+      fail($sformatf("%s: %0d group updates with the output stopped, expected the %0d of the first eight tiles",
+                     what, updates, held_updates));
+
+    if (ready_percent >= 100) begin
+      sink_mode = SINK_ALWAYS;
+    end else begin
+      sink_mode = SINK_RANDOM;
+      sink_ready_percent = ready_percent;
+    end
+    wait_output(20000);
+    sink_mode = SINK_ALWAYS;
+    core_cycles(20);
+    check_counters(c, 1, what);
+
+    // the light tiles' updates must have met drains
+    read_reg(REG_DRAIN_STALLS, stalls);
+    $display("%s: %0d drain stalls", what, stalls);
+    if (stalls == 0) fail($sformatf("%s: no update waited for a drain", what));
   endtask
 
   task automatic test_fresh();
@@ -1628,6 +1700,60 @@ module kbr_tb;
     wait_output(20000);
     core_cycles(20);
     check_counters(short_case, 1, "short after minimum core resets");
+
+    reset_core_in_tile();
+  endtask
+
+  // Each round cuts stale_before with a core reset after its last record and
+  // before its first pixel beat, and sends stale_after to the same tile in
+  // the first cycle after the reset. A core reset ahead of stale_before makes
+  // both the first tile after a reset, so they share a tile slot.
+  task automatic reset_core_in_tile();
+    case_t first_tile, second_tile;
+    int latency, start, length;
+    int delays [$];
+    load_case("stale_before", first_tile);
+    load_case("stale_after", second_tile);
+    sink_mode = SINK_ALWAYS;
+
+    // uncut run for the latency
+    core_reset_idle(4);
+    run_case(first_tile, 0, 20000);
+    core_cycles(20);
+    latency = first_beat_edge - in_tlast_edge;
+    $display("reset_core: first beat of stale_before %0d cycles after its last record", latency);
+    if (latency < 48) begin
+      fail($sformatf("reset_core: first beat of stale_before %0d cycles after its last record, within its last 48 group updates",
+                     latency));
+      return;
+    end
+
+    // Early resets cut the updates, late ones the drains. The last delay is
+    // the latest at which the reset still acts ahead of the first beat.
+    delays = '{0, 1, 2, 3, 5, 8, 13, 21,
+               latency - 16, latency - 12, latency - 9, latency - 7, latency - 5, latency - 4, latency - 3};
+    foreach (delays[round]) begin
+      length = round % 4 == 3 ? 9 : 4;
+      core_reset_idle(4);
+      expect_output(first_tile);
+      send(first_tile, 0);
+      start = int'(cycle);
+      while (in_tlast_edge <= start && int'(cycle) < start + 2000) core_step();
+      if (in_tlast_edge <= start) begin
+        fail("reset_core: last record of stale_before not taken");
+        return;
+      end
+      core_cycles(delays[round]);
+      if (expected_next != expected_first)
+        fail($sformatf("reset_core: stale_before beat taken ahead of a reset %0d cycles after its last record",
+                       delays[round]));
+      core_reset_restart(length, second_tile, 0);
+      wait_sent(5000);
+      wait_output(5000);
+      core_cycles(20);
+      check_counters(second_tile, 1, $sformatf("stale_after, core reset of %0d cycles %0d cycles after the last record",
+                                               length, delays[round]));
+    end
   endtask
 
   task automatic ctrl_reset_in_transfer(input int pending, input int parity);
