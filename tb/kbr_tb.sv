@@ -1025,7 +1025,7 @@ module kbr_tb;
   // that tile's drains are issued, so its first updates follow those drains
   // into the same memory words.
   task automatic hazard_slot_reuse(input case_t c, input int ready_percent);
-    logic [31:0] updates, stalls;
+    logic [31:0] updates, held_stalls, stalls;
     int headers, held_updates, polls;
     string what;
     what = $sformatf("slot_reuse released at %0d%% ready", ready_percent);
@@ -1055,6 +1055,7 @@ module kbr_tb;
     if (updates != held_updates)
       fail($sformatf("%s: %0d group updates with the output stopped, expected the %0d of the first eight tiles",
                      what, updates, held_updates));
+    read_reg(REG_DRAIN_STALLS, held_stalls);
 
     if (ready_percent >= 100) begin
       sink_mode = SINK_ALWAYS;
@@ -1067,10 +1068,11 @@ module kbr_tb;
     core_cycles(20);
     check_counters(c, 1, what);
 
-    // the light tiles' updates must have met drains
+    // Only the light tiles update after the release, so their updates must
+    // have waited for the distinct tiles' drains.
     read_reg(REG_DRAIN_STALLS, stalls);
-    $display("%s: %0d drain stalls", what, stalls);
-    if (stalls == 0) fail($sformatf("%s: no update waited for a drain", what));
+    $display("%s: %0d drain stalls after the release", what, stalls - held_stalls);
+    if (stalls == held_stalls) fail($sformatf("%s: no light tile update waited for a drain", what));
   endtask
 
   task automatic test_fresh();
@@ -1744,6 +1746,8 @@ module kbr_tb;
         return;
       end
       core_cycles(delays[round]);
+      $display("reset_core: core reset of %0d cycles at edge %0d, %0d after the last record of stale_before",
+               length, cycle, delays[round]);
       if (expected_next != expected_first)
         fail($sformatf("reset_core: stale_before beat taken ahead of a reset %0d cycles after its last record",
                        delays[round]));
