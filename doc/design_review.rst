@@ -51,7 +51,7 @@ there.
        transparent black. A slot's bits clear when a header takes it, a
        first-touch update writes all five words in all lanes, and an empty
        tile issues 16 drains.
-     - ``+test=fresh``
+     - ``+test=fresh``, ``+test=hazard``, ``+test=reset_core``
      - closed
    * - DR-2
      - A one-cycle core event ends before the next control edge, so the

@@ -608,3 +608,13 @@ column.
      - 0
      - --
      - drop-sram-power
+   * - 59
+     - both
+     - bench with a core reset inside a tile and slot reuse behind drains, 15 of 15; mutant checks unchanged, kbr_part 28 of 30 and 15 of 20, kbr_top 29 of 30 and 17 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - reset-slot-tests
