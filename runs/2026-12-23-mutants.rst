@@ -259,6 +259,36 @@ state that no reset reaches, so that condition was added.
 Open items
 ==========
 
+Two bench tests were added afterwards for mutants 6, 8 and 19, a core
+reset inside a tile in run ``reset_core`` and slot reuse behind drains in
+run ``hazard`` (run record "Core reset inside a tile and slot reuse behind
+drains"). They catch mutant 6 applied to every lane and mutant 8 applied to
+every partition, but not the drawn forms, which act in lane 2 and in
+``u_part1`` alone. The whole runs of ``make release`` with both tests gave
+the mutant figures of section 1 again, with the same survivors.
+
+The project's equivalence checker was then tried on two lane cases with
+``tools/mutant_equiv.py`` (``tools/README.rst``, section Mutant proofs). It
+compares the memories at their pins and gives both versions one read data
+input, so it cannot decide a mutant that adds a read or a write, and it
+reported ``part-93`` as different at a read address pin, where the extra
+read of a first touch shows. For ``top-108``, where no pin changes and only
+a register's load does, it ran a sequential check from reset with free
+registers and ended without an answer after its 600 s budget, in two
+settings. The read and write enable mutants (partition 19, 90, 93, 99 and
+101, top 90 and 95) were not given to it for that reason, and mutants 6
+and 109 were not either, because they depend on the four-cycle reset rule,
+which it cannot hold on an input. Every survivor keeps the answer of
+section 1.
+
+A guarded register correspondence was also tried on ``part-101`` with a
+script outside the repository: pairs of registers equal under a stage flag
+or a stage flag and a select, and implications between stage flags and
+selects, proved by one-step induction with case splits and ABC. From 8,892
+candidates that survived simulation, the induction step stalled on
+queries that ABC left undecided within 30 to 60 s, so the run was stopped
+and the script was not kept. The case stays undecided.
+
 The seven undecided proofs fail ``make mutant-proofs`` until they are
 decided. No engine found a counterexample to the invariants of section 3,
 but none closed the induction step within the budget. A next attempt

@@ -45,29 +45,42 @@ Mutants that survive
 
 The mutant checks pass their bars at both levels, but the following
 mutants survive in the whole runs. No test was added for them in this
-release. Several change only a register that no port shows; that reading
-was not proved.
+release. The answer given to each one later is in the last column, from
+the run records "Surviving mutants answered" and "Core reset inside a tile
+and slot reuse behind drains". A proof case named there is a case of ``make
+mutant-proofs``, and "undecided" means that the case ends without an answer
+and fails.
 
-============  ========  ==================================================================
-Level         Mutant    Change
-============  ========  ==================================================================
-kbr_part      6, all    address bit 1 of a drain-stage memory write inverted
-kbr_part      19, all   slot write enable no longer needs a first touch or an insert
-kbr_part      90, ctl   ``evicted_5`` stuck at 1
-kbr_part      93, ctl   slot read enable ignores the first-touch bit
-kbr_part      99, ctl   ``inserted_5`` stuck at 1
-kbr_part      101, ctl  ``valid_stage`` loads as if every stage held an update
-kbr_part      109, ctl  ``drain_stage`` loads as if every stage held a drain
-kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared
-kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit
-kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push
-kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle       
-============  ========  ==================================================================
+============  ========  ==================================================================  ========================================================
+Level         Mutant    Change                                                              Answer
+============  ========  ==================================================================  ========================================================
+kbr_part      6, all    address bit 1 of a drain-stage memory write inverted                test ``reset_core`` (catches the form in every lane, not
+                                                                                            lane 2 alone); proof ``part-6`` undecided; survives
+kbr_part      19, all   slot write enable no longer needs a first touch or an insert        test ``hazard``, slot reuse behind drains; proof
+                                                                                            ``part-19`` undecided; survives
+kbr_part      90, ctl   ``evicted_5`` stuck at 1                                            proof ``part-90`` undecided; survives
+kbr_part      93, ctl   slot read enable ignores the first-touch bit                        proof ``part-93``, equal at every output
+kbr_part      99, ctl   ``inserted_5`` stuck at 1                                           proof ``part-99`` undecided; survives
+kbr_part      101, ctl  ``valid_stage`` loads as if every stage held an update              proof ``part-101`` undecided; survives
+kbr_part      109, ctl  ``drain_stage`` loads as if every stage held a drain                proof ``part-109`` undecided; survives
+kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared     test ``reset_core`` (catches the form in every
+                                                                                            partition, not ``u_part1`` alone); no proof; survives
+kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit              proofs ``top-90`` and ``top-95``, equal at every output
+kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push  bench monitor of the held pixel output; caught
+kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle          proof ``top-108`` undecided; survives
+============  ========  ==================================================================  ========================================================
 
 A read that a first touch ignores, and a gated clock that stays open, leave
 the ports unchanged by design. ``op_valid`` set during reset lets one
 operation into the lanes in the first cycle after reset, which the reset
-tests of the bench do not show at the ports.
+tests of the bench do not show at the ports. The record "Surviving mutants
+answered" reads mutant 6 as the reset clear of ``drain_stage[2]`` in lane
+2 and mutant 109 as ``drain_stage[4]`` of lane 0 loading in reset.
+
+The whole runs of ``make release`` at commit 13b979b, which holds both new
+tests, gave the same mutant figures as release 1.0: the partition catches
+28 of 30 mutants over all modules and 15 of 20 in control logic, and the
+top 29 of 30 and 17 of 20 (``runs/runs.rst``, row 61).
 
 Clean clone
 ===========

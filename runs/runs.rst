@@ -618,3 +618,23 @@ column.
      - --
      - --
      - reset-slot-tests
+   * - 60
+     - both
+     - make signoff JOBS=8 -j2 from a clean clone of commit bd4ab8a on a replaced machine, 8,491 s beside other runs: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31; record check passed, figures as in row 57
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,201.5 / 4,852.3
+     - release
+   * - 61
+     - both
+     - make release in the same clone brought to commit 13b979b (bench tests of a core reset inside a tile and of slot reuse), 8,380 s on shared cores: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31; mutants 28 of 30 and 15 of 20 (partition), 29 of 30 and 17 of 20 (top)
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - --
+     - release
