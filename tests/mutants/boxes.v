@@ -33,3 +33,13 @@ module kbr_sram_64x256 (
   output [255:0] read_data
 );
 endmodule
+
+// The changed signal of a mutant, for the difference-tracking proofs
+// (taint.py): out carries orig, and is tainted where mutant differs.
+(* blackbox *)
+module kbr_taint_point (
+  input  orig,
+  input  mutant,
+  output out
+);
+endmodule

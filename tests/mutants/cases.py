@@ -195,3 +195,119 @@ CASES = [
         "expect": "differ",
     },
 ]
+
+# ------------------------------------------------------------------------------
+# Difference-tracking cases
+# ------------------------------------------------------------------------------
+# The miter cases above leave seven survivors undecided. The cases below
+# prove the same mutants on one copy of the lane (taint.py, lane_taint.sv):
+# the changed signal becomes a taint point, and the proof is that no taint
+# reaches the pixel while it is valid, or any write of a register file
+# (under TRACK_WORD, an extra write must store the word already held). Each
+# change is the drawn mutant at the cell that sign-off changed, written as
+# the original and the mutant value of that signal. With "datapath", the
+# data of the operations and of the register files, and every register that
+# depends on them, are free in every cycle, so the proof holds for any data.
+
+LANE_TAINT = {
+    "sources": ["rtl/kbr_lane.sv"],
+    "top": "kbr_lane",
+    "wrapper": "lane_taint.sv",
+    "memories": ["kbr_rf_64x64", "kbr_taint_point"],
+    "datapath": "(origin|step|conic_a|opacity|color|depth)_in|shared_data|free_data|tracked_word_in",
+}
+
+# The taint point's output is declared ahead of the stage flags' registers,
+# and the point itself stands at the end of the module, after every signal
+# that it reads.
+DECLARATION = "  logic       valid_stage   [1:9];\n"
+END = "\nendmodule"
+
+
+def point(orig, mutant, out="taint_value"):
+    return [(DECLARATION, DECLARATION + f"  logic {out};\n"),
+            (END, f"\n  kbr_taint_point u_taint (.orig({orig}), .mutant({mutant}), .out({out}));\n" + END)]
+
+
+RESET_CLEAR = "      for (int stage = 1; stage <= 10; stage++) begin\n        drain_stage[stage] <= 1'b0;\n"
+HISTORY = "assign history_enable = valid_stage[6] | valid_stage[7] | valid_stage[8] | valid_stage[9];"
+HISTORY_ORIG = "valid_stage[6] | valid_stage[7] | valid_stage[8] | valid_stage[9]"
+SLOT_WRITE = "assign slot_write_enable        = update_stage[5] & (first_stage[5] | inserted_5);"
+SLOT_READ = "assign slot_read_enable         = valid_stage[2] & ~first_stage[2];"
+
+
+def taint_case(name, level, mutant, column, changes, expect="equal", parameters=None, datapath=True):
+    return {"name": name, "level": level, "mutant": mutant, "block": LANE_TAINT,
+            "parameters": [f"COLUMN={column}"], "file": "rtl/kbr_lane.sv", "taint": changes,
+            "wrapper_parameters": parameters or {}, "datapath": datapath, "expect": expect}
+
+
+TAINT_CASES = [
+    # valid_stage[6] of lane 1 set: its one reader, the history clock gate,
+    # stays open.
+    taint_case("part-101-t", "kbr_part", "101 (g_lane1)", 1,
+               [*point(HISTORY_ORIG, "1'b1"), (HISTORY, "assign history_enable = taint_value;")]),
+    # valid_stage[6] | valid_stage[7] set: the history clock gate stays open.
+    taint_case("top-108-t", "kbr_top", "108 (u_part3.g_lane0)", 0,
+               [*point(HISTORY_ORIG, "1'b1"), (HISTORY, "assign history_enable = taint_value;")]),
+    # drain_stage[4] of lane 0 loads drain_stage[3] in reset too.
+    taint_case("part-109-t", "kbr_part", "109 (g_lane0)", 0,
+               [*point("1'b0", "drain_stage[3]"),
+                (RESET_CLEAR, RESET_CLEAR.replace("<= 1'b0;", "<= stage == 4 ? taint_value : 1'b0;"))]),
+    # The reset clear of drain_stage[2] in lane 2 writes address 0, outside
+    # the array, so drain_stage[2] holds through reset. The partition does
+    # not use the pixel_valid of lane 2.
+    taint_case("part-6-t", "kbr_part", "6 (g_lane2)", 2,
+               [*point("1'b0", "drain_stage[2]"),
+                (RESET_CLEAR, RESET_CLEAR.replace("<= 1'b0;", "<= stage == 2 ? taint_value : 1'b0;"))],
+               parameters={"MARKS_DRAIN": 0}),
+    # The slot write enable of lane 2 no longer needs a first touch or an
+    # insert: every update writes the slot words back.
+    taint_case("part-19-t", "kbr_part", "19 (g_lane2)", 2,
+               [*point("update_stage[5] & (first_stage[5] | inserted_5)", "update_stage[5]"),
+                (SLOT_WRITE, "assign slot_write_enable        = taint_value;")],
+               parameters={"TRACK_WORD": 1}, datapath=False),
+    # inserted_5 of lane 0 read as 1 by its one reader, the slot write enable.
+    taint_case("part-99-t", "kbr_part", "99 (g_lane0)", 0,
+               [*point("update_stage[5] & (first_stage[5] | inserted_5)", "update_stage[5] & (first_stage[5] | 1'b1)"),
+                (SLOT_WRITE, "assign slot_write_enable        = taint_value;")],
+               parameters={"TRACK_WORD": 1}, datapath=False),
+    # evicted_5 of lane 2 read as 1 by its one reader, evicted_6, so that the
+    # accumulator is written back on every update.
+    taint_case("part-90-t", "kbr_part", "90 (g_lane2)", 2,
+               [*point("evicted_5", "1'b1"),
+                ("    evicted_6              <= evicted_5;", "    evicted_6              <= taint_value;")],
+               parameters={"TRACK_WORD": 1}, datapath=False),
+    # The read-enable mutants, proved by the miter above, once more here.
+    taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
+               [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
+                (SLOT_READ, "assign slot_read_enable         = taint_value;")]),
+    # Controls: mutants that the testbench catches, and a history clock gate
+    # that never opens. Each proof must fail.
+    taint_case("control-97-t", "kbr_part", "97 (g_lane0), caught by the testbench", 0,
+               [*point("drain_stage[8]", "1'b0", "taint_drain"),
+                ("    if (drain_stage[8]) begin\n      third_transmittance",
+                 "    if (taint_drain) begin\n      third_transmittance")], expect="differ"),
+    taint_case("control-9-t", "kbr_part", "9 (g_lane1), caught by the testbench", 1,
+               [*point("insert_4", "~insert_4"),
+                ("    inserted_5             <= insert_4;", "    inserted_5             <= taint_value;")],
+               parameters={"TRACK_WORD": 1}, datapath=False, expect="differ"),
+    # Mutant 6 shows on the pixel_valid of lane 2, which the partition does
+    # not read; and mutant 109 needs a reset of two cycles to clear the flag.
+    taint_case("control-6-t", "kbr_part", "6 (g_lane2), its pixel_valid compared", 2,
+               [*point("1'b0", "drain_stage[2]"),
+                (RESET_CLEAR, RESET_CLEAR.replace("<= 1'b0;", "<= stage == 2 ? taint_value : 1'b0;"))],
+               expect="differ"),
+    taint_case("control-109-t", "kbr_part", "109 (g_lane0), one-cycle resets", 0,
+               [*point("1'b0", "drain_stage[3]"),
+                (RESET_CLEAR, RESET_CLEAR.replace("<= 1'b0;", "<= stage == 4 ? taint_value : 1'b0;"))],
+               parameters={"MIN_RESET": 1}, expect="differ"),
+    taint_case("control-write-t", "kbr_part", "slot writes of lane 3 never enabled", 3,
+               [*point("update_stage[5] & (first_stage[5] | inserted_5)", "1'b0"),
+                (SLOT_WRITE, "assign slot_write_enable        = taint_value;")], expect="differ"),
+    taint_case("control-history-t", "kbr_part", "history clock gate of lane 0 never open", 0,
+               [*point(HISTORY_ORIG, "1'b0"), (HISTORY, "assign history_enable = taint_value;")],
+               expect="differ"),
+]
+
+CASES += TAINT_CASES
