@@ -215,6 +215,7 @@ LANE_TAINT = {
     "wrapper": "lane_taint.sv",
     "memories": ["kbr_rf_64x64", "kbr_taint_point"],
     "datapath": "(origin|step|conic_a|opacity|color|depth)_in|shared_data|free_data|tracked_word_in",
+    "pure": "(origin|step|conic_a|opacity|color|depth)_in",
 }
 
 # The taint point's output is declared ahead of the stage flags' registers,
@@ -236,10 +237,38 @@ SLOT_WRITE = "assign slot_write_enable        = update_stage[5] & (first_stage[5
 SLOT_READ = "assign slot_read_enable         = valid_stage[2] & ~first_stage[2];"
 
 
-def taint_case(name, level, mutant, column, changes, expect="equal", parameters=None, datapath=True):
-    return {"name": name, "level": level, "mutant": mutant, "block": LANE_TAINT,
+def taint_case(name, level, mutant, column, changes, expect="equal", parameters=None,
+               abstraction="datapath", proof=None):
+    case = {"name": name, "level": level, "mutant": mutant, "block": LANE_TAINT,
             "parameters": [f"COLUMN={column}"], "file": "rtl/kbr_lane.sv", "taint": changes,
-            "wrapper_parameters": parameters or {}, "datapath": datapath, "expect": expect}
+            "wrapper_parameters": parameters or {}, "abstraction": abstraction, "expect": expect}
+    if proof:
+        case["proof"] = proof
+    return case
+
+
+LANE_WORDS = {
+    "sources": ["rtl/kbr_lane.sv"],
+    "top": "kbr_lane",
+    "wrapper": "lane_words.sv",
+    "memories": ["kbr_rf_64x64"],
+    "probes": ["update_stage[0]", "first_stage[0]", "inserted_5", "evicted_8"],
+    "pure": "(origin|step|conic_a|opacity|color|depth)_in",
+}
+
+
+# A mutant that changes only a write enable takes two cases: "-t" shows that
+# no other signal differs while the register files hold the same words, with
+# all data free; "-w" shows, with the values of the slot and accumulator
+# paths kept and only the operations' own arithmetic free, that every write
+# that only one version makes stores the word already held.
+def write_cases(name, level, mutant, column, changes, group, control=False):
+    expect = "differ" if control else "equal"
+    words = taint_case(name + "-w", level, mutant, column, [], expect=expect,
+                       parameters={"WRITE_GROUP": group}, abstraction="pure", proof=name)
+    words["block"] = LANE_WORDS
+    return [taint_case(name + "-t", level, mutant, column, changes, expect=expect,
+                       parameters={"EXTRA_WRITES_OK": 1}, proof=name), words]
 
 
 TAINT_CASES = [
@@ -263,21 +292,24 @@ TAINT_CASES = [
                parameters={"MARKS_DRAIN": 0}),
     # The slot write enable of lane 2 no longer needs a first touch or an
     # insert: every update writes the slot words back.
-    taint_case("part-19-t", "kbr_part", "19 (g_lane2)", 2,
-               [*point("update_stage[5] & (first_stage[5] | inserted_5)", "update_stage[5]"),
-                (SLOT_WRITE, "assign slot_write_enable        = taint_value;")],
-               parameters={"TRACK_WORD": 1}, datapath=False),
+    *write_cases("part-19", "kbr_part", "19 (g_lane2)", 2,
+                 [*point("update_stage[5] & (first_stage[5] | inserted_5)", "update_stage[5]"),
+                  (SLOT_WRITE, "assign slot_write_enable        = taint_value;")], 0),
     # inserted_5 of lane 0 read as 1 by its one reader, the slot write enable.
-    taint_case("part-99-t", "kbr_part", "99 (g_lane0)", 0,
-               [*point("update_stage[5] & (first_stage[5] | inserted_5)", "update_stage[5] & (first_stage[5] | 1'b1)"),
-                (SLOT_WRITE, "assign slot_write_enable        = taint_value;")],
-               parameters={"TRACK_WORD": 1}, datapath=False),
+    *write_cases("part-99", "kbr_part", "99 (g_lane0)", 0,
+                 [*point("update_stage[5] & (first_stage[5] | inserted_5)",
+                         "update_stage[5] & (first_stage[5] | 1'b1)"),
+                  (SLOT_WRITE, "assign slot_write_enable        = taint_value;")], 0),
     # evicted_5 of lane 2 read as 1 by its one reader, evicted_6, so that the
     # accumulator is written back on every update.
-    taint_case("part-90-t", "kbr_part", "90 (g_lane2)", 2,
-               [*point("evicted_5", "1'b1"),
-                ("    evicted_6              <= evicted_5;", "    evicted_6              <= taint_value;")],
-               parameters={"TRACK_WORD": 1}, datapath=False),
+    *write_cases("part-90", "kbr_part", "90 (g_lane2)", 2,
+                 [*point("evicted_5", "1'b1"),
+                  ("    evicted_6              <= evicted_5;", "    evicted_6              <= taint_value;")], 1),
+    # The enable of mutant 90 that part-90-w takes, shown on the mutated lane.
+    dict(taint_case("part-90-e", "kbr_part", "90 (g_lane2)", 2,
+                    [("    evicted_6              <= evicted_5;", "    evicted_6              <= 1'b1;")],
+                    parameters={"EVICTED_SET": 1}, abstraction="pure", proof="part-90"),
+         block=LANE_WORDS),
     # The read-enable mutants, proved by the miter above, once more here.
     taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
                [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
@@ -288,10 +320,10 @@ TAINT_CASES = [
                [*point("drain_stage[8]", "1'b0", "taint_drain"),
                 ("    if (drain_stage[8]) begin\n      third_transmittance",
                  "    if (taint_drain) begin\n      third_transmittance")], expect="differ"),
-    taint_case("control-9-t", "kbr_part", "9 (g_lane1), caught by the testbench", 1,
-               [*point("insert_4", "~insert_4"),
-                ("    inserted_5             <= insert_4;", "    inserted_5             <= taint_value;")],
-               parameters={"TRACK_WORD": 1}, datapath=False, expect="differ"),
+    *write_cases("control-9", "kbr_part", "9 (g_lane1), caught by the testbench", 1,
+                 [*point("insert_4", "~insert_4"),
+                  ("    inserted_5             <= insert_4;", "    inserted_5             <= taint_value;")],
+                 2, control=True),
     # Mutant 6 shows on the pixel_valid of lane 2, which the partition does
     # not read; and mutant 109 needs a reset of two cycles to clear the flag.
     taint_case("control-6-t", "kbr_part", "6 (g_lane2), its pixel_valid compared", 2,
@@ -305,6 +337,9 @@ TAINT_CASES = [
     taint_case("control-write-t", "kbr_part", "slot writes of lane 3 never enabled", 3,
                [*point("update_stage[5] & (first_stage[5] | inserted_5)", "1'b0"),
                 (SLOT_WRITE, "assign slot_write_enable        = taint_value;")], expect="differ"),
+    dict(taint_case("control-90-e", "kbr_part", "evicted_8 set under every update, original lane 2", 2, [],
+                    parameters={"EVICTED_SET": 1}, abstraction="pure", expect="differ"),
+         block=LANE_WORDS),
     taint_case("control-history-t", "kbr_part", "history clock gate of lane 0 never open", 0,
                [*point(HISTORY_ORIG, "1'b0"), (HISTORY, "assign history_enable = taint_value;")],
                expect="differ"),

@@ -13,7 +13,9 @@
 module lane_taint #(
   parameter bit TRACK_WORD  = 1'b0,
   parameter bit MARKS_DRAIN = 1'b1,
-  parameter int MIN_RESET   = 4
+  parameter int MIN_RESET   = 4,
+  parameter bit EXTRA_WRITES_OK = 1'b0,
+  parameter bit ONLY_WORDS  = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_in,
@@ -182,6 +184,7 @@ module lane_taint #(
   logic       started;
   logic [5:0] tracked_address;
   logic [4:0] memory_bad;
+  logic [4:0] word_changed;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -228,9 +231,9 @@ module lane_taint #(
     assign data_taint    = |observed_write_data[64*memory +: 64];
 
     assign memory_bad[memory] = (write_enable[memory] || enable_taint) && (address_taint || data_taint)
-                             || enable_taint && (!TRACK_WORD
-                                                 || write_address[memory] == tracked_address
-                                                    && ((write_data[memory] ^ tracked_word) & used) != '0);
+                             || !EXTRA_WRITES_OK && enable_taint && (!TRACK_WORD || word_changed[memory]);
+    assign word_changed[memory] = write_address[memory] == tracked_address
+                               && ((write_data[memory] ^ tracked_word) & used) != '0;
   end
 
   // ----------------------------------------------------------------------------
@@ -240,8 +243,16 @@ module lane_taint #(
   // which the original lanes all raise together, so the pixel must be
   // untainted then. The partition does not use the pixel_valid of lanes 1 to
   // 3, and MARKS_DRAIN is cleared for them where a case needs it.
-  assign bad = MARKS_DRAIN && observed_pixel[32]
-            || pixel_valid && |observed_pixel[31:0]
-            || |memory_bad;
+  //
+  // A mutant that changes only a write enable is proved in two parts. With
+  // EXTRA_WRITES_OK, a write that only one version makes, of untainted
+  // address and data, is allowed: the part shows that nothing else differs,
+  // as long as the register files hold the same words. With ONLY_WORDS and
+  // TRACK_WORD, the property is only that such a write stores the word
+  // already held, which shows that the register files do hold the same words.
+  assign bad = ONLY_WORDS ? |(observed_write_enable & word_changed)
+                          : MARKS_DRAIN && observed_pixel[32]
+                            || pixel_valid && |observed_pixel[31:0]
+                            || |memory_bad;
 
 endmodule

@@ -139,8 +139,13 @@ def build_taint_model(case, folder, log):
     if result.returncode != 0:
         raise RuntimeError(f"model of {case['name']} failed, see {log}")
     command = [sys.executable, os.path.join(HERE, "taint.py"), "model.aig", "model.map", "taint.aig"]
-    if case.get("datapath", False):
+    abstraction = case.get("abstraction")
+    if abstraction == "datapath":
         command += ["--datapath", case["block"]["datapath"]]
+    elif abstraction == "pure":
+        command += ["--pure", case["block"]["pure"]]
+    elif abstraction is not None:
+        raise RuntimeError(f"{case['name']}: unknown abstraction {abstraction}")
     with open(log, "a") as stream:
         result = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -151,7 +156,7 @@ def build_taint_model(case, folder, log):
 # directed reachability proves it or finds a trace. Anything else within the
 # budget counts as undecided.
 def prove_taint(folder, budget):
-    commands = f"read_aiger taint.aig; &get; &scorr; &put; pdr -T {budget}"
+    commands = f"read_aiger taint.aig; &get; &scorr; &put; bmc3 -F 30 -T {min(60, budget)}; pdr -T {budget}"
     try:
         result = subprocess.run(["yosys-abc", "-c", commands], cwd=folder, capture_output=True,
                                 text=True, timeout=budget + 60)
@@ -168,10 +173,75 @@ def prove_taint(folder, budget):
     return "UNDECIDED"
 
 
+# The word half of a write-enable mutant's proof holds on the original lane
+# alone, and k-induction of depth INDUCTION_DEPTH proves it with SymbiYosys.
+INDUCTION_DEPTH = 10
+
+
+def prove_words(case, folder, budget):
+    wrapper = case["block"]["wrapper"]
+    top = os.path.splitext(wrapper)[0]
+    settings = ", ".join(f".{key}({value})" for key, value in case.get("wrapper_parameters", {}).items())
+    shutil.copy(os.path.join(HERE, wrapper), folder)
+    with open(os.path.join(folder, "check.sv"), "w") as stream:
+        stream.write(f"""// written by tests/mutants/prove.py
+module check (
+  input  logic clk, rst_in, valid_in, drain_in, first_in,
+  input  logic [5:0] address_in,
+  input  logic signed [39:0] origin_in, step_in,
+  input  logic [15:0] conic_a_in,
+  input  logic [7:0] opacity_in,
+  input  logic [23:0] color_in,
+  input  logic [15:0] depth_in,
+  input  logic [319:0] shared_data, free_data,
+  input  logic [5:0] tracked_address_in,
+  input  logic [319:0] tracked_word_in
+);
+  logic bad;
+  {top} #({settings}) u_words (.*);
+  always_comb assert (!bad);
+endmodule
+""")
+    with open(os.path.join(folder, "words.sby"), "w") as stream:
+        stream.write(f"""[options]
+mode prove
+depth {INDUCTION_DEPTH}
+[engines]
+smtbmc yices
+[script]
+read_verilog -sv gold.v
+read_slang {wrapper} check.sv --top check
+prep -top check
+flatten
+memory_map
+setundef -zero -init
+[files]
+gold.v
+{wrapper}
+check.sv
+""")
+    try:
+        result = subprocess.run(["sby", "-f", "words.sby"], cwd=folder, capture_output=True, text=True,
+                                timeout=budget)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output += f"\nbudget of {budget} s used up\n"
+    with open(os.path.join(folder, "prove.log"), "w") as stream:
+        stream.write(output)
+    if "DONE (PASS" in output and "successful proof by k-induction" in output:
+        return "PASS"
+    if "DONE (FAIL" in output and "BMC failed" in output:
+        return "FAIL"
+    return "UNDECIDED"
+
+
 def run_taint_case(case, folder, timeout):
     sources = apply_changes(case, folder)
     elaborate(sources, case, case["block"]["top"].replace("kbr_", "") + "_gold",
               os.path.join(folder, "gold.v"), os.path.join(folder, "gold.log"))
+    if case["block"]["wrapper"] == "lane_words.sv":
+        return prove_words(case, folder, timeout)
     build_taint_model(case, folder, os.path.join(folder, "model.log"))
     return prove_taint(folder, timeout)
 
@@ -217,31 +287,40 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(attempt, chosen))
 
-    # A mutant is proved when one of its cases proves it. Cases that stay
-    # undecided are still run and listed, with the case that proves the
-    # mutant. A control passes only when its proof fails.
+    # A proof may take several cases ("proof" names the group). A proof
+    # holds when every case of its group passes, and a mutant is proved when
+    # one of its proofs holds; proofs of a proved mutant that stay undecided
+    # are still run and listed. A control is shown when one case of its group
+    # finds a difference.
+    groups = {}
+    for case, (status, seconds) in zip(chosen, results):
+        name = case.get("proof", case["name"])
+        groups.setdefault((mutant_key(case), name), []).append((case, status, seconds))
     proved = {}
-    for case, (status, _) in zip(chosen, results):
-        if case["expect"] == "equal" and status == "PASS":
-            proved.setdefault(mutant_key(case), case["name"])
+    for (key, name), members in groups.items():
+        if members[0][0]["expect"] == "equal" and all(status == "PASS" for _, status, _ in members):
+            proved.setdefault(key, name)
 
     failures = 0
-    for case, (status, seconds) in zip(chosen, results):
-        wanted = "PASS" if case["expect"] == "equal" else "FAIL"
-        if status == wanted:
+    for (key, name), members in groups.items():
+        control = members[0][0]["expect"] != "equal"
+        if control:
+            shown = any(status == "FAIL" for _, status, _ in members)
+            verdict = "ok" if shown else "FAILED"
+        elif proved.get(key) == name:
             verdict = "ok"
-        elif case["expect"] == "equal" and mutant_key(case) in proved:
+        elif key in proved:
             verdict = "listed"
         else:
             verdict = "FAILED"
+        if verdict == "FAILED":
             failures += 1
-        print(f"{verdict:7s} {case['name']:18s} {case['level']:9s} mutant {case['mutant']:28s} "
-              f"proof {status:9s} wanted {wanted:5s} {seconds:6.0f} s")
-    for case, (status, _) in zip(chosen, results):
-        key = mutant_key(case)
-        if case["expect"] == "equal" and status != "PASS" and key in proved:
-            print(f"listed  {case['name']}: {status.lower()}, mutant proved by {proved[key]}")
-    print("MUTANT PROOFS PASS" if failures == 0 else f"MUTANT PROOFS FAIL, {failures} cases")
+        for case, status, seconds in members:
+            print(f"{verdict:7s} {case['name']:18s} {case['level']:9s} mutant {case['mutant']:28s} "
+                  f"proof {status:9s} {'control' if control else 'wanted PASS'} {seconds:6.0f} s")
+        if verdict == "listed":
+            print(f"        (undecided; mutant {key[1]} of {key[0]} proved by {proved[key]})")
+    print("MUTANT PROOFS PASS" if failures == 0 else f"MUTANT PROOFS FAIL, {failures} proofs")
     return 0 if failures == 0 else 1
 
 

@@ -185,7 +185,7 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def transform(aig, names, datapath_inputs=None):
+def transform(aig, names, datapath_inputs=None, pure_inputs=None):
     inputs, latches = aig["inputs"], aig["latches"]
     first_and = inputs + latches + 1
 
@@ -260,6 +260,52 @@ def transform(aig, names, datapath_inputs=None):
                 break
             cut |= grown
             datapath |= grown
+    elif pure_inputs is not None:
+        # Pure data (--pure): only registers that depend on nothing but the
+        # matching inputs and on each other, such as the arithmetic of the
+        # operations, are cut. Registers that mix them with control, memory
+        # words or other registers keep their values. The largest such set
+        # is found by removing candidates until none depends on anything else.
+        pattern = re.compile(pure_inputs)
+        sources = set()
+        for index, (name, bit) in names["input"].items():
+            if index not in special_inputs and pattern.fullmatch(base_name(name)):
+                sources.add(index + 1)
+        candidates = set(range(inputs + 1, inputs + latches + 1))
+        while True:
+            other = set()
+            for index in range(inputs):
+                if index + 1 not in sources:
+                    other.add(index + 1)
+            for variable in range(inputs + 1, inputs + latches + 1):
+                if variable not in candidates:
+                    other.add(variable)
+            for variable, (a, b) in enumerate(aig["ands"], first_and):
+                if (a >> 1) in other or (b >> 1) in other:
+                    other.add(variable)
+            # Special inputs are never pure data.
+            kept = {inputs + index + 1 for index, literal in enumerate(aig["next"])
+                    if inputs + index + 1 in candidates and literal >> 1 in other}
+            if not kept:
+                break
+            candidates -= kept
+        # Of those, only registers that do carry data are cut, not those
+        # that load a constant or only themselves.
+        cut = set()
+        while True:
+            carrying = set(sources) | cut
+            for variable, (a, b) in enumerate(aig["ands"], first_and):
+                if (a >> 1) in carrying or (b >> 1) in carrying:
+                    carrying.add(variable)
+            grown = {inputs + index + 1 for index, literal in enumerate(aig["next"])
+                     if inputs + index + 1 in candidates and literal >> 1 in carrying} - cut
+            if not grown:
+                break
+            cut |= grown
+        datapath = set(sources) | cut
+        for variable, (a, b) in enumerate(aig["ands"], first_and):
+            if (a >> 1) in datapath or (b >> 1) in datapath:
+                datapath.add(variable)
 
     # Plain inputs keep their order, then one free input for each data
     # register; the taint registers follow the value registers.
@@ -383,6 +429,16 @@ def transform(aig, names, datapath_inputs=None):
     latch_next += [taint_of(literal) if inputs + index + 1 in reached else 0
                    for index, literal in enumerate(aig["next"])]
     bad = builder.any([value_of(output_literal(index)) for index in output_groups["bad"].values()])
+    # For reading a trace: the value and taint literals of every named
+    # register and output of the model.
+    legend = {}
+    for index, (name, bit) in names["latch"].items():
+        variable = inputs + index + 1
+        legend[f"{name}[{bit}]"] = (value[variable], taint[variable])
+    for index, (name, bit) in names["output"].items():
+        literal = output_literal(index)
+        legend[f"out:{name}[{bit}]"] = (value_of(literal), taint_of(literal))
+    transform.legend = legend
     return builder, latch_next, [bad], len(tainted_latches), len(cut_list)
 
 
@@ -406,11 +462,16 @@ def main():
     parser.add_argument("map")
     parser.add_argument("output")
     parser.add_argument("--datapath", help="regular expression of the data inputs' names")
+    parser.add_argument("--pure", help="regular expression of the inputs whose pure functions are cut")
+    parser.add_argument("--legend", help="JSON file of the named signals' literals, for traces")
     arguments = parser.parse_args()
     aig = read_aiger(arguments.aig)
     names = read_map(arguments.map)
-    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath)
+    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure)
     builder.write(arguments.output, latch_next, outputs)
+    if arguments.legend:
+        import json
+        json.dump(transform.legend, open(arguments.legend, "w"))
     print(f"taint: {aig['inputs']} inputs, {aig['latches']} registers ({tainted} may be tainted, "
           f"{cut} data), {len(aig['ands'])} and gates in; {len(builder.gates)} and gates out")
     if outputs[0] == 0:
