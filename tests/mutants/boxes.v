@@ -43,3 +43,29 @@ module kbr_taint_point (
   output out
 );
 endmodule
+
+// Clocks and resets, cut for the spine's proofs: core_rst becomes an input.
+(* blackbox *)
+module kbr_clock_reset (
+  input  clk,
+  input  clk_ctrl_phase,
+  input  core_rst_n,
+  input  ctrl_rst_n,
+  input  scan_mode,
+  output clk_ctrl,
+  output core_rst,
+  output ctrl_rst,
+  output ctrl_tick
+);
+endmodule
+
+(* blackbox *)
+module kbr_sram_256x128 (
+  input          clk,
+  input          enable,
+  input          write_enable,
+  input  [7:0]   address,
+  input  [127:0] write_data,
+  output [127:0] read_data
+);
+endmodule

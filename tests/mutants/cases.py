@@ -214,6 +214,7 @@ LANE_TAINT = {
     "top": "kbr_lane",
     "wrapper": "lane_taint.sv",
     "memories": ["kbr_rf_64x64", "kbr_taint_point"],
+    "probes": ["update_stage[0]", "first_stage[0]", "address_stage[0]"],
     "datapath": "(origin|step|conic_a|opacity|color|depth)_in|shared_data|free_data|tracked_word_in",
     "pure": "(origin|step|conic_a|opacity|color|depth)_in",
 }
@@ -265,11 +266,69 @@ LANE_WORDS = {
 def write_cases(name, level, mutant, column, changes, group, control=False):
     expect = "differ" if control else "equal"
     words = taint_case(name + "-w", level, mutant, column, [], expect=expect,
-                       parameters={"WRITE_GROUP": group}, abstraction="pure", proof=name)
+                       parameters={"WRITE_GROUP": group}, abstraction="pure", proof=name + "-tw")
     words["block"] = LANE_WORDS
     return [taint_case(name + "-t", level, mutant, column, changes, expect=expect,
-                       parameters={"EXTRA_WRITES_OK": 1}, proof=name), words]
+                       parameters={"EXTRA_WRITES_OK": 1}, proof=name + "-tw"), words]
 
+
+# The spine without the partitions, the control unit, the broadcast and the
+# flush, whose outputs become free inputs, as do the memories' and the core
+# reset's.
+SPINE_SOURCES = ["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_ingest.sv", "rtl/kbr_setup.sv",
+                 "rtl/kbr_sequencer.sv", "rtl/kbr_top.sv"]
+SPINE = {
+    "sources": SPINE_SOURCES,
+    "top": "kbr_top",
+    "module": "spine",
+    "cut": [("kbr_part", "rtl/kbr_part.sv"), ("kbr_csr", "rtl/kbr_csr.sv"),
+            ("kbr_flush", "rtl/kbr_flush.sv"), ("kbr_broadcast", "rtl/kbr_broadcast.sv")],
+    "memories": ["kbr_part", "kbr_csr", "kbr_flush", "kbr_broadcast", "kbr_clock_reset",
+                 "kbr_sram_256x128", "kbr_sram_64x256"],
+    "probes": ["u_sequencer.op_valid"],
+    "check": "spine_check.sv",
+    "mode": "bmc",
+    "depth": 16,
+}
+SEQUENCER = {
+    "sources": ["rtl/kbr_pkg.sv", "rtl/kbr_sequencer.sv"],
+    "top": "kbr_sequencer",
+    "module": "sequencer",
+    "memories": [],
+    "probes": ["header_take", "alloc_slot_q", "open_slot_q", "drain_slot_q", "busy_count_q",
+               "closed_count_q", "tile_open_q", "touched_q"],
+    "check": "seq_check.sv",
+    "mode": "prove",
+    "depth": 4,
+}
+
+
+def spine_case(name, mutant, block, parameters, expect="equal", proof=None):
+    case = {"name": name, "level": "kbr_top", "mutant": mutant, "block": block, "parameters": [],
+            "file": block["sources"][-1], "taint": [], "check_parameters": parameters, "expect": expect}
+    if proof:
+        case["proof"] = proof
+    return case
+
+
+# The lane's valid input, as the partition's operation register of mutant 8
+# gives it: also set in the cycle after each reset cycle.
+STALE_CHANGES = [
+    (DECLARATION, DECLARATION + "  logic taint_value;\n  logic taint_reset;\n"),
+    (END, "\n  always_ff @(posedge clk) taint_reset <= rst;\n"
+          "  kbr_taint_point u_taint (.orig(valid), .mutant(valid | taint_reset), .out(taint_value));\n" + END),
+    ("      update_stage[1] <= valid & ~drain;", "      update_stage[1] <= taint_value & ~drain;"),
+    ("      drain_stage[1]  <= valid & drain;", "      drain_stage[1]  <= taint_value & drain;"),
+    ("  assign front_enable   = valid | valid_stage[1]", "  assign front_enable   = taint_value | valid_stage[1]"),
+]
+STALE_QUIET = 10
+# Steps of the proof of mutant 8 that no case checks; the run record argues
+# them from the RTL.
+STALE_ARGUED = ("the sequencer's splat stream has no orphan; all partitions drain in the same cycles; "
+                "the broadcast and the flush read partition 1's drain only with partition 0's")
+# The registers of the stale operation's rules and of the word taint keep
+# their values under the data abstraction.
+STALE_KEEP = r"quiet_count"
 
 TAINT_CASES = [
     # valid_stage[6] of lane 1 set: its one reader, the history clock gate,
@@ -308,8 +367,19 @@ TAINT_CASES = [
     # The enable of mutant 90 that part-90-w takes, shown on the mutated lane.
     dict(taint_case("part-90-e", "kbr_part", "90 (g_lane2)", 2,
                     [("    evicted_6              <= evicted_5;", "    evicted_6              <= 1'b1;")],
-                    parameters={"EVICTED_SET": 1}, abstraction="pure", proof="part-90"),
+                    parameters={"EVICTED_SET": 1}, abstraction="pure", proof="part-90-tw"),
          block=LANE_WORDS),
+    # Top mutant 8: the operation register of u_part1 set in reset, so that
+    # every lane of the partition takes the last operation again in the first
+    # cycle after reset. One case for each lane's column; the rules that the
+    # spine keeps around a reset are proved by the "spine" cases.
+    *[dict(taint_case(f"top-8-lane{column}-t", "kbr_top", "8 (u_part1)", column, STALE_CHANGES,
+                      parameters={"STALE_OP": 1, "QUIET": STALE_QUIET}, proof="top-8"),
+           keep=STALE_KEEP, argued=STALE_ARGUED)
+      for column in range(4)],
+    dict(spine_case("top-8-quiet", "8 (u_part1)", SPINE, {"QUIET_CYCLES": 9}, proof="top-8"),
+         argued=STALE_ARGUED),
+    dict(spine_case("top-8-first", "8 (u_part1)", SEQUENCER, {}, proof="top-8"), argued=STALE_ARGUED),
     # The read-enable mutants, proved by the miter above, once more here.
     taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
                [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
@@ -340,6 +410,9 @@ TAINT_CASES = [
     dict(taint_case("control-90-e", "kbr_part", "evicted_8 set under every update, original lane 2", 2, [],
                     parameters={"EVICTED_SET": 1}, abstraction="pure", expect="differ"),
          block=LANE_WORDS),
+    spine_case("control-quiet", "first operation after a reset by cycle 11", SPINE, {"QUIET_CYCLES": 11},
+               expect="differ"),
+    spine_case("control-first", "sequencer with orphans", SEQUENCER, {"ORPHANS": 1}, expect="differ"),
     taint_case("control-history-t", "kbr_part", "history clock gate of lane 0 never open", 0,
                [*point(HISTORY_ORIG, "1'b0"), (HISTORY, "assign history_enable = taint_value;")],
                expect="differ"),

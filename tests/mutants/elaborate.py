@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import os
+import re
 
 from pyosys import libyosys as ys
 
@@ -67,11 +68,32 @@ def open_clock_gates(module):
         raise SystemExit("elaborate: clock gates found but no gated flip-flop")
 
 
+# Modules cut out for a proof (PROOF_CUT, "module:file" pairs) are read as
+# boxes made from their headers, and their outputs become free inputs.
+def header_box(module, path):
+    text = open(path).read()
+    start = re.search(rf"\bmodule\s+{module}\b", text)
+    if start is None:
+        raise SystemExit(f"elaborate: no module {module} in {path}")
+    end = text.index(");", start.start()) + 2
+    return text[start.start():end] + "\nendmodule\n"
+
+
 design = ys.Design()
 ys.run_pass(f"read_verilog -sv -lib {boxes}", design)
+cuts = [entry.split(":") for entry in os.environ.get("PROOF_CUT", "").split()]
+if cuts:
+    stubs = os.path.join(os.path.dirname(output), "cut_boxes.sv")
+    with open(stubs, "w") as stream:
+        stream.write("// written by tests/mutants/elaborate.py\n")
+        for module, path in cuts:
+            stream.write(header_box(module, path))
+    sources = sources + [stubs]
 options = " ".join(f"-G {parameter}" for parameter in parameters)
-ys.run_pass(f"read_slang --top {top} {options} --ignore-assertions --single-unit {' '.join(sources)}", design)
+empty = " --empty-blackboxes" if cuts else ""
+ys.run_pass(f"read_slang --top {top} {options} --ignore-assertions --single-unit{empty} {' '.join(sources)}", design)
 ys.run_pass(f"hierarchy -top {top}", design)
+# Modules cut out for a proof: their outputs become free inputs.
 ys.run_pass("proc", design)
 ys.run_pass("flatten", design)
 ys.run_pass("memory", design)
@@ -96,5 +118,6 @@ for module in design.selected_whole_modules_warn():
 
 ys.run_pass("select -assert-none t:$dlatch t:$adlatch t:$dlatchsr", design)
 ys.run_pass("select -assert-none t:kbr_clock_gate", design)
+ys.run_pass("bwmuxmap", design)
 ys.run_pass(f"rename {top} {name}", design)
 ys.run_pass(f"write_verilog -noattr {output}", design)

@@ -15,7 +15,10 @@ module lane_taint #(
   parameter bit MARKS_DRAIN = 1'b1,
   parameter int MIN_RESET   = 4,
   parameter bit EXTRA_WRITES_OK = 1'b0,
-  parameter bit ONLY_WORDS  = 1'b0
+  parameter bit ONLY_WORDS  = 1'b0,
+  // Stale operation after reset (top mutant 8), see the section below.
+  parameter bit STALE_OP    = 1'b0,
+  parameter int QUIET       = 0
 ) (
   input  logic               clk,
   input  logic               rst_in,
@@ -83,10 +86,25 @@ module lane_taint #(
   assign reset_next    = rst_in | (rst & reset_length < 3'(MIN_RESET));
   assign drain_allowed = !(valid & drain);
 
+  // With STALE_OP, the inputs also keep these rules of the partition and the
+  // spine around a reset (section "Stale operation" below): the partition's
+  // operation register clears in reset, so no operation reaches the lane in
+  // the cycle after a reset cycle, and none reaches it in the first QUIET
+  // cycles after a reset.
+  logic        valid_next;
+  logic [5:0]  quiet_count;
+  logic        quiet;
+  logic [5:0]  tracked_address;
+
+  assign valid_next = valid_in & (drain_allowed | ~drain_in)
+                    & !(STALE_OP && (rst || 32'(quiet_count) + 1 < QUIET));
+  assign quiet      = 32'(quiet_count) < QUIET;
+
   always_ff @(posedge clk) begin
     rst          <= reset_next;
     reset_length <= reset_next ? (reset_length == 3'd7 ? 3'd7 : reset_length + 3'd1) : 3'd0;
-    valid        <= valid_in & (drain_allowed | ~drain_in);
+    valid        <= valid_next;
+    quiet_count  <= rst ? 6'd0 : (quiet_count == 6'd63 ? 6'd63 : quiet_count + 6'd1);
     drain        <= drain_in;
     first        <= first_in;
     address      <= address_in;
@@ -109,6 +127,9 @@ module lane_taint #(
   logic [5:0]  write_address [5];
   logic [63:0] write_data    [5];
   logic [63:0] read_data     [5];
+  logic [15:0] update_stage;
+  logic [15:0] first_stage;
+  logic [95:0] address_stage;
 
   lane_gold u_lane (
     .clk                       (clk),
@@ -156,6 +177,9 @@ module lane_taint #(
     .\u_accum.write_enable     (write_enable[4]),
     .\u_accum.write_address    (write_address[4]),
     .\u_accum.write_data       (write_data[4]),
+    .probe_update_stage        (update_stage),
+    .probe_first_stage         (first_stage),
+    .probe_address_stage       (address_stage),
     .\u_taint.orig             (taint_orig),
     .\u_taint.mutant           (taint_mutant),
     .\u_taint.out              (taint_out)
@@ -182,7 +206,6 @@ module lane_taint #(
   // anywhere that would make the words differ fails, and until then all
   // other words are alike in both versions.
   logic       started;
-  logic [5:0] tracked_address;
   logic [4:0] memory_bad;
   logic [4:0] word_changed;
 
@@ -208,11 +231,36 @@ module lane_taint #(
     assign observe_write_address[6*memory +: 6]  = write_address[memory];
     assign observe_write_data[64*memory +: 64]   = write_data[memory] & used;
 
+    // STALE_OP: a reset makes every word stale, which covers whatever the
+    // stale operation writes. After a reset, the spine's first-touch bits
+    // make the first operation at each address a first touch, which reads
+    // nothing, and an update among them rewrites the word when it reaches
+    // the write stage. So a read can return a stale word only while the
+    // first update since the reset at its address is still on its way to the
+    // write: at stages 3 to 5 for the slots, read at stage 2, and at stages
+    // 4 to 8 for the accumulator, read at stage 3. Read data are tainted
+    // whenever an update with its first-touch bit at the read address stands
+    // there, which includes that case. Outside the first QUIET cycles after a
+    // reset, where only the stale operation writes, every write must be
+    // untainted (memory_bad), so no other stale word arises.
+    logic stale_read;
+
+    always_comb begin
+      stale_read = 1'b0;
+      for (int stage = 3; stage <= 8; stage++) begin
+        if ((memory == 4 ? stage >= 4 : stage <= 5) && update_stage[stage] && first_stage[stage]
+            && address_stage[6*stage +: 6] == read_address[memory]) begin
+          stale_read = 1'b1;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       read_taken   <= read_enable[memory];
       read_tracked <= TRACK_WORD && read_address[memory] == tracked_address;
       read_tainted <= observed_read_enable[memory] || !read_enable[memory]
-                   || |observed_read_address[6*memory +: 6];
+                   || |observed_read_address[6*memory +: 6]
+                   || STALE_OP && stale_read;
       tracked_read <= tracked_word;
       if (!started) begin
         tracked_word <= tracked_word_in[64*memory +: 64];
@@ -230,8 +278,11 @@ module lane_taint #(
     assign address_taint = |observed_write_address[6*memory +: 6];
     assign data_taint    = |observed_write_data[64*memory +: 64];
 
-    assign memory_bad[memory] = (write_enable[memory] || enable_taint) && (address_taint || data_taint)
-                             || !EXTRA_WRITES_OK && enable_taint && (!TRACK_WORD || word_changed[memory]);
+    assign memory_bad[memory] = STALE_OP
+                             ? !quiet && (write_enable[memory] || enable_taint)
+                               && (enable_taint || address_taint || data_taint)
+                             : (write_enable[memory] || enable_taint) && (address_taint || data_taint)
+                               || !EXTRA_WRITES_OK && enable_taint && (!TRACK_WORD || word_changed[memory]);
     assign word_changed[memory] = write_address[memory] == tracked_address
                                && ((write_data[memory] ^ tracked_word) & used) != '0;
   end
@@ -250,7 +301,16 @@ module lane_taint #(
   // as long as the register files hold the same words. With ONLY_WORDS and
   // TRACK_WORD, the property is only that such a write stores the word
   // already held, which shows that the register files do hold the same words.
+  //
+  // Stale operation (STALE_OP): the partition of top mutant 8 sets its
+  // operation register in reset, so the lane takes the last operation again
+  // in the first cycle after reset (the taint point sits on the lane's valid
+  // input). The partition's dr_valid then rises once more alone, which
+  // kbr_broadcast does not use, so only a pixel that the original marks
+  // valid must be untainted, with its pixel_valid. Stale words of the
+  // register files are handled in section Register files.
   assign bad = ONLY_WORDS ? |(observed_write_enable & word_changed)
+             : STALE_OP   ? pixel_valid && |observed_pixel || |memory_bad
                           : MARKS_DRAIN && observed_pixel[32]
                             || pixel_valid && |observed_pixel[31:0]
                             || |memory_bad;

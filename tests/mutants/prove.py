@@ -30,6 +30,8 @@ def elaborate(sources, case, name, output, log):
         "PROOF_PROBES": " ".join(case["block"].get("probes", [])),
         "PROOF_NAME": name,
         "PROOF_OUTPUT": output,
+        "PROOF_CUT": " ".join(f"{module}:{os.path.join(ROOT, path)}"
+                              for module, path in case["block"].get("cut", [])),
     })
     with open(log, "w") as stream:
         result = subprocess.run(["yosys", "-q", "-y", os.path.join(HERE, "elaborate.py")],
@@ -146,6 +148,8 @@ def build_taint_model(case, folder, log):
         command += ["--pure", case["block"]["pure"]]
     elif abstraction is not None:
         raise RuntimeError(f"{case['name']}: unknown abstraction {abstraction}")
+    if "keep" in case:
+        command += ["--keep", case["keep"]]
     with open(log, "a") as stream:
         result = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -236,10 +240,52 @@ check.sv
     return "UNDECIDED"
 
 
+# Lemmas on the spine (spine_check.sv, seq_check.sv): SymbiYosys on a check
+# module around an elaborated block whose cut modules' outputs are free.
+def prove_check(case, folder, budget):
+    block = case["block"]
+    check = block["check"]
+    shutil.copy(os.path.join(HERE, check), folder)
+    settings = " ".join(f"-G {key}={value}" for key, value in case.get("check_parameters", {}).items())
+    with open(os.path.join(folder, "check.sby"), "w") as stream:
+        stream.write(f"""[options]
+mode {block["mode"]}
+depth {block["depth"]}
+[engines]
+smtbmc yices
+[script]
+read_verilog -sv gold.v
+read_slang {check} --top {os.path.splitext(check)[0]} {settings}
+prep -top {os.path.splitext(check)[0]}
+flatten
+setundef -undriven -anyseq
+[files]
+gold.v
+{check}
+""")
+    try:
+        result = subprocess.run(["sby", "-f", "check.sby"], cwd=folder, capture_output=True, text=True,
+                                timeout=budget)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output += f"\nbudget of {budget} s used up\n"
+    with open(os.path.join(folder, "prove.log"), "w") as stream:
+        stream.write(output)
+    proved = "successful proof by k-induction" if block["mode"] == "prove" else "DONE (PASS"
+    if "DONE (PASS" in output and proved in output:
+        return "PASS"
+    if "DONE (FAIL" in output and ("BMC failed" in output or "Assert failed" in output):
+        return "FAIL"
+    return "UNDECIDED"
+
+
 def run_taint_case(case, folder, timeout):
     sources = apply_changes(case, folder)
-    elaborate(sources, case, case["block"]["top"].replace("kbr_", "") + "_gold",
+    elaborate(sources, case, case["block"].get("module", case["block"]["top"].replace("kbr_", "") + "_gold"),
               os.path.join(folder, "gold.v"), os.path.join(folder, "gold.log"))
+    if "check" in case["block"]:
+        return prove_check(case, folder, timeout)
     if case["block"]["wrapper"] == "lane_words.sv":
         return prove_words(case, folder, timeout)
     build_taint_model(case, folder, os.path.join(folder, "model.log"))
@@ -298,16 +344,23 @@ def main():
         groups.setdefault((mutant_key(case), name), []).append((case, status, seconds))
     proved = {}
     for (key, name), members in groups.items():
-        if members[0][0]["expect"] == "equal" and all(status == "PASS" for _, status, _ in members):
+        if members[0][0]["expect"] == "equal" and all(status == "PASS" for _, status, _ in members) \
+                and not any("argued" in case for case, _, _ in members):
             proved.setdefault(key, name)
 
+    # A proof whose cases carry "argued" also rests on steps argued from the
+    # RTL in the run record; its mutant is proved only in part.
     failures = 0
+    partial = []
     for (key, name), members in groups.items():
         control = members[0][0]["expect"] != "equal"
         if control:
             shown = any(status == "FAIL" for _, status, _ in members)
             verdict = "ok" if shown else "FAILED"
-        elif proved.get(key) == name:
+        elif all(status == "PASS" for _, status, _ in members) and any("argued" in case for case, _, _ in members):
+            verdict = "part"
+            partial.append(name)
+        elif all(status == "PASS" for _, status, _ in members):
             verdict = "ok"
         elif key in proved:
             verdict = "listed"
@@ -320,7 +373,10 @@ def main():
                   f"proof {status:9s} {'control' if control else 'wanted PASS'} {seconds:6.0f} s")
         if verdict == "listed":
             print(f"        (undecided; mutant {key[1]} of {key[0]} proved by {proved[key]})")
-    print("MUTANT PROOFS PASS" if failures == 0 else f"MUTANT PROOFS FAIL, {failures} proofs")
+        if verdict == "part":
+            print(f"        (cases proved; mutant {key[1]} of {key[0]} also rests on steps argued in the record)")
+    note = f", {len(partial)} in part ({', '.join(partial)})" if partial else ""
+    print(f"MUTANT PROOFS PASS{note}" if failures == 0 else f"MUTANT PROOFS FAIL, {failures} proofs{note}")
     return 0 if failures == 0 else 1
 
 

@@ -185,7 +185,7 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def transform(aig, names, datapath_inputs=None, pure_inputs=None):
+def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None):
     inputs, latches = aig["inputs"], aig["latches"]
     first_and = inputs + latches + 1
 
@@ -233,6 +233,13 @@ def transform(aig, names, datapath_inputs=None, pure_inputs=None):
     # holds for any data, and so for the real ones.
     datapath = set()
     cut = set()
+    # Registers of the property's own bookkeeping (--keep) are never cut.
+    kept = set()
+    if keep is not None:
+        keep_pattern = re.compile(keep)
+        for index, (name, bit) in names["latch"].items():
+            if keep_pattern.fullmatch(name):
+                kept.add(inputs + index + 1)
     if datapath_inputs is not None:
         pattern = re.compile(datapath_inputs)
         for index, (name, bit) in names["input"].items():
@@ -254,9 +261,12 @@ def transform(aig, names, datapath_inputs=None, pure_inputs=None):
                 if len(marked) == size:
                     break
             grown = {inputs + index + 1 for index, literal in enumerate(aig["next"])
-                     if literal >> 1 in marked} - cut
+                     if literal >> 1 in marked} - cut - kept
             if not grown:
-                datapath = marked
+                datapath = marked - kept
+                for variable, (a, b) in enumerate(aig["ands"], first_and):
+                    if variable in datapath and not ((a >> 1) in datapath or (b >> 1) in datapath):
+                        datapath.discard(variable)
                 break
             cut |= grown
             datapath |= grown
@@ -464,10 +474,11 @@ def main():
     parser.add_argument("--datapath", help="regular expression of the data inputs' names")
     parser.add_argument("--pure", help="regular expression of the inputs whose pure functions are cut")
     parser.add_argument("--legend", help="JSON file of the named signals' literals, for traces")
+    parser.add_argument("--keep", help="regular expression of registers never cut")
     arguments = parser.parse_args()
     aig = read_aiger(arguments.aig)
     names = read_map(arguments.map)
-    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure)
+    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure, arguments.keep)
     builder.write(arguments.output, latch_next, outputs)
     if arguments.legend:
         import json
