@@ -303,6 +303,45 @@ SEQUENCER = {
 }
 
 
+# The drain path of the top: the broadcast and the flush, with the partitions,
+# the control unit, the ingest, the setup and the sequencer cut out.
+DRAIN = {
+    "sources": ["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_broadcast_edge.sv", "rtl/kbr_broadcast.sv",
+                "rtl/kbr_flush.sv", "rtl/kbr_top.sv"],
+    "top": "kbr_top",
+    "module": "drain_path",
+    "cut": [("kbr_part", "rtl/kbr_part.sv"), ("kbr_csr", "rtl/kbr_csr.sv"), ("kbr_ingest", "rtl/kbr_ingest.sv"),
+            ("kbr_setup", "rtl/kbr_setup.sv"), ("kbr_sequencer", "rtl/kbr_sequencer.sv")],
+    "memories": ["kbr_part", "kbr_csr", "kbr_ingest", "kbr_setup", "kbr_sequencer", "kbr_clock_reset",
+                 "kbr_sram_64x256"],
+    "wrapper": "drain_taint.sv",
+    # every output but the flush memories' pins, which drain_taint.sv judges
+    "observe": r"out_(?!u_flush_u_bank).*",
+}
+# The broadcast and the four partitions, with the rest cut out.
+SYNC = {
+    "sources": ["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_broadcast_edge.sv", "rtl/kbr_broadcast.sv",
+                "rtl/kbr_lane.sv", "rtl/kbr_part.sv", "rtl/kbr_top.sv"],
+    "top": "kbr_top",
+    "module": "part_sync",
+    "cut": [("kbr_csr", "rtl/kbr_csr.sv"), ("kbr_ingest", "rtl/kbr_ingest.sv"), ("kbr_setup", "rtl/kbr_setup.sv"),
+            ("kbr_sequencer", "rtl/kbr_sequencer.sv"), ("kbr_flush", "rtl/kbr_flush.sv")],
+    "memories": ["kbr_csr", "kbr_ingest", "kbr_setup", "kbr_sequencer", "kbr_flush", "kbr_clock_reset",
+                 "kbr_rf_64x64"],
+    "probes": [f"u_part{index}.dr_valid" for index in range(4)],
+    "wrapper": "sync_check.sv",
+}
+
+
+def path_case(name, mutant, block, proof=None, expect="equal", file=None, changes=()):
+    case = {"name": name, "level": "kbr_top", "mutant": mutant, "block": block, "parameters": [],
+            "file": file or block["sources"][-1], "taint": list(changes), "abstraction": None,
+            "expect": expect}
+    if proof:
+        case["proof"] = proof
+    return case
+
+
 def spine_case(name, mutant, block, parameters, expect="equal", proof=None):
     case = {"name": name, "level": "kbr_top", "mutant": mutant, "block": block, "parameters": [],
             "file": block["sources"][-1], "taint": [], "check_parameters": parameters, "expect": expect}
@@ -324,8 +363,8 @@ STALE_CHANGES = [
 STALE_QUIET = 10
 # Steps of the proof of mutant 8 that no case checks; the run record argues
 # them from the RTL.
-STALE_ARGUED = ("the sequencer's splat stream has no orphan; all partitions drain in the same cycles; "
-                "the broadcast and the flush read partition 1's drain only with partition 0's")
+STALE_ARGUED = ("the sequencer's splat stream has no orphan; in a partition, dr_valid and dr_pixels "
+                "follow lane 0's pixel_valid, which all four lanes raise together")
 # The registers of the stale operation's rules and of the word taint keep
 # their values under the data abstraction.
 STALE_KEEP = r"quiet_count"
@@ -380,6 +419,8 @@ TAINT_CASES = [
     dict(spine_case("top-8-quiet", "8 (u_part1)", SPINE, {"QUIET_CYCLES": 9}, proof="top-8"),
          argued=STALE_ARGUED),
     dict(spine_case("top-8-first", "8 (u_part1)", SEQUENCER, {}, proof="top-8"), argued=STALE_ARGUED),
+    dict(path_case("top-8-drain", "8 (u_part1)", DRAIN, proof="top-8"), argued=STALE_ARGUED),
+    dict(path_case("top-8-sync", "8 (u_part1)", SYNC, proof="top-8"), argued=STALE_ARGUED),
     # The read-enable mutants, proved by the miter above, once more here.
     taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
                [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
@@ -413,6 +454,11 @@ TAINT_CASES = [
     spine_case("control-quiet", "first operation after a reset by cycle 11", SPINE, {"QUIET_CYCLES": 11},
                expect="differ"),
     spine_case("control-first", "sequencer with orphans", SEQUENCER, {"ORPHANS": 1}, expect="differ"),
+    path_case("control-drain", "flush taking partition 1's drain", DRAIN, expect="differ",
+              file="rtl/kbr_broadcast.sv",
+              changes=[("  assign dr_valid = dr_valid_row[0];", "  assign dr_valid = dr_valid_row[1];")]),
+    path_case("control-sync", "partition 1 given its first-touch bit as drain", SYNC, expect="differ",
+              changes=[("    .bc_drain   (bc_drain[1]),", "    .bc_drain   (bc_first[1]),")]),
     taint_case("control-history-t", "kbr_part", "history clock gate of lane 0 never open", 0,
                [*point(HISTORY_ORIG, "1'b0"), (HISTORY, "assign history_enable = taint_value;")],
                expect="differ"),

@@ -120,8 +120,10 @@ def build_taint_model(case, folder, log):
     wrapper = case["block"]["wrapper"]
     top = os.path.splitext(wrapper)[0]
     settings = " ".join(f"-G {key}={value}" for key, value in case.get("wrapper_parameters", {}).items())
+    generated = os.path.join(folder, wrapper)
+    wrapper_path = generated if os.path.exists(generated) else os.path.join(HERE, wrapper)
     script = "; ".join([
-        f"read_slang --top {top} {settings} {folder}/gold.v {os.path.join(HERE, wrapper)}",
+        f"read_slang --top {top} {settings} {folder}/gold.v {wrapper_path}",
         f"prep -top {top}",
         "flatten",
         "memory_map",
@@ -150,6 +152,8 @@ def build_taint_model(case, folder, log):
         raise RuntimeError(f"{case['name']}: unknown abstraction {abstraction}")
     if "keep" in case:
         command += ["--keep", case["keep"]]
+    if "observe" in case["block"]:
+        command += ["--observe", case["block"]["observe"]]
     with open(log, "a") as stream:
         result = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -170,10 +174,25 @@ def prove_taint(folder, budget):
         output += f"\nbudget of {budget} s used up\n"
     with open(os.path.join(folder, "prove.log"), "w") as stream:
         stream.write(output)
-    if "Property proved" in output:
-        return "PASS"
     if "was asserted in frame" in output:
         return "FAIL"
+    if "Property proved" in output:
+        return "PASS"
+    # Where register correspondence leaves no register, the property is a
+    # combinational one, which a SAT call decides.
+    if "Does not work for combinational networks" in output:
+        try:
+            result = subprocess.run(["yosys-abc", "-c", "read_aiger taint.aig; &get; &scorr; &put; sat"],
+                                    cwd=folder, capture_output=True, text=True, timeout=budget)
+            output += result.stdout + result.stderr
+        except subprocess.TimeoutExpired:
+            output += f"\nbudget of {budget} s used up\n"
+        with open(os.path.join(folder, "prove.log"), "w") as stream:
+            stream.write(output)
+        if "UNSATISFIABLE" in output:
+            return "PASS"
+        if "SATISFIABLE" in output:
+            return "FAIL"
     return "UNDECIDED"
 
 
@@ -280,12 +299,114 @@ gold.v
     return "UNDECIDED"
 
 
+# The drain path of top mutant 8: the broadcast and the flush with every other
+# module cut out. The wrapper is generated from the elaborated model's ports:
+# partition 1's drain is the taint point, which may rise where partition 0's
+# does not, and its pixels are tainted except while partition 0 drains (all
+# partitions drain in the same cycles in the original). Every output must
+# stay untainted; the flush memories' pins count as a memory's do.
+def drain_wrapper(folder):
+    subprocess.run(["yosys", "-q", "-p", "read_verilog gold.v; proc; write_json ports.json"], cwd=folder,
+                   check=True)
+    import json
+    ports = json.load(open(os.path.join(folder, "ports.json")))["modules"]["drain_path"]["ports"]
+
+    def name(port):
+        return port.replace(".", "_")
+
+    special = {"clk": "clk", "scan_en": "1'b0", "scan_mode": "1'b0",
+               "u_part0.dr_valid": "drain_0", "u_part1.dr_valid": "taint_out",
+               "u_part2.dr_valid": "drain_0", "u_part3.dr_valid": "drain_0",
+               "u_part1.dr_pixels": "overridden_pixels_1"}
+    declarations = ["input  logic clk", "input  logic drain_0", "input  logic drain_extra",
+                    "input  logic [127:0] pixels_1",
+                    "output logic taint_orig", "output logic taint_mutant", "output logic taint_difference",
+                    "input  logic taint_out",
+                    "output logic [127:0] override_pixels_1", "output logic [127:0] override_pixels_1_taint",
+                    "input  logic [127:0] overridden_pixels_1"]
+    connections = []
+    for port, info in ports.items():
+        width = len(info["bits"])
+        if info["direction"] == "input":
+            if port in special:
+                connections.append(f"    .\\{port} ({special[port]})")
+                continue
+            declarations.append(f"input  logic [{width - 1}:0] in_{name(port)}")
+            connections.append(f"    .\\{port} (in_{name(port)})")
+        else:
+            declarations.append(f"output logic [{width - 1}:0] out_{name(port)}")
+            connections.append(f"    .\\{port} (out_{name(port)})")
+    body = ["  assign taint_orig       = drain_0;",
+            "  assign taint_mutant     = drain_0 | drain_extra;",
+            "  assign taint_difference = taint_orig ^ taint_mutant;",
+            "  assign override_pixels_1       = pixels_1;",
+            "  assign override_pixels_1_taint = {128{!drain_0}};",
+            "  drain_path u_model (", ",\n".join(connections), "  );"]
+    checks = []
+    for b in (0, 1):
+        for signal, width in (("enable", 1), ("write_enable", 1), ("address", 6), ("write_data", 256)):
+            port = f"bank{b}_{signal}"
+            declarations.append(f"output logic [{width - 1}:0] observe_{port}")
+            declarations.append(f"input  logic [{width - 1}:0] observed_{port}")
+            body.append(f"  assign observe_{port} = out_u_flush_u_bank{b}_{signal};")
+        checks.append(f"observed_bank{b}_enable || observed_bank{b}_write_enable"
+                      f" || out_u_flush_u_bank{b}_enable && |observed_bank{b}_address"
+                      f" || out_u_flush_u_bank{b}_enable && out_u_flush_u_bank{b}_write_enable"
+                      f" && |observed_bank{b}_write_data")
+    declarations.append("output logic bad")
+    body.append("  assign bad = " + "\n            || ".join(checks) + ";")
+    text = ["// written by tests/mutants/prove.py", "module drain_taint ("]
+    text.append(",\n".join("  " + declaration for declaration in declarations))
+    text.append(");")
+    text += body
+    text.append("endmodule")
+    open(os.path.join(folder, "drain_taint.sv"), "w").write("\n".join(text) + "\n")
+
+
+# The partitions' drain timing, for top mutant 8: the broadcast and the four
+# partitions with every other module cut out. In the original, all four
+# partitions must raise dr_valid in the same cycles, whatever the cut
+# modules give. No taint is involved; the wrapper compares the four.
+def sync_wrapper(folder):
+    subprocess.run(["yosys", "-q", "-p", "read_verilog gold.v; proc; write_json ports.json"], cwd=folder,
+                   check=True)
+    import json
+    ports = json.load(open(os.path.join(folder, "ports.json")))["modules"]["part_sync"]["ports"]
+    special = {"clk": "clk", "scan_en": "1'b0", "scan_mode": "1'b0"}
+    declarations = ["input  logic clk"]
+    connections = []
+    for port, info in ports.items():
+        width = len(info["bits"])
+        wire = port.replace(".", "_")
+        if port in special:
+            connections.append(f"    .\\{port} ({special[port]})")
+        elif info["direction"] == "input":
+            declarations.append(f"input  logic [{width - 1}:0] in_{wire}")
+            connections.append(f"    .\\{port} (in_{wire})")
+        else:
+            declarations.append(f"output logic [{width - 1}:0] out_{wire}")
+            connections.append(f"    .\\{port} (out_{wire})")
+    declarations.append("output logic bad")
+    text = ["// written by tests/mutants/prove.py", "module sync_check ("]
+    text.append(",\n".join("  " + declaration for declaration in declarations))
+    text += [");", "  part_sync u_model (", ",\n".join(connections), "  );",
+             "  assign bad = out_probe_u_part1_dr_valid != out_probe_u_part0_dr_valid",
+             "            || out_probe_u_part2_dr_valid != out_probe_u_part0_dr_valid",
+             "            || out_probe_u_part3_dr_valid != out_probe_u_part0_dr_valid;",
+             "endmodule"]
+    open(os.path.join(folder, "sync_check.sv"), "w").write("\n".join(text) + "\n")
+
+
 def run_taint_case(case, folder, timeout):
     sources = apply_changes(case, folder)
     elaborate(sources, case, case["block"].get("module", case["block"]["top"].replace("kbr_", "") + "_gold"),
               os.path.join(folder, "gold.v"), os.path.join(folder, "gold.log"))
     if "check" in case["block"]:
         return prove_check(case, folder, timeout)
+    if case["block"]["wrapper"] == "drain_taint.sv":
+        drain_wrapper(folder)
+    elif case["block"]["wrapper"] == "sync_check.sv":
+        sync_wrapper(folder)
     if case["block"]["wrapper"] == "lane_words.sv":
         return prove_words(case, folder, timeout)
     build_taint_model(case, folder, os.path.join(folder, "model.log"))

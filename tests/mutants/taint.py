@@ -185,7 +185,7 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None):
+def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None, observe=None):
     inputs, latches = aig["inputs"], aig["latches"]
     first_and = inputs + latches + 1
 
@@ -205,8 +205,14 @@ def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None):
         if name.startswith("observed_") or name.startswith("overridden_") or name == "taint_out":
             for bit, index in bits.items():
                 special_inputs[index] = (name, bit)
-    if "bad" not in output_groups:
-        raise SystemExit("taint: the model has no output bad")
+    # bad is missing from the map only when synthesis found it constant;
+    # that is taken as 0 only when every unnamed output is 0.
+    bad_constant = "bad" not in output_groups
+    if bad_constant:
+        unnamed = [index for index in range(len(aig["outputs"])) if index not in names["output"]]
+        if not unnamed or any(aig["outputs"][index] != 0 for index in unnamed):
+            raise SystemExit("taint: the model has no output bad, and not every unnamed output is 0")
+        print("taint: bad is a constant 0 in the model")
     points = "taint_out" in input_groups
     if points and not ("taint_difference" in output_groups
                        and ("taint_orig" in output_groups or "taint_mutant" in output_groups)):
@@ -438,7 +444,15 @@ def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None):
                   for index, literal in enumerate(aig["next"])]
     latch_next += [taint_of(literal) if inputs + index + 1 in reached else 0
                    for index, literal in enumerate(aig["next"])]
-    bad = builder.any([value_of(output_literal(index)) for index in output_groups["bad"].values()])
+    bad = 0 if bad_constant else \
+        builder.any([value_of(output_literal(index)) for index in output_groups["bad"].values()])
+    # --observe: every output whose name matches must stay untainted as well.
+    if observe is not None:
+        observe_pattern = re.compile(observe)
+        watched = [index for index, (name, bit) in names["output"].items() if observe_pattern.fullmatch(name)]
+        if not watched:
+            raise SystemExit("taint: --observe matches no output")
+        bad = builder.lor(bad, builder.any([taint_of(output_literal(index)) for index in watched]))
     # For reading a trace: the value and taint literals of every named
     # register and output of the model.
     legend = {}
@@ -475,10 +489,12 @@ def main():
     parser.add_argument("--pure", help="regular expression of the inputs whose pure functions are cut")
     parser.add_argument("--legend", help="JSON file of the named signals' literals, for traces")
     parser.add_argument("--keep", help="regular expression of registers never cut")
+    parser.add_argument("--observe", help="regular expression of outputs that must stay untainted")
     arguments = parser.parse_args()
     aig = read_aiger(arguments.aig)
     names = read_map(arguments.map)
-    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure, arguments.keep)
+    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure, arguments.keep,
+                                                          arguments.observe)
     builder.write(arguments.output, latch_next, outputs)
     if arguments.legend:
         import json
