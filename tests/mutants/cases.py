@@ -328,8 +328,17 @@ SYNC = {
             ("kbr_sequencer", "rtl/kbr_sequencer.sv"), ("kbr_flush", "rtl/kbr_flush.sv")],
     "memories": ["kbr_csr", "kbr_ingest", "kbr_setup", "kbr_sequencer", "kbr_flush", "kbr_clock_reset",
                  "kbr_rf_64x64"],
-    "probes": [f"u_part{index}.dr_valid" for index in range(4)],
+    "probes": [f"u_part{index}.dr_valid" for index in range(4)] + ["u_part1.pixel_valid"],
     "wrapper": "sync_check.sv",
+}
+# A partition with its lanes cut out.
+PART_OUTPUTS = {
+    "sources": ["rtl/kbr_pkg.sv", "rtl/kbr_part.sv"],
+    "top": "kbr_part",
+    "module": "part_outputs",
+    "cut": [("kbr_lane", "rtl/kbr_lane.sv")],
+    "memories": ["kbr_lane"],
+    "wrapper": "part_check.sv",
 }
 
 
@@ -363,8 +372,7 @@ STALE_CHANGES = [
 STALE_QUIET = 10
 # Steps of the proof of mutant 8 that no case checks; the run record argues
 # them from the RTL.
-STALE_ARGUED = ("the sequencer's splat stream has no orphan; in a partition, dr_valid and dr_pixels "
-                "follow lane 0's pixel_valid, which all four lanes raise together")
+STALE_ARGUED = "the splat stream that reaches the sequencer has no orphan"
 # The registers of the stale operation's rules and of the word taint keep
 # their values under the data abstraction.
 STALE_KEEP = r"quiet_count"
@@ -421,6 +429,7 @@ TAINT_CASES = [
     dict(spine_case("top-8-first", "8 (u_part1)", SEQUENCER, {}, proof="top-8"), argued=STALE_ARGUED),
     dict(path_case("top-8-drain", "8 (u_part1)", DRAIN, proof="top-8"), argued=STALE_ARGUED),
     dict(path_case("top-8-sync", "8 (u_part1)", SYNC, proof="top-8"), argued=STALE_ARGUED),
+    dict(path_case("top-8-part", "8 (u_part1)", PART_OUTPUTS, proof="top-8"), argued=STALE_ARGUED),
     # The read-enable mutants, proved by the miter above, once more here.
     taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
                [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
@@ -457,6 +466,9 @@ TAINT_CASES = [
     path_case("control-drain", "flush taking partition 1's drain", DRAIN, expect="differ",
               file="rtl/kbr_broadcast.sv",
               changes=[("  assign dr_valid = dr_valid_row[0];", "  assign dr_valid = dr_valid_row[1];")]),
+    path_case("control-part", "dr_pixels loaded a cycle late", PART_OUTPUTS, expect="differ",
+              changes=[("    .enable      (pixel_valid[0]),\n    .test_enable (scan_en),\n    .gated_clk   (clock_output)",
+                        "    .enable      (dr_valid),\n    .test_enable (scan_en),\n    .gated_clk   (clock_output)")]),
     path_case("control-sync", "partition 1 given its first-touch bit as drain", SYNC, expect="differ",
               changes=[("    .bc_drain   (bc_drain[1]),", "    .bc_drain   (bc_first[1]),")]),
     taint_case("control-history-t", "kbr_part", "history clock gate of lane 0 never open", 0,

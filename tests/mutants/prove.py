@@ -392,9 +392,62 @@ def sync_wrapper(folder):
     text += [");", "  part_sync u_model (", ",\n".join(connections), "  );",
              "  assign bad = out_probe_u_part1_dr_valid != out_probe_u_part0_dr_valid",
              "            || out_probe_u_part2_dr_valid != out_probe_u_part0_dr_valid",
-             "            || out_probe_u_part3_dr_valid != out_probe_u_part0_dr_valid;",
+             "            || out_probe_u_part3_dr_valid != out_probe_u_part0_dr_valid",
+             "            || out_probe_u_part1_pixel_valid != {4{out_probe_u_part1_pixel_valid[0]}};",
              "endmodule"]
     open(os.path.join(folder, "sync_check.sv"), "w").write("\n".join(text) + "\n")
+
+
+# The partition's output registers, for top mutant 8, with its lanes cut out:
+# each lane's pixel_valid may rise where the original's does not (the taint
+# point) and its pixel is tainted except where the original's pixel_valid is
+# high, as the lane cases show, with all lanes' originals alike (top-8-sync).
+# dr_valid may then differ only where the original's is low, and dr_pixels
+# must be untainted where it is high: what top-8-drain takes of partition 1.
+def part_wrapper(folder):
+    subprocess.run(["yosys", "-q", "-p", "read_verilog gold.v; proc; write_json ports.json"], cwd=folder,
+                   check=True)
+    import json
+    ports = json.load(open(os.path.join(folder, "ports.json")))["modules"]["part_outputs"]["ports"]
+    special = {"clk": "clk", "scan_en": "1'b0"}
+    for lane in range(4):
+        special[f"g_lane{lane}.u_lane{lane}.pixel_valid"] = f"taint_out[{lane}]"
+        special[f"g_lane{lane}.u_lane{lane}.pixel"] = f"overridden_pixels[{32 * lane + 31}:{32 * lane}]"
+    declarations = ["input  logic clk", "input  logic drain", "input  logic [3:0] extra",
+                    "input  logic [127:0] pixels",
+                    "output logic [3:0] taint_orig", "output logic [3:0] taint_mutant",
+                    "output logic [3:0] taint_difference", "input  logic [3:0] taint_out",
+                    "output logic [127:0] override_pixels", "output logic [127:0] override_pixels_taint",
+                    "input  logic [127:0] overridden_pixels",
+                    "output logic observe_dr_valid", "input  logic observed_dr_valid",
+                    "output logic [127:0] observe_dr_pixels", "input  logic [127:0] observed_dr_pixels"]
+    connections = []
+    for port, info in ports.items():
+        width = len(info["bits"])
+        wire = port.replace(".", "_")
+        if port in special:
+            connections.append(f"    .\\{port} ({special[port]})")
+        elif info["direction"] == "input":
+            declarations.append(f"input  logic [{width - 1}:0] in_{wire}")
+            connections.append(f"    .\\{port} (in_{wire})")
+        else:
+            declarations.append(f"output logic [{width - 1}:0] out_{wire}")
+            connections.append(f"    .\\{port} (out_{wire})")
+    declarations.append("output logic bad")
+    text = ["// written by tests/mutants/prove.py", "module part_check ("]
+    text.append(",\n".join("  " + declaration for declaration in declarations))
+    text += [");",
+             "  assign taint_orig            = {4{drain}};",
+             "  assign taint_mutant          = {4{drain}} | extra;",
+             "  assign taint_difference      = taint_orig ^ taint_mutant;",
+             "  assign override_pixels       = pixels;",
+             "  assign override_pixels_taint = {128{!drain}};",
+             "  part_outputs u_model (", ",\n".join(connections), "  );",
+             "  assign observe_dr_valid  = out_dr_valid;",
+             "  assign observe_dr_pixels = out_dr_pixels;",
+             "  assign bad = out_dr_valid && (observed_dr_valid || |observed_dr_pixels);",
+             "endmodule"]
+    open(os.path.join(folder, "part_check.sv"), "w").write("\n".join(text) + "\n")
 
 
 def run_taint_case(case, folder, timeout):
@@ -407,6 +460,8 @@ def run_taint_case(case, folder, timeout):
         drain_wrapper(folder)
     elif case["block"]["wrapper"] == "sync_check.sv":
         sync_wrapper(folder)
+    elif case["block"]["wrapper"] == "part_check.sv":
+        part_wrapper(folder)
     if case["block"]["wrapper"] == "lane_words.sv":
         return prove_words(case, folder, timeout)
     build_taint_model(case, folder, os.path.join(folder, "model.log"))
