@@ -216,7 +216,6 @@ LANE_TAINT = {
     "memories": ["kbr_rf_64x64", "kbr_taint_point"],
     "probes": ["update_stage[0]", "first_stage[0]", "address_stage[0]"],
     "datapath": "(origin|step|conic_a|opacity|color|depth)_in|shared_data|free_data|tracked_word_in",
-    "pure": "(origin|step|conic_a|opacity|color|depth)_in",
 }
 
 # The taint point's output is declared ahead of the stage flags' registers,
@@ -254,19 +253,18 @@ LANE_WORDS = {
     "wrapper": "lane_words.sv",
     "memories": ["kbr_rf_64x64"],
     "probes": ["update_stage[0]", "first_stage[0]", "inserted_5", "evicted_8"],
-    "pure": "(origin|step|conic_a|opacity|color|depth)_in",
 }
 
 
 # A mutant that changes only a write enable takes two cases: "-t" shows that
 # no other signal differs while the register files hold the same words, with
-# all data free; "-w" shows, with the values of the slot and accumulator
-# paths kept and only the operations' own arithmetic free, that every write
-# that only one version makes stores the word already held.
+# all data free; "-w" shows on the original lane, with all data kept, that
+# every write that the mutant adds stores the word already held
+# (lane_words.sv, k-induction in SymbiYosys).
 def write_cases(name, level, mutant, column, changes, group, control=False):
     expect = "differ" if control else "equal"
     words = taint_case(name + "-w", level, mutant, column, [], expect=expect,
-                       parameters={"WRITE_GROUP": group}, abstraction="pure", proof=name + "-tw")
+                       parameters={"WRITE_GROUP": group}, abstraction=None, proof=name + "-tw")
     words["block"] = LANE_WORDS
     return [taint_case(name + "-t", level, mutant, column, changes, expect=expect,
                        parameters={"EXTRA_WRITES_OK": 1}, proof=name + "-tw"), words]
@@ -328,7 +326,8 @@ SYNC = {
             ("kbr_sequencer", "rtl/kbr_sequencer.sv"), ("kbr_flush", "rtl/kbr_flush.sv")],
     "memories": ["kbr_csr", "kbr_ingest", "kbr_setup", "kbr_sequencer", "kbr_flush", "kbr_clock_reset",
                  "kbr_rf_64x64"],
-    "probes": [f"u_part{index}.dr_valid" for index in range(4)] + ["u_part1.pixel_valid"],
+    "probes": [f"u_part{index}.dr_valid" for index in range(4)]
+              + [f"u_part1.g_lane{lane}.u_lane{lane}.pixel_valid" for lane in range(4)],
     "wrapper": "sync_check.sv",
 }
 # A partition with its lanes cut out.
@@ -414,7 +413,7 @@ TAINT_CASES = [
     # The enable of mutant 90 that part-90-w takes, shown on the mutated lane.
     dict(taint_case("part-90-e", "kbr_part", "90 (g_lane2)", 2,
                     [("    evicted_6              <= evicted_5;", "    evicted_6              <= 1'b1;")],
-                    parameters={"EVICTED_SET": 1}, abstraction="pure", proof="part-90-tw"),
+                    parameters={"EVICTED_SET": 1}, abstraction=None, proof="part-90-tw"),
          block=LANE_WORDS),
     # Top mutant 8: the operation register of u_part1 set in reset, so that
     # every lane of the partition takes the last operation again in the first
@@ -458,7 +457,7 @@ TAINT_CASES = [
                [*point("update_stage[5] & (first_stage[5] | inserted_5)", "1'b0"),
                 (SLOT_WRITE, "assign slot_write_enable        = taint_value;")], expect="differ"),
     dict(taint_case("control-90-e", "kbr_part", "evicted_8 set under every update, original lane 2", 2, [],
-                    parameters={"EVICTED_SET": 1}, abstraction="pure", expect="differ"),
+                    parameters={"EVICTED_SET": 1}, abstraction=None, expect="differ"),
          block=LANE_WORDS),
     spine_case("control-quiet", "first operation after a reset by cycle 11", SPINE, {"QUIET_CYCLES": 11},
                expect="differ"),

@@ -93,7 +93,10 @@ options = " ".join(f"-G {parameter}" for parameter in parameters)
 empty = " --empty-blackboxes" if cuts else ""
 ys.run_pass(f"read_slang --top {top} {options} --ignore-assertions --single-unit{empty} {' '.join(sources)}", design)
 ys.run_pass(f"hierarchy -top {top}", design)
-# Modules cut out for a proof: their outputs become free inputs.
+# Probed wires that nothing reads would be removed, and their drivers with
+# them: they are kept.
+for probe in probes:
+    ys.run_pass(f"setattr -set keep 1 w:{probe}", design)
 ys.run_pass("proc", design)
 ys.run_pass("flatten", design)
 ys.run_pass("memory", design)

@@ -146,8 +146,6 @@ def build_taint_model(case, folder, log):
     abstraction = case.get("abstraction")
     if abstraction == "datapath":
         command += ["--datapath", case["block"]["datapath"]]
-    elif abstraction == "pure":
-        command += ["--pure", case["block"]["pure"]]
     elif abstraction is not None:
         raise RuntimeError(f"{case['name']}: unknown abstraction {abstraction}")
     if "keep" in case:
@@ -393,7 +391,9 @@ def sync_wrapper(folder):
              "  assign bad = out_probe_u_part1_dr_valid != out_probe_u_part0_dr_valid",
              "            || out_probe_u_part2_dr_valid != out_probe_u_part0_dr_valid",
              "            || out_probe_u_part3_dr_valid != out_probe_u_part0_dr_valid",
-             "            || out_probe_u_part1_pixel_valid != {4{out_probe_u_part1_pixel_valid[0]}};",
+             "            || out_probe_u_part1_g_lane1_u_lane1_pixel_valid != out_probe_u_part1_g_lane0_u_lane0_pixel_valid",
+             "            || out_probe_u_part1_g_lane2_u_lane2_pixel_valid != out_probe_u_part1_g_lane0_u_lane0_pixel_valid",
+             "            || out_probe_u_part1_g_lane3_u_lane3_pixel_valid != out_probe_u_part1_g_lane0_u_lane0_pixel_valid;",
              "endmodule"]
     open(os.path.join(folder, "sync_check.sv"), "w").write("\n".join(text) + "\n")
 

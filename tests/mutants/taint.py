@@ -33,6 +33,11 @@
 #   overridden_<name>[i]     input   that value, with that taint
 #   bad                     output  the property: must stay 0
 #
+# Options: --datapath makes the data free (see transform), --keep exempts
+# bookkeeping registers from that, and --observe adds every output whose
+# name matches to the property. --legend writes the literals of the named
+# signals, for reading a trace.
+#
 # Input: a binary AIGER file from Yosys (write_aiger -zinit -map) and its map.
 # Output: a binary AIGER file with one output, bad, and all registers
 # starting at 0.
@@ -185,7 +190,7 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None, observe=None):
+def transform(aig, names, datapath_inputs=None, keep=None, observe=None):
     inputs, latches = aig["inputs"], aig["latches"]
     first_and = inputs + latches + 1
 
@@ -276,53 +281,6 @@ def transform(aig, names, datapath_inputs=None, pure_inputs=None, keep=None, obs
                 break
             cut |= grown
             datapath |= grown
-    elif pure_inputs is not None:
-        # Pure data (--pure): only registers that depend on nothing but the
-        # matching inputs and on each other, such as the arithmetic of the
-        # operations, are cut. Registers that mix them with control, memory
-        # words or other registers keep their values. The largest such set
-        # is found by removing candidates until none depends on anything else.
-        pattern = re.compile(pure_inputs)
-        sources = set()
-        for index, (name, bit) in names["input"].items():
-            if index not in special_inputs and pattern.fullmatch(base_name(name)):
-                sources.add(index + 1)
-        candidates = set(range(inputs + 1, inputs + latches + 1))
-        while True:
-            other = set()
-            for index in range(inputs):
-                if index + 1 not in sources:
-                    other.add(index + 1)
-            for variable in range(inputs + 1, inputs + latches + 1):
-                if variable not in candidates:
-                    other.add(variable)
-            for variable, (a, b) in enumerate(aig["ands"], first_and):
-                if (a >> 1) in other or (b >> 1) in other:
-                    other.add(variable)
-            # Special inputs are never pure data.
-            kept = {inputs + index + 1 for index, literal in enumerate(aig["next"])
-                    if inputs + index + 1 in candidates and literal >> 1 in other}
-            if not kept:
-                break
-            candidates -= kept
-        # Of those, only registers that do carry data are cut, not those
-        # that load a constant or only themselves.
-        cut = set()
-        while True:
-            carrying = set(sources) | cut
-            for variable, (a, b) in enumerate(aig["ands"], first_and):
-                if (a >> 1) in carrying or (b >> 1) in carrying:
-                    carrying.add(variable)
-            grown = {inputs + index + 1 for index, literal in enumerate(aig["next"])
-                     if inputs + index + 1 in candidates and literal >> 1 in carrying} - cut
-            if not grown:
-                break
-            cut |= grown
-        datapath = set(sources) | cut
-        for variable, (a, b) in enumerate(aig["ands"], first_and):
-            if (a >> 1) in datapath or (b >> 1) in datapath:
-                datapath.add(variable)
-
     # Plain inputs keep their order, then one free input for each data
     # register; the taint registers follow the value registers.
     plain = [index for index in range(inputs) if index not in special_inputs]
@@ -486,14 +444,13 @@ def main():
     parser.add_argument("map")
     parser.add_argument("output")
     parser.add_argument("--datapath", help="regular expression of the data inputs' names")
-    parser.add_argument("--pure", help="regular expression of the inputs whose pure functions are cut")
     parser.add_argument("--legend", help="JSON file of the named signals' literals, for traces")
     parser.add_argument("--keep", help="regular expression of registers never cut")
     parser.add_argument("--observe", help="regular expression of outputs that must stay untainted")
     arguments = parser.parse_args()
     aig = read_aiger(arguments.aig)
     names = read_map(arguments.map)
-    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.pure, arguments.keep,
+    builder, latch_next, outputs, tainted, cut = transform(aig, names, arguments.datapath, arguments.keep,
                                                           arguments.observe)
     builder.write(arguments.output, latch_next, outputs)
     if arguments.legend:
