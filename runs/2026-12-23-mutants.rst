@@ -315,3 +315,6 @@ A miter of that block holds two copies of partition 1 with its 20 memories,
 the spine and the sequencer's first-touch state, more than ten times the lane
 miter that ``dprove`` already leaves undecided. It was not attempted in the
 budget.
+
+The survivors left open here are answered in the later record "Surviving
+mutants proved by difference tracking", top mutant 8 in part.

@@ -46,28 +46,35 @@ Mutants that survive
 The mutant checks pass their bars at both levels, but the following
 mutants survive in the whole runs. No test was added for them in this
 release. The answer given to each one later is in the last column, from
-the run records "Surviving mutants answered" and "Core reset inside a tile
-and slot reuse behind drains". A proof case named there is a case of ``make
-mutant-proofs``, and "undecided" means that the case ends without an answer
-and fails.
+the run records "Surviving mutants answered", "Core reset inside a tile
+and slot reuse behind drains" and "Surviving mutants proved by difference
+tracking". A proof case named there is a case of ``make mutant-proofs``, and
+"undecided" means that the case ends without an answer; such a case is
+listed beside the case that proves its mutant.
 
 ============  ========  ==================================================================  ========================================================
 Level         Mutant    Change                                                              Answer
 ============  ========  ==================================================================  ========================================================
-kbr_part      6, all    address bit 1 of a drain-stage memory write inverted                test ``reset_core`` (catches the form in every lane, not
-                                                                                            lane 2 alone); proof ``part-6`` undecided; survives
-kbr_part      19, all   slot write enable no longer needs a first touch or an insert        test ``hazard``, slot reuse behind drains; proof
-                                                                                            ``part-19`` undecided; survives
-kbr_part      90, ctl   ``evicted_5`` stuck at 1                                            proof ``part-90`` undecided; survives
+kbr_part      6, all    address bit 1 of a drain-stage memory write inverted                proof ``part-6-t``, equal at every output that the
+                                                                                            partition reads; miter ``part-6`` undecided
+kbr_part      19, all   slot write enable no longer needs a first touch or an insert        proofs ``part-19-t`` and ``part-19-w``, equal; miter
+                                                                                            ``part-19`` undecided
+kbr_part      90, ctl   ``evicted_5`` stuck at 1                                            proofs ``part-90-t``, ``-w`` and ``-e``, equal; miter
+                                                                                            ``part-90`` undecided
 kbr_part      93, ctl   slot read enable ignores the first-touch bit                        proof ``part-93``, equal at every output
-kbr_part      99, ctl   ``inserted_5`` stuck at 1                                           proof ``part-99`` undecided; survives
-kbr_part      101, ctl  ``valid_stage`` loads as if every stage held an update              proof ``part-101`` undecided; survives
-kbr_part      109, ctl  ``drain_stage`` loads as if every stage held a drain                proof ``part-109`` undecided; survives
-kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared     test ``reset_core`` (catches the form in every
-                                                                                            partition, not ``u_part1`` alone); no proof; survives
+kbr_part      99, ctl   ``inserted_5`` stuck at 1                                           proofs ``part-99-t`` and ``part-99-w``, equal; miter
+                                                                                            ``part-99`` undecided
+kbr_part      101, ctl  ``valid_stage[6]`` of lane 1 set, as if it held an update           proof ``part-101-t``, equal; miter ``part-101``
+                                                                                            undecided
+kbr_part      109, ctl  ``drain_stage[4]`` of lane 0 loads in reset                         proof ``part-109-t``, equal; miter ``part-109``
+                                                                                            undecided
+kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared     proof ``top-8`` in part, one link argued; test
+                                                                                            ``reset_core`` catches the form in every partition;
+                                                                                            survives
 kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit              proofs ``top-90`` and ``top-95``, equal at every output
 kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push  bench monitor of the held pixel output; caught
-kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle          proof ``top-108`` undecided; survives
+kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle          proof ``top-108-t``, equal; miter ``top-108``
+                                                                                            undecided
 ============  ========  ==================================================================  ========================================================
 
 A read that a first touch ignores, and a gated clock that stays open, leave

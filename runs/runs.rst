@@ -638,3 +638,13 @@ column.
      - 0
      - --
      - release
+   * - 62
+     - both
+     - make mutant-proofs MUTANT_PROOF_JOBS=8 at commit be22971, 747 s: MUTANT PROOFS PASS, 1 in part (top-8); partition mutants 6, 19, 90, 99, 101 and 109 and top mutant 108 proved by difference tracking, top mutant 8 proved in part; RTL and layout unchanged
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutant-proofs
