@@ -270,23 +270,23 @@ def write_cases(name, level, mutant, column, changes, group, control=False):
                        parameters={"EXTRA_WRITES_OK": 1}, proof=name + "-tw"), words]
 
 
-# The spine without the partitions, the control unit, the broadcast and the
-# flush, whose outputs become free inputs, as do the memories' and the core
-# reset's.
-SPINE_SOURCES = ["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_ingest.sv", "rtl/kbr_setup.sv",
-                 "rtl/kbr_sequencer.sv", "rtl/kbr_top.sv"]
+# The spine and the partitions' input registers, with the lanes, the control
+# unit and the flush cut out, as are the kit cells of the clock path; the
+# memories' outputs become free inputs too.
+SPINE_SOURCES = ["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_clock_reset.sv", "rtl/kbr_ingest.sv",
+                 "rtl/kbr_setup.sv", "rtl/kbr_sequencer.sv", "rtl/kbr_broadcast_edge.sv", "rtl/kbr_broadcast.sv",
+                 "rtl/kbr_part.sv", "rtl/kbr_top.sv"]
 SPINE = {
     "sources": SPINE_SOURCES,
     "top": "kbr_top",
     "module": "spine",
-    "cut": [("kbr_part", "rtl/kbr_part.sv"), ("kbr_csr", "rtl/kbr_csr.sv"),
-            ("kbr_flush", "rtl/kbr_flush.sv"), ("kbr_broadcast", "rtl/kbr_broadcast.sv")],
-    "memories": ["kbr_part", "kbr_csr", "kbr_flush", "kbr_broadcast", "kbr_clock_reset",
+    "cut": [("kbr_lane", "rtl/kbr_lane.sv"), ("kbr_csr", "rtl/kbr_csr.sv"), ("kbr_flush", "rtl/kbr_flush.sv"),
+            ("kbr_clock_buffer", "rtl/kbr_clock_buffer.sv"), ("kbr_clock_mux", "rtl/kbr_clock_mux.sv")],
+    "memories": ["kbr_lane", "kbr_csr", "kbr_flush", "kbr_clock_buffer", "kbr_clock_mux",
                  "kbr_sram_256x128", "kbr_sram_64x256"],
-    "probes": ["u_sequencer.op_valid"],
     "check": "spine_check.sv",
     "mode": "bmc",
-    "depth": 16,
+    "depth": 24,
 }
 SEQUENCER = {
     "sources": ["rtl/kbr_pkg.sv", "rtl/kbr_sequencer.sv"],
@@ -350,9 +350,34 @@ def path_case(name, mutant, block, proof=None, expect="equal", file=None, change
     return case
 
 
-def spine_case(name, mutant, block, parameters, expect="equal", proof=None):
+# The spine with the ingest's staging memories left to orphan_check.sv, which
+# models them in the bits that it reads; the sequencer's data inputs, which
+# only time the walk over groups, are cut.
+ORPHAN = dict(SPINE,
+              sources=["rtl/kbr_pkg.sv", "rtl/kbr_sync.sv", "rtl/kbr_ingest.sv", "rtl/kbr_setup.sv",
+                       "rtl/kbr_sequencer.sv", "rtl/kbr_top.sv"],
+              cut=[("kbr_part", "rtl/kbr_part.sv"), ("kbr_csr", "rtl/kbr_csr.sv"), ("kbr_flush", "rtl/kbr_flush.sv"),
+                   ("kbr_broadcast", "rtl/kbr_broadcast.sv")],
+              memories=["kbr_part", "kbr_csr", "kbr_flush", "kbr_broadcast", "kbr_clock_reset",
+                        "kbr_sram_256x128", "kbr_sram_64x256"],
+              probes=["u_ingest.tile_open_q", "u_ingest.beat_valid_q", "u_ingest.ready_q",
+                      "u_sequencer.tile_open_q", "u_ingest.write_pointer_q", "u_ingest.read_pointer_q",
+                      "u_ingest.stored_q", "u_ingest.landing_q", "u_ingest.landing_bank_q",
+                      "u_ingest.prefetch_count_q", "u_ingest.prefetch_write_q", "u_ingest.prefetch_read_q[0]"]
+                     + [f"u_ingest.g_entry[{entry}].entry_q" for entry in range(4)]
+                     + ["u_setup.valid_q"] + [f"u_setup.fields{stage}_q" for stage in range(1, 7)],
+              check="orphan_check.sv", mode="prove", depth=6,
+              cutpoints=[f"u_sequencer.{wire}" for wire in
+                         ["splat_none", "splat_gx_lo", "splat_gx_hi", "splat_gy_lo", "splat_gy_hi", "splat_q",
+                          "next_load", "next_gx", "next_sx", "next_sy", "next_y1", "next_y2", "next_y3",
+                          "splat_conic_a", "splat_conic_b", "splat_conic_c", "splat_conic_b3",
+                          "splat_conic_c3", "splat_opacity", "splat_color", "splat_depth"]])
+
+
+def spine_case(name, mutant, block, parameters, expect="equal", proof=None, file=None, changes=()):
     case = {"name": name, "level": "kbr_top", "mutant": mutant, "block": block, "parameters": [],
-            "file": block["sources"][-1], "taint": [], "check_parameters": parameters, "expect": expect}
+            "file": file or block["sources"][-1], "taint": list(changes), "check_parameters": parameters,
+            "expect": expect}
     if proof:
         case["proof"] = proof
     return case
@@ -369,11 +394,6 @@ STALE_CHANGES = [
     ("  assign front_enable   = valid | valid_stage[1]", "  assign front_enable   = taint_value | valid_stage[1]"),
 ]
 STALE_QUIET = 10
-# Steps of the proof of mutant 8 that no case checks; the run record argues
-# them from the RTL.
-STALE_ARGUED = "the splat stream that reaches the sequencer has no orphan"
-# The registers of the stale operation's rules and of the word taint keep
-# their values under the data abstraction.
 STALE_KEEP = r"quiet_count"
 
 TAINT_CASES = [
@@ -421,14 +441,14 @@ TAINT_CASES = [
     # spine keeps around a reset are proved by the "spine" cases.
     *[dict(taint_case(f"top-8-lane{column}-t", "kbr_top", "8 (u_part1)", column, STALE_CHANGES,
                       parameters={"STALE_OP": 1, "QUIET": STALE_QUIET}, proof="top-8"),
-           keep=STALE_KEEP, argued=STALE_ARGUED)
+           keep=STALE_KEEP)
       for column in range(4)],
-    dict(spine_case("top-8-quiet", "8 (u_part1)", SPINE, {"QUIET_CYCLES": 9}, proof="top-8"),
-         argued=STALE_ARGUED),
-    dict(spine_case("top-8-first", "8 (u_part1)", SEQUENCER, {}, proof="top-8"), argued=STALE_ARGUED),
-    dict(path_case("top-8-drain", "8 (u_part1)", DRAIN, proof="top-8"), argued=STALE_ARGUED),
-    dict(path_case("top-8-sync", "8 (u_part1)", SYNC, proof="top-8"), argued=STALE_ARGUED),
-    dict(path_case("top-8-part", "8 (u_part1)", PART_OUTPUTS, proof="top-8"), argued=STALE_ARGUED),
+    dict(spine_case("top-8-quiet", "8 (u_part1)", SPINE, {"QUIET_CYCLES": STALE_QUIET}, proof="top-8")),
+    dict(spine_case("top-8-first", "8 (u_part1)", SEQUENCER, {}, proof="top-8")),
+    dict(spine_case("top-8-orphan", "8 (u_part1)", ORPHAN, {}, proof="top-8")),
+    dict(path_case("top-8-drain", "8 (u_part1)", DRAIN, proof="top-8")),
+    dict(path_case("top-8-sync", "8 (u_part1)", SYNC, proof="top-8")),
+    dict(path_case("top-8-part", "8 (u_part1)", PART_OUTPUTS, proof="top-8")),
     # The read-enable mutants, proved by the miter above, once more here.
     taint_case("part-93-t", "kbr_part", "93 (g_lane2)", 2,
                [*point("valid_stage[2] & ~first_stage[2]", "valid_stage[2]"),
@@ -459,9 +479,11 @@ TAINT_CASES = [
     dict(taint_case("control-90-e", "kbr_part", "evicted_8 set under every update, original lane 2", 2, [],
                     parameters={"EVICTED_SET": 1}, abstraction=None, expect="differ"),
          block=LANE_WORDS),
-    spine_case("control-quiet", "first operation after a reset by cycle 11", SPINE, {"QUIET_CYCLES": 11},
+    spine_case("control-quiet", "quiet window of 14 cycles after reset", SPINE, {"QUIET_CYCLES": 14},
                expect="differ"),
     spine_case("control-first", "sequencer with orphans", SEQUENCER, {"ORPHANS": 1}, expect="differ"),
+    spine_case("control-orphan", "ingest writing orphans", ORPHAN, {}, expect="differ", file="rtl/kbr_ingest.sv",
+               changes=[("  assign write     = beat_valid_q & ~orphan;", "  assign write     = beat_valid_q;")]),
     path_case("control-drain", "flush taking partition 1's drain", DRAIN, expect="differ",
               file="rtl/kbr_broadcast.sv",
               changes=[("  assign dr_valid = dr_valid_row[0];", "  assign dr_valid = dr_valid_row[1];")]),

@@ -6,13 +6,12 @@
 // free, an operation that is not a first touch must follow an update at its
 // address since the last reset. The only rule on the inputs is that the
 // stream has no orphan: a splat that is not a header comes only while the
-// sequencer's tile is open (the ingest discards orphans, interface
-// specification, section Malformed streams; this link is argued from the
-// RTL and not checked here). The lemma lets the lane case of mutant 8 take a stale word
-// as read only while the first update since the reset at its address is on
-// its way to the write. The helper assertions state the tile-slot ring and
-// the first-touch bits, and k-induction proves all of them together. With
-// ORPHANS set, the rule is dropped, which serves as the control.
+// sequencer's tile is open, which orphan_check.sv proves on the spine. The
+// lemma lets the lane case of mutant 8 take a stale word as read only while
+// the first update since the reset at its address is on its way to the
+// write. The helper assertions state the tile-slot ring and the first-touch
+// bits, and k-induction proves all of them together. With ORPHANS set, the
+// rule is dropped, which serves as the control.
 
 module seq_check #(
   parameter bit ORPHANS = 1'b0
