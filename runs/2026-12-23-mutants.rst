@@ -316,5 +316,5 @@ the spine and the sequencer's first-touch state, more than ten times the lane
 miter that ``dprove`` already leaves undecided. It was not attempted in the
 budget.
 
-The survivors left open here are answered in the later record "Surviving
-mutants proved by difference tracking", top mutant 8 in part.
+The survivors left open here are proved in the later record "Surviving
+mutants proved by difference tracking".

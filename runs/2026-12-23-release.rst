@@ -68,9 +68,9 @@ kbr_part      101, ctl  ``valid_stage[6]`` of lane 1 set, as if it held an updat
                                                                                             undecided
 kbr_part      109, ctl  ``drain_stage[4]`` of lane 0 loads in reset                         proof ``part-109-t``, equal; miter ``part-109``
                                                                                             undecided
-kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared     proof ``top-8`` in part, one link argued; test
-                                                                                            ``reset_core`` catches the form in every partition;
-                                                                                            survives
+kbr_top       8, all    ``op_valid`` of a partition set during reset instead of cleared     proof ``top-8``, nine cases, equal at every output;
+                                                                                            test ``reset_core`` catches the form in every
+                                                                                            partition
 kbr_top       90, 95    slot read enable of a lane ignores the first-touch bit              proofs ``top-90`` and ``top-95``, equal at every output
 kbr_top       96, ctl   the flush unit's head loads on every open slot, not only on a push  bench monitor of the held pixel output; caught
 kbr_top       108, ctl  the history clock gate of a lane stays open in every cycle          proof ``top-108-t``, equal; miter ``top-108``

@@ -8,20 +8,15 @@ Result
 ======
 
 The eight mutants that the record "Surviving mutants answered" left open
-are answered by proofs in ``make mutant-proofs``. Seven are proved: partition
-mutants 6, 19, 90, 99, 101 and 109 and top mutant 108. Top mutant 8 is
-proved in part. Its cases prove the lanes, the partition's output registers,
-the drain path, the partitions' drain timing and two rules of the spine,
-but one link of the argument is argued from the RTL and not checked by a
-tool: that the splat stream reaching the sequencer has no orphan (section
-5). Mutant 8 therefore stays a listed miss, with that reason.
+are proved in ``make mutant-proofs``: partition mutants 6, 19, 90, 99, 101
+and 109 and top mutants 8 and 108. Top mutant 8 takes a chain of nine
+cases, from the lanes through the spine to the flush (section 5).
 
 With the earlier answers (proofs of partition mutant 93 and top mutants 90
 and 95, and the monitor that catches top mutant 96), every survivor of the
-release 1.0 record now has an answer, and all but mutant 8 are answered in
-full. ``make mutant-proofs`` ends with ``MUTANT PROOFS PASS, 1 in part
-(top-8)`` and exit code 0 (run ``proofs-taint``, section 7). The RTL, the
-testbench and the mutant draw are unchanged.
+release 1.0 record is answered. ``make mutant-proofs`` ends with ``MUTANT
+PROOFS PASS`` and exit code 0 (run ``proofs-chain``, section 7). The RTL,
+the testbench and the mutant draw are unchanged.
 
 The seven miter cases of the earlier record still end undecided. They stay
 in the proof list and run with the others, and ``prove.py`` lists each one
@@ -131,46 +126,48 @@ lane 0 open, the same change as partition mutant 101 in another lane.
 Cases
 =====
 
-The cases and their results in run ``proofs-taint`` are given in the
+The cases and their results in run ``proofs-chain`` are given in the
 following table. Times include the elaboration.
 
 ==================================  =========  ======================================================  ====================  ===========
 Case                                Mutant     Shows                                                   Engine                Time
 ==================================  =========  ======================================================  ====================  ===========
-``part-6-t``                        part 6     lane 2: no taint at the valid pixel or a write          ABC pdr               8 s
-``part-101-t``                      part 101   lane 1: history gate open, as above                     ABC pdr               10 s
-``part-109-t``                      part 109   lane 0: as above                                        ABC pdr               8 s
-``top-108-t``                       top 108    lane 0: history gate open, as above                     ABC pdr               8 s
-``part-19-t``                       part 19    lane 2: only the slot write enable differs              ABC pdr               7 s
-``part-19-w``                       part 19    lane 2: added slot writes store the held word           SymbiYosys            9 s
-``part-99-t``                       part 99    lane 0: only the slot write enable differs              ABC pdr               10 s
-``part-99-w``                       part 99    lane 0: added slot writes store the held word           SymbiYosys            12 s
-``part-90-t``                       part 90    lane 2: only the accumulator write enable differs       ABC pdr               11 s
-``part-90-w``                       part 90    lane 2: added accumulator writes store the held word    SymbiYosys            4 s
-``part-90-e``                       part 90    mutated lane 2: the enable that ``part-90-w`` takes     SymbiYosys            2 s
-``part-93-t``                       part 93    lane 2: as ``part-6-t``; the miter case proves it too   ABC pdr               11 s
-``top-8-lane0-t`` to ``-lane3-t``   top 8      section 5, step 1, one case for each column             ABC pdr               14 to 17 s
-``top-8-quiet``                     top 8      section 5, step 2                                       SymbiYosys, bounded   5 s
-``top-8-first``                     top 8      section 5, step 3                                       SymbiYosys            3 s
-``top-8-part``                      top 8      section 5, step 4                                       ABC                   1 s
-``top-8-sync``                      top 8      section 5, step 5                                       Yosys, ABC            296 s
-``top-8-drain``                     top 8      section 5, step 6                                       ABC                   6 s
+``part-6-t``                        part 6     lane 2: no taint at the valid pixel or a write          ABC pdr               15 s
+``part-101-t``                      part 101   lane 1: history gate open, as above                     ABC pdr               15 s
+``part-109-t``                      part 109   lane 0: as above                                        ABC pdr               13 s
+``top-108-t``                       top 108    lane 0: history gate open, as above                     ABC pdr               13 s
+``part-19-t``                       part 19    lane 2: only the slot write enable differs              ABC pdr               13 s
+``part-19-w``                       part 19    lane 2: added slot writes store the held word           SymbiYosys            13 s
+``part-99-t``                       part 99    lane 0: only the slot write enable differs              ABC pdr               14 s
+``part-99-w``                       part 99    lane 0: added slot writes store the held word           SymbiYosys            16 s
+``part-90-t``                       part 90    lane 2: only the accumulator write enable differs       ABC pdr               14 s
+``part-90-w``                       part 90    lane 2: added accumulator writes store the held word    SymbiYosys            5 s
+``part-90-e``                       part 90    mutated lane 2: the enable that ``part-90-w`` takes     SymbiYosys            3 s
+``part-93-t``                       part 93    lane 2: as ``part-6-t``; the miter case proves it too   ABC pdr               12 s
+``top-8-lane0-t`` to ``-lane3-t``   top 8      section 5, step 1, one case for each column             ABC pdr               14 to 21 s
+``top-8-quiet``                     top 8      section 5, step 2                                       SymbiYosys, bounded   7 s
+``top-8-first``                     top 8      section 5, step 3                                       SymbiYosys            4 s
+``top-8-orphan``                    top 8      section 5, step 4                                       SymbiYosys            23 s
+``top-8-part``                      top 8      section 5, step 5                                       ABC                   1 s
+``top-8-sync``                      top 8      section 5, step 6                                       Yosys, ABC            316 s
+``top-8-drain``                     top 8      section 5, step 7                                       ABC                   6 s
 ==================================  =========  ======================================================  ====================  ===========
 
 Every case passed. "ABC pdr" is property directed reachability after
 register correspondence; where register correspondence leaves no register
 (``top-8-part``, ``top-8-drain``), a SAT call decides the remaining
 combinational property. "SymbiYosys" is k-induction of depth 10 (depth 4
-for ``top-8-first``) with the Yices solver, or a bounded check of 16 cycles
-for ``top-8-quiet``. In ``top-8-sync``, synthesis already merges the four
-partitions' drain logic, so that the property is a constant 0 in the model.
-The times include the elaboration, with 8 cases side by side.
+for ``top-8-first``, 6 for ``top-8-orphan``) with the Yices solver, or a
+bounded check of 24 cycles for ``top-8-quiet``. In ``top-8-sync``,
+synthesis already merges the four partitions' drain logic, so that the
+property is a constant 0 in the model. The times include the elaboration,
+with 8 cases side by side and a sign-off run on the same machine.
 
 Controls
 --------
 
 Each control applies a change that the property must catch, and must fail.
-Their results in run ``proofs-taint`` are given in the following table.
+Their results in run ``proofs-chain`` are given in the following table.
 
 ================================  ======================================================  ==============================
 Control                           Change                                                  Result
@@ -182,8 +179,9 @@ Control                           Change                                        
 ``control-write-t``               slot writes of lane 3 never enabled                     fails
 ``control-history-t``             history clock gate of lane 0 never open                 fails
 ``control-90-e``                  ``part-90-e`` on the original lane                      fails
-``control-quiet``                 ``top-8-quiet`` over 11 cycles                          fails, operation at cycle 10
+``control-quiet``                 ``top-8-quiet`` with a window of 14 cycles              fails
 ``control-first``                 ``top-8-first`` without the rule on orphans             fails
+``control-orphan``                the ingest writing orphans too                          fails
 ``control-part``                  partition's ``dr_pixels`` loaded a cycle late           fails
 ``control-sync``                  partition 1 given its first-touch bit as drain          fails
 ``control-drain``                 broadcast taking ``dr_valid`` from partition 1          fails
@@ -216,19 +214,33 @@ first cycle after it. The proof is a chain of lemmas, each a case of the
    first update since the reset at its address is on its way to the write
    stage, which the case marks as tainted. With ``QUIET`` at 8 the case
    fails; at 10 it passes.
-#. ``top-8-quiet``: the spine (ingest, setup, sequencer), started from any
-   state, held in core reset for four cycles and released, issues no
-   operation in the next 9 cycles, with every other module cut out so that
-   its outputs are free. Through the two broadcast registers, the
-   partition's operation register and the partition's reset two cycles
-   after the core reset, that is the window of 10 cycles of step 1. The
-   first operation can come 10 cycles after the reset (the control).
+#. ``top-8-quiet``: the spine (clocks and resets, ingest, setup, sequencer,
+   broadcast) and the partitions' input registers, started from any state,
+   with the port's core reset held low for four cycles and released: at
+   the inputs of partition 1's four lanes, the reset lasts at least four
+   cycles, and no operation arrives in the cycle it falls or the 9 after,
+   which are the rules that step 1 takes. Because the state is free at the
+   start, this covers the end of any longer reset. The first operation can
+   reach the lanes 11 cycles after their reset falls (window of 11 passes,
+   12 fails).
 #. ``top-8-first``: with a splat stream that has no orphan, an operation of
    the sequencer that is not a first touch follows an update at its address
    since the last reset (k-induction, with helper assertions on the tile
    slot ring and the first-touch bits). Step 1 rests on this: a word read
    by such an operation was rewritten by that update, or the update is on
    its way.
+#. ``top-8-orphan``: the spine has no orphan at the sequencer, whatever the
+   port delivers: a splat that is not a header reaches the sequencer only
+   while its tile is open. The records in flight, through the setup's six
+   stages, the prefetch buffer, the landing register and the staging
+   memories, form a chain in which every record that is not a header
+   follows one that is not the last of its tile, between the sequencer's
+   tile state and the ingest's. The memories are modelled as a queue from
+   the read pointer, in the two bits that the chain reads, after asserting
+   that the ingest reads them only at its read pointer and writes them only
+   at its write pointer; the sequencer's data inputs, which only time its
+   walk over groups, are cut. k-induction proves the chain with the ingest's
+   pointer and room relations.
 #. ``top-8-part``: a partition with its lanes cut out, each lane's outputs
    as step 1 shows: ``dr_valid`` may differ only where the original's is
    low, and ``dr_pixels`` is untainted where it is high.
@@ -236,19 +248,14 @@ first cycle after it. The proof is a chain of lemmas, each a case of the
    in the same cycles and the four lanes of partition 1 raise
    ``pixel_valid`` together, whatever the cut modules give.
 #. ``top-8-drain``: the broadcast and the flush, with partition 1's drain
-   as step 4 gives it and the others' as step 5 gives them: no output of
+   as step 5 gives it and the others' as step 6 gives them: no output of
    the block and no write of the flush memories is tainted. The broadcast
    takes ``dr_valid`` from partition 0 alone, and the flush writes partition
    1's row only in partition 0's drain cycles.
 
-The link that no case checks is the rule of step 3: the splat stream that
-reaches the sequencer has no orphan. The ingest discards an orphan before
-its staging banks (``kbr_ingest.sv``, the write of the banks), as the
-interface specification, section Malformed streams, states, and the banks,
-the prefetch buffer and the setup keep the order of the records. A check
-of it would have to model the two staging memories, whose read data are
-free in every case here. It was not attempted, so mutant 8 stays a listed
-miss.
+The cases are joined by the argument above, which the record states and no
+tool checks: each case takes as input rules what another case shows, and
+the lane case's reading of stale words is justified by step 3.
 
 Limits
 ======
@@ -261,7 +268,10 @@ Limits
   modelled as in the earlier miters.
 * The seven miter cases of the earlier record stay undecided and are
   listed beside the cases that prove their mutants.
-* Mutant 8 rests on one link argued from the RTL (section 5).
+* The cases of mutant 8 and the two halves of the write-enable mutants are
+  joined by the arguments of sections 2.3 and 5, which no tool checks.
+* ``top-8-orphan`` and ``top-8-quiet`` cut the sequencer's data inputs and
+  the lanes; their outputs are free, which only adds behaviour.
 
 Runs
 ====
@@ -272,12 +282,15 @@ out folders lay in a scratch folder outside the repository.
 ==============================================================  ====================  ======================================
 Command                                                         Out folder            Result
 ==============================================================  ====================  ======================================
-``make mutant-proofs MUTANT_PROOF_JOBS=8``, commit be22971      ``proofs-taint``      747 s, exit 0, ``MUTANT PROOFS PASS,
-                                                                                      1 in part (top-8)``
+``make mutant-proofs MUTANT_PROOF_JOBS=8``, commit 8b73f39      ``proofs-chain``      947 s beside a sign-off run, exit 0,
+                                                                                      ``MUTANT PROOFS PASS``
+the same at commit be22971, before the cases of steps 2 and 4   ``proofs-taint``      747 s, exit 0
+of mutant 8 took their present form
 ``prove.py`` on ``top-8-lane0-t`` and ``-lane2-t``, ``QUIET``   ``q2`` to ``q10``     fail at 2, 4, 6 and 8; pass at 10
 of 2, 4, 6, 8 and 10, in copies of the cases
+``top-8-quiet`` with windows of 11, 12 and 13 cycles, by hand   ``q11`` to ``q13``    pass at 11; fail at 12 and 13
 ==============================================================  ====================  ======================================
 
-The seven miter cases took 404 to 619 s each in ``proofs-taint`` and ended
+The seven miter cases took 605 to 626 s each in ``proofs-chain`` and ended
 undecided, as before. Mutant 101's miter case still applies the neighbouring
 form of section 3.

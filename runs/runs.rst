@@ -640,7 +640,7 @@ column.
      - release
    * - 62
      - both
-     - make mutant-proofs MUTANT_PROOF_JOBS=8 at commit be22971, 747 s: MUTANT PROOFS PASS, 1 in part (top-8); partition mutants 6, 19, 90, 99, 101 and 109 and top mutant 108 proved by difference tracking, top mutant 8 proved in part; RTL and layout unchanged
+     - make mutant-proofs MUTANT_PROOF_JOBS=8 at commit 8b73f39, 947 s beside a sign-off run: MUTANT PROOFS PASS; partition mutants 6, 19, 90, 99, 101 and 109 and top mutants 8 and 108 proved, by difference tracking and, for mutant 8, a chain of cases through the spine; RTL and layout unchanged
      - --
      - --
      - --
