@@ -272,6 +272,9 @@ Limits
   joined by the arguments of sections 2.3 and 5, which no tool checks.
 * ``top-8-orphan`` and ``top-8-quiet`` cut the sequencer's data inputs and
   the lanes; their outputs are free, which only adds behaviour.
+* The lane cases of mutant 8 also keep operations out of the first 10
+  cycles from the start, before any reset, where the two versions do not
+  differ.
 
 Runs
 ====
