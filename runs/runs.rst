@@ -648,3 +648,13 @@ column.
      - --
      - --
      - mutant-proofs
+   * - 63
+     - both
+     - make release JOBS=8 in the clean clone brought to commit 8b73f39, 8,651 s, beside the proof run for its first 20 minutes: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31; mutants 28 of 30 and 15 of 20 (partition), 29 of 30 and 17 of 20 (top); release 1.1
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - --
+     - release-1-1
