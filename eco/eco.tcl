@@ -34,7 +34,7 @@ set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master]} {
+    if {[string match FILLER* $master] || [string match spare_g* [$inst getName]]} {
         continue
     }
     incr counted

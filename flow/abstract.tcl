@@ -7,7 +7,10 @@
 set timing_corners [list $::env(LAYOUT_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/10_finish.odb
+# The top's placement and routing read views of the routed partition from
+# before its spare cells, and everything after them the final views.
+set view_db [expr {[info exists ::env(LAYOUT_VIEW_DB)] ? $::env(LAYOUT_VIEW_DB) : "10_finish.odb"}]
+read_db $out_dir/$view_db
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

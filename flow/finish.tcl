@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 
-read_db $out_dir/9_detail_route.odb
+read_db $out_dir/9_spares.odb
 
 # ------------------------------------------------------------------------------
 # Setup repair
@@ -20,9 +20,10 @@ set ::clock_tree_built 1
 read_constraints
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
+# Spare cells are not design cells, so the SLVT share leaves them out.
 set counted 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match spare_g* [$inst getName]]} {
         incr counted
     }
 }

@@ -18,8 +18,14 @@ LAYOUT_BLOCK_LIB    := build/kbr_part/layout/kbr_part.lib
 LAYOUT_BLOCK_LIB_FF := build/kbr_part/layout/kbr_part.ff.lib
 LAYOUT_BLOCK_LIB_TT := build/kbr_part/layout/kbr_part.tt.lib
 LAYOUT_COMMON       := flow/setup.tcl flow/asap7.cfg.tcl
+
+# The spare cells' tie nets move the partition's views in their last digits
+# only, so the top is placed and routed against views of the partition as
+# routed before its spares, and it keeps its own layout when they change.
+LAYOUT_ROUTE_LIB    := build/kbr_part/layout/kbr_part.route.lib
+LAYOUT_ROUTE_LIB_FF := build/kbr_part/layout/kbr_part.route.ff.lib
 LAYOUT_BLOCKS_kbr_part :=
-LAYOUT_BLOCKS_kbr_top  := $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB)
+LAYOUT_BLOCKS_kbr_top  := $(LAYOUT_BLOCK_LEF) $(LAYOUT_ROUTE_LIB)
 
 .PHONY: layout layout-images layout-check layout-test FORCE
 FORCE:
@@ -42,7 +48,9 @@ build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).inputs
 	@echo "layout $(1): $(3)"
 	@LAYOUT_LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout LAYOUT_THREADS=$(or $(LAYOUT_THREADS_$(2)),$(LAYOUT_THREADS)) \
 	 LAYOUT_NETLIST=$(LAYOUT_NETLIST_$(1)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
-	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) LAYOUT_BLOCK_LIB=$(LAYOUT_BLOCK_LIB) LAYOUT_BLOCK_LIB_FF=$(LAYOUT_BLOCK_LIB_FF) \
+	 LAYOUT_BLOCK_LEF=$(LAYOUT_BLOCK_LEF) \
+	 LAYOUT_BLOCK_LIB=$(if $(filter 10_finish,$(2)),$(LAYOUT_BLOCK_LIB),$(LAYOUT_ROUTE_LIB)) \
+	 LAYOUT_BLOCK_LIB_FF=$(if $(filter 10_finish,$(2)),$(LAYOUT_BLOCK_LIB_FF),$(LAYOUT_ROUTE_LIB_FF)) \
 	 /usr/bin/time -f "$(2) %e s %M kB" -a -o build/$(1)/layout/stage_times.log \
 	 $$(PNR) -exit flow/$(3) > build/$(1)/layout/$(2).log 2>&1 \
 	 || { tail -n 20 build/$(1)/layout/$(2).log; exit 1; }
@@ -68,15 +76,18 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # Clock tree to final views of the partition
 # ------------------------------------------------------------------------------
 
-# Detailed routing runs alone and may take twice the threads.
+# Detailed routing runs alone and may take twice the threads, as does the
+# routing of the spare groups' tie nets.
 LAYOUT_THREADS_9_detail_route ?= 8
+LAYOUT_THREADS_9_spares       ?= 8
 
 PART_LAYOUT := build/kbr_part/layout
 
 $(eval $(call layout_stage,kbr_part,7_cts,cts.tcl,$(PART_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_part)))
 $(eval $(call layout_stage,kbr_part,8_global_route,global_route.tcl,$(PART_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_part)))
 $(eval $(call layout_stage,kbr_part,9_detail_route,detail_route.tcl,$(PART_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_part)))
-$(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_part) flow/vt_swap.tcl))
+$(eval $(call layout_stage,kbr_part,9_spares,spares.tcl,$(PART_LAYOUT)/9_detail_route.odb flow/kbr_part.spares.tcl))
+$(eval $(call layout_stage,kbr_part,10_finish,finish.tcl,$(PART_LAYOUT)/9_spares.odb $(LAYOUT_SDC_kbr_part) flow/vt_swap.tcl))
 
 $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v: $(PART_LAYOUT)/10_finish.odb ;
 $(PART_LAYOUT)/cts.rpt: $(PART_LAYOUT)/7_cts.odb ;
@@ -107,12 +118,14 @@ abstract-kbr_part: $(LAYOUT_BLOCK_LEF) $(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF
 # The top's tree is balanced to the partition's own insertion, read from the
 # partition's clock tree report, and repaired on both corners' views.
 TOP_LAYOUT := build/kbr_top/layout
-TOP_BLOCK_VIEWS := $(LAYOUT_BLOCK_LIB_FF) build/kbr_part/layout/cts.rpt
+TOP_BLOCK_VIEWS := $(LAYOUT_ROUTE_LIB_FF) build/kbr_part/layout/cts.rpt
 
 $(eval $(call layout_stage,kbr_top,7_cts,cts.tcl,$(TOP_LAYOUT)/6_detail_place.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,kbr_top,8_global_route,global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,kbr_top,9_detail_route,detail_route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS)))
-$(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_detail_route.odb $(LAYOUT_SDC_kbr_top) $(TOP_BLOCK_VIEWS) flow/vt_swap.tcl))
+$(eval $(call layout_stage,kbr_top,9_spares,spares.tcl,$(TOP_LAYOUT)/9_detail_route.odb flow/kbr_top.spares.tcl))
+$(eval $(call layout_stage,kbr_top,10_finish,finish.tcl,$(TOP_LAYOUT)/9_spares.odb $(LAYOUT_SDC_kbr_top) \
+	$(LAYOUT_BLOCK_LIB) $(LAYOUT_BLOCK_LIB_FF) build/kbr_part/layout/cts.rpt flow/vt_swap.tcl))
 
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/bundles.rpt: $(TOP_LAYOUT)/10_finish.odb ;
 
@@ -169,6 +182,28 @@ $(LAYOUT_BLOCK_LIB_FF): build/kbr_part/layout/abstract.inputs
 	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=FF LAYOUT_VIEW_LIB=$@ \
 	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/abstract_FF.log 2>&1 \
 	 || { tail -n 20 build/kbr_part/layout/abstract_FF.log; exit 1; }
+
+# Views of the routed partition before its spare cells, for the top's layout
+build/kbr_part/layout/route_abstract.inputs: $(LAYOUT_COMMON) flow/kbr_part.cfg.tcl flow/abstract.tcl \
+		build/kbr_part/layout/9_detail_route.odb $(LAYOUT_VIEW_SDC_kbr_part) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_ROUTE_LIB): build/kbr_part/layout/route_abstract.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "layout kbr_part: abstract.tcl, SS, before spares"
+	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=SS LAYOUT_VIEW_DB=9_detail_route.odb LAYOUT_VIEW_LIB=$@ \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/route_abstract_SS.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/route_abstract_SS.log; exit 1; }
+
+$(LAYOUT_ROUTE_LIB_FF): build/kbr_part/layout/route_abstract.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "layout kbr_part: abstract.tcl, FF, before spares"
+	@LAYOUT_LEVEL=kbr_part LAYOUT_DIR=build/kbr_part/layout LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_SDC=$(LAYOUT_VIEW_SDC_kbr_part) LAYOUT_CORNER=FF LAYOUT_VIEW_DB=9_detail_route.odb LAYOUT_VIEW_LIB=$@ \
+	 $(PNR) -exit flow/abstract.tcl > build/kbr_part/layout/route_abstract_FF.log 2>&1 \
+	 || { tail -n 20 build/kbr_part/layout/route_abstract_FF.log; exit 1; }
 
 $(LAYOUT_BLOCK_LIB_TT): build/kbr_part/layout/abstract.inputs
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))

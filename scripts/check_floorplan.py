@@ -33,7 +33,8 @@ def read_settings(level):
         set ::env(LAYOUT_BLOCK_LIB) {}
         source ROOT/flow/asap7.cfg.tcl
         source ROOT/flow/LEVEL.cfg.tcl
-        foreach array {kit level_cfg floorplan pins pdn scan place checks finish} {
+        source ROOT/flow/LEVEL.spares.tcl
+        foreach array {kit level_cfg floorplan pins pdn scan place checks finish spares} {
             if {![array exists $array]} continue
             foreach key [lsort [array names $array]] {
                 puts "$array\t$key\t[string map {"\\n" " "} [set ${array}($key)]]"
@@ -138,12 +139,25 @@ def check_utilization(design, sizes, settings, failures, figures):
     partition = settings["floorplan"].get("partition")
     fillers = settings["finish"].get("fillers", "").split()
     used = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    logic = 0
+    spares = 0
+    for name, component in design["components"].items():
         master = component["master"]
-        if master != partition and not any(fnmatch.fnmatchcase(master, f) for f in fillers):
-            width, height = sizes[master]
-            used += width * height
+        if master == partition or any(fnmatch.fnmatchcase(master, f) for f in fillers):
+            continue
+        width, height = sizes[master]
+        if name.startswith("spare_g"):
+            spare_area += width * height
+            spares += 1
+            continue
+        used += width * height
+        if master not in settings["macro_masters"] and not master.startswith("TAPCELL"):
+            logic += 1
     utilization = used / (core_area - excluded)
+    figures["spare_utilization_pct"] = 100 * spare_area / (core_area - excluded)
+    figures["spares"] = spares
+    figures["spare_share_pct"] = 100.0 * spares / max(logic, 1)
     target = float(settings["floorplan"]["utilization"])
     growth = float(settings["checks"]["utilization_growth"])
     figures["utilization_pct"] = 100 * utilization
@@ -357,7 +371,17 @@ def main():
     check_utilization(design, sizes, settings, failures, figures)
     if args.utilization_only:
         low, high = figures["utilization_window"]
-        print(f"{args.level}: utilization {figures['utilization_pct']:.1f}% (window {low:.0f}% to {high:.0f}%)")
+        print(f"{args.level}: utilization {figures['utilization_pct']:.1f}% (window {low:.0f}% to {high:.0f}%), "
+              f"spares apart")
+
+        # Spare cells are inserted after routing and counted apart.
+        share_low, share_high = (float(v) for v in settings["spares"]["share"].split())
+        print(f"{args.level}: {figures['spares']} spare cells, {figures['spare_share_pct']:.2f}% of the design's "
+              f"logic cells (window {share_low:g}% to {share_high:g}%), "
+              f"{figures['spare_utilization_pct']:.2f}% of the core")
+        if not share_low <= figures["spare_share_pct"] <= share_high:
+            failures.append(f"spare cells {figures['spare_share_pct']:.2f}% of logic cells, outside "
+                            f"{share_low:g}% to {share_high:g}%")
         for failure in failures:
             print(f"FAIL: {failure}")
         print("FAIL" if failures else "PASS")

@@ -12,13 +12,16 @@ from pathlib import Path
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
 DECLARATIONS = ("module", "input", "output", "inout", "wire", "assign", "supply0", "supply1")
+SPARE = re.compile(r"spare_g\d+_")
 FLAVOUR_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
 def count_masters(path):
-    """Counts the instances of each master in a flat structural netlist."""
+    """Counts the instances of each master in a flat structural netlist,
+    design cells and spare cells apart."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     masters = Counter()
+    spares = Counter()
     modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
@@ -34,10 +37,13 @@ def count_masters(path):
         match = INSTANCE.match(statement)
         if not match:
             raise ValueError(f"{path}: cannot read the statement '{statement[:80]}'")
-        masters[match.group(1)] += 1
+        if SPARE.match(match.group(2).lstrip("\\")):
+            spares[match.group(1)] += 1
+        else:
+            masters[match.group(1)] += 1
     if modules != 1:
         raise ValueError(f"{path}: {modules} modules, expected one flat module")
-    return masters
+    return masters, spares
 
 
 def main():
@@ -47,8 +53,8 @@ def main():
     parser.add_argument("--report", help="file for the figures")
     args = parser.parse_args()
 
-    lines = [f"{'level':<10} {'cells':>8} {'LVT':>8} {'RVT':>8} {'SLVT':>8} {'SLVT share':>11} {'limit':>7}  "
-             f"{'other instances'}"]
+    lines = [f"{'level':<10} {'cells':>8} {'LVT':>8} {'RVT':>8} {'SLVT':>8} {'SLVT share':>11} {'limit':>7} "
+             f"{'spares':>7}  {'other instances'}"]
     failures = []
     for entry in args.netlists:
         level, _, path = entry.partition("=")
@@ -56,7 +62,7 @@ def main():
             failures.append(f"{level}: no netlist at {path or '(none given)'}")
             continue
         try:
-            masters = count_masters(path)
+            masters, spares = count_masters(path)
         except (OSError, ValueError) as error:
             failures.append(str(error))
             continue
@@ -76,7 +82,7 @@ def main():
         share = 100.0 * flavours["SL"] / cells
         other_text = ", ".join(f"{count} {master}" for master, count in sorted(others.items()))
         lines.append(f"{level:<10} {cells:>8} {flavours['L']:>8} {flavours['R']:>8} {flavours['SL']:>8} "
-                     f"{share:>10.1f}% {args.limit:>6.1f}%  {other_text}")
+                     f"{share:>10.1f}% {args.limit:>6.1f}% {sum(spares.values()):>7}  {other_text}")
         if share > args.limit:
             failures.append(f"{level}: SLVT share {share:.1f}% over {args.limit:.1f}%")
 

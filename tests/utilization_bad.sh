@@ -26,3 +26,18 @@ if ! grep -q "^FAIL: utilization .* outside 54% to 54%" $work/no_growth.log; the
 fi
 grep "^FAIL" $work/no_growth.log
 echo "PASS: the tightened window was caught"
+
+# A level without its spare cells falls outside the spare share.
+bare=$work/no_spares.def
+awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} !(inside && / spare_g[0-9]+_/)' $routed > $bare
+if python3 scripts/check_floorplan.py --utilization-only kbr_part $bare > $work/no_spares.log 2>&1; then
+    echo "FAIL: the utilization check passed a level without spare cells"
+    exit 1
+fi
+if ! grep -q "^FAIL: spare cells 0.00% of logic cells, outside 1% to 2%" $work/no_spares.log; then
+    echo "FAIL: the utilization check failed for another reason"
+    cat $work/no_spares.log
+    exit 1
+fi
+grep "^FAIL" $work/no_spares.log
+echo "PASS: the level without spares was caught"

@@ -40,3 +40,29 @@ if ! grep -q "cannot read the statement" $work/unreadable.log; then
 fi
 grep "^FAIL" $work/unreadable.log
 echo "PASS: the unreadable netlist was caught"
+
+# Spare cells are counted apart: a limit between the design's own SLVT share
+# and the share that the RVT spares would dilute it to must fail.
+limit=$(python3 - $netlist <<'PYTHON'
+import sys
+sys.path.insert(0, "scripts")
+from vt_check import count_masters
+masters, spares = count_masters(sys.argv[1])
+slvt = sum(n for m, n in masters.items() if m.endswith("_SL"))
+cells = sum(n for m, n in masters.items() if m.endswith(("_L", "_R", "_SL")))
+if not spares:
+    sys.exit("no spare cells in the netlist")
+print(f"{100.0 * (slvt / cells + slvt / (cells + sum(spares.values()))) / 2:.3f}")
+PYTHON
+)
+if python3 scripts/vt_check.py --limit $limit kbr_part=$netlist > $work/spares_diluted.log 2>&1; then
+    echo "FAIL: the Vt check counted the spare cells into the share"
+    exit 1
+fi
+if ! grep -q "^FAIL: kbr_part: SLVT share .* over" $work/spares_diluted.log; then
+    echo "FAIL: the Vt check failed for another reason"
+    cat $work/spares_diluted.log
+    exit 1
+fi
+grep "^FAIL" $work/spares_diluted.log
+echo "PASS: a limit of $limit% was caught with the spares apart"

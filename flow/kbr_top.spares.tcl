@@ -1,0 +1,18 @@
+# ==============================================================================
+# kbr_top.spares.tcl: spare cell groups of the top
+# ==============================================================================
+
+# The spine's groups are sized for a small control fix, such as a change to
+# one read-data multiplexer, at the same grid as the partition's.
+set spares(group) {
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+    XOR2x1_ASAP7_75t_R  XNOR2x1_ASAP7_75t_R
+    BUFx2_ASAP7_75t_R
+}
+set spares(tie)     TIELOx1_ASAP7_75t_R
+set spares(pitch)   {19.0 16.5}
+set spares(search)  5.0
+set spares(reach)   11.0
+# Share of the design's logic cells, in percent, that the checks hold spares to
+set spares(share)   {1.0 2.0}
