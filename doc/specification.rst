@@ -791,18 +791,21 @@ delays count from the mean clock arrival at the registers.
 Size and Vt mix
 ===============
 
-At most 35% of the cells of each level may be SLVT, and LVT is free. The base
-revision aims at about 25% SLVT. The ECO may touch at most 3% of each level's
-instances, so even if all touched instances became SLVT the share would stay
-near 28%. The sizes that the Vt and ECO figures rest on are given in the
-following table.
+At most 35% of the cells of each level may be SLVT, and LVT is free. The plan
+let the base revision go up to about 25% SLVT. It closed with 10.5% in the
+partition and 6.3% at the top (``make hier-checks`` on the release 1.1
+layout). The ECO may touch at most 3% of each level's instances, so even if
+all touched instances became SLVT the share would stay under 14%. The sizes
+that the Vt and ECO figures rest on are given in the following table. Each
+figure counts standard-cell instances without macros, fillers and spare
+cells.
 
 =======================================  ===========  ===========  ===========
 Quantity                                 Partition    Top          Block
 =======================================  ===========  ===========  ===========
 Standard cells, first plan (estimate)    27,000       17,000       125,000
-Standard cells after synthesis           38,491       22,707       176,671
-Standard cells placed and routed         47,406
+Standard cells after synthesis           38,491       23,810       177,774
+Standard cells placed and routed         47,357       33,195       222,623
 Planned size of the sign-off limits      54,000       34,000
 SRAMs                                    20           4            84
 ECO changes at 3% of the routed cells    1,422
@@ -813,10 +816,13 @@ cycle and the one-cycle 4x4 footprint need them. The partition came out 43%
 above the first plan after synthesis, mostly in the drain blends, the
 bypass registers of the two loops and the per-lane clock gating, and the
 planned size was corrected rather than the lanes reduced. The synthesis
-figures are from ``make synth`` at the commit that added the 40 ps synthesis
-margin, and the routed figure is from the whole sign-off run of the
-partition on the same RTL (``placed_cells``). The top's cells are the
-spine's own, without the partitions.
+figures are the sign-off command's ``synth_cells`` on the frozen RTL, which
+count every cell of the synthesized netlist, buffers included, and equal the
+totals of ``make synth``'s ``cells_by_vt.rpt``. The routed figures are its
+``placed_cells`` of release 1.1, which add the clock tree, repair buffers and
+tie cells but leave out taps and fillers. The top's cells are the spine's
+own, without the partitions, and the block's are four partitions and the
+top. The spare cells of section 12 come on top of all of these.
 
 ECO revision
 ============
@@ -862,6 +868,167 @@ added, removed or resized against the base layout. Because placement is
 frozen, no cell may move at all, which is stricter than the 5 um allowed.
 ``make eco-checks`` counts the touched instances and the moves against the
 base layout, the Vt mix, and flat timing of the revision.
+
+Spare cells
+===========
+
+Both levels carry spare cells for a later metal-only change. They are placed
+into free sites of the routed level (stage ``9_spares``, ``flow/spares.tcl``),
+after detailed routing and before the final swaps to SLVT and the fill, so
+that no design cell moves for them. The stage stops if a design cell has
+moved or changed. Spare flip-flops are left out, because a tied-off flop
+that is dont_touch stops the clock tree builder and a used one adds a clock
+sink that the frozen tree cannot take. Spares take no part in the function,
+the scan chains or the clock tree.
+
+Groups
+------
+
+A group holds combinational cells only, in RVT, and one tie cell. Every
+input of the group is tied to the group's ``TIELOx1_ASAP7_75t_R`` through
+one net (``spare_gNNN_low``), every output is left open, and every cell is
+dont_touch and locked in place. The cells of group ``NNN`` are named
+``spare_gNNN_1`` and up, and its tie cell ``spare_gNNN_tie``. The group mix
+is derived from the change that the next stepping is known to need, the
+alpha clamp of section 13, and from a small control fix of one read-data
+multiplexer. The clamp ``sat = &a[7:1]``, ``a[1] = a[1] & ~sat``,
+``a[0] = a[0] | sat`` maps onto two-input cells and inverters as five NAND2,
+three NOR2 and three inverters a lane (nine cells where AOI21 and OAI21 take
+the last stage), so a lane draws on two or three neighbouring groups. The
+groups of each level are given in the following table.
+
+==========================  =========  =========
+Cell                        Partition  Top
+==========================  =========  =========
+``NAND2x1_ASAP7_75t_R``     2          1
+``NOR2x1_ASAP7_75t_R``      2          1
+``INVx1_ASAP7_75t_R``       1          1
+``AOI21x1_ASAP7_75t_R``     1          1
+``OAI21x1_ASAP7_75t_R``     1          1
+``XOR2x1_ASAP7_75t_R``      1          1
+``XNOR2x1_ASAP7_75t_R``     1          1
+``BUFx2_ASAP7_75t_R``       1          1
+``TIELOx1_ASAP7_75t_R``     1          1
+Cells a group               11         9
+==========================  =========  =========
+
+Grid
+----
+
+The standard-cell area is the core outside the macros and their halos and
+outside the placement blockages: the partition core outside the register-file
+columns, and the spine at the top. Groups stand on a staggered grid of
+19.0 um by 16.5 um, in which every other row is shifted by half the pitch.
+A grid point on a macro or its halo moves to the nearest point of the
+standard-cell area within half a pitch, or is dropped. The strips between
+the partition's file columns are 7 um to 9 um wide, so a grid point often
+misses them, and a group is then added at the farthest point of the area
+until every point lies within 11 um of a grid point. Each cell goes to the
+nearest free site run of its width, searched within 5 um and then 10 um. The
+tie nets are routed by the incremental global and detailed router.
+
+The spares' tie nets change the partition's timing views only in their last
+digits, but any change to those views would lay the top out again from its
+floorplan. The top is therefore placed and routed against views written
+from the partition as routed before its spares, and only its final stage,
+its sign-off and the 1,100 MHz round read the final views. Both levels then
+keep every design cell of release 1.1 in place.
+
+The plan asks for about 1% to 2% of each level's logic cells and a group
+within about 10 um of every point. The figures of the layout are given in
+the following table, from ``spares.rpt`` of the base layout at the commit
+that added the stage.
+
+=====================================  ===========  ===========
+Quantity                               Partition    Top
+=====================================  ===========  ===========
+Groups                                 81           69
+Spare cells, tie cells included        891          621
+Design logic cells, taps apart         47,357       33,195
+Spares over design logic cells         1.88%        1.87%
+Standard-cell area                     13,474 um2   11,615 um2
+Farthest point of the area to a group  11.6 um      11.6 um
+Design cells moved                     0            0
+=====================================  ===========  ===========
+
+Every size, utilization and Vt figure of this document and of the project's
+checks counts the design's cells alone, and the spares apart. The
+utilization check holds the spares to 1% to 2% of the design's logic cells.
+
+Metal-only revision
+===================
+
+The third revision changes function on the 1,100 MHz revision's routed
+database, and only its metal and via masks may change. It limits every
+pixel's alpha to 253, and its ID register reads ``0x4B425202``; the
+interface specification gives both. The RTL, model, testbench and case
+changes are patches in ``eco/metal/`` that make applies to copies under
+``build/metal/src``, so the base and 1,100 MHz revisions still build from
+the frozen RTL and the unchanged testbench. The changes and the logic they
+take are given in the following table.
+
+==========  ==============================================  ==========================
+Level       Change                                          Registers at the cone
+==========  ==============================================  ==========================
+partition   alpha limited to 253, between the alpha shift   ``alpha_4[1]``,
+            and the stage-4 operand register, in every      ``alpha_4[0]`` of each
+            lane; ``insert_4`` is unchanged, because a      lane
+            limited alpha is never 0
+top         ID register reads ``0x4B425202``                ``u_csr/read_data_q[1]``,
+                                                            ``u_csr/read_data_q[0]``
+==========  ==============================================  ==========================
+
+The clamp stays ahead of ``alpha_4``, so the limited value reaches both the
+insertion network's incoming entry and the eviction blend. A clamp at a
+blend input would miss a splat that leaves from slots 1 to 3 through the
+drain blends.
+
+Round
+-----
+
+The round is a script on the 1,100 MHz revision's routed database
+(``make metal``). Its steps are these.
+
+1. The patched RTL is synthesized with the base's script and constraints.
+   This netlist is the reference of the revision's equivalence check.
+2. The cones at the D pins of the named registers are compared between the
+   routed netlist and the resynthesized one. A changed cone is cut where it
+   meets nets of the routed netlist, and the logic between the cut and the
+   D pins is the patch.
+3. The patch is mapped onto the spare masters alone, and each of its cells
+   takes the nearest free spare of its master. Spares leave their group's
+   tie net, and the D pins move to the patch outputs. The old drivers stay
+   in place.
+4. The changed nets are routed in a session of their own, in which every
+   other net is held as special wiring, because the router otherwise rips up
+   neighbouring nets and clock wires whatever their status. Their wires are
+   spliced into the revision's DEF. An antenna violation is repaired by a
+   layer change, since no diode can be added.
+5. No cell is added, removed, moved or resized, and the fill stays. The
+   partition's change is made once in its master and so applies to all four
+   instances.
+
+Sign-off
+--------
+
+``signoff/kbr_part.metal.toml`` (``kbr_part_metal``) and
+``signoff/kbr_top.metal.toml`` (``kbr_top_metal``) include the same limits
+as the other revisions and the 909 ps period goal of the 1,100 MHz
+revision. Their frozen tables keep the base layers (every cell in its
+place, fill included), the ports, pins, pin order, outline and clock tree
+against the 1,100 MHz revision's final layout. Equivalence is judged
+against the resynthesized patched RTL, and the testbench runs on the
+patched RTL. The project's own checks of the revision are flat timing in
+both modes, the clock tree and the register-file clock offset, the scan
+shift, the four-state simulation, and the count of spares used and nets
+rerouted against the 1,100 MHz layout.
+
+The alpha path has room for the clamp and its wires. In the 1,100 MHz
+revision of release 1.1, the setup slack at the D pins of ``alpha_4`` at
+909 ps and SS is 216 ps to 523 ps in the flow's routed timing. The register-file
+clock offset has about 3 ps left at SS and 4 ps at FF, so the round must
+leave the clock wires as they are. The top's change lies on a control-clock
+path at 550 MHz.
 
 RTL freeze
 ==========
