@@ -884,33 +884,44 @@ the scan chains or the clock tree.
 Groups
 ------
 
-A group holds combinational cells only, in RVT, and one tie cell. Every
-input of the group is tied to the group's ``TIELOx1_ASAP7_75t_R`` through
-one net (``spare_gNNN_low``), every output is left open, and every cell is
+A group holds combinational cells only and one tie cell. Every input of the
+group is tied to the group's ``TIELOx1_ASAP7_75t_R`` through one net
+(``spare_gNNN_low``), every output is left open, and every cell is
 dont_touch and locked in place. The cells of group ``NNN`` are named
 ``spare_gNNN_1`` and up, and its tie cell ``spare_gNNN_tie``. The group mix
 is derived from the change that the next stepping is known to need, the
 alpha clamp of section 13, and from a small control fix of one read-data
 multiplexer. The clamp ``sat = &a[7:1]``, ``a[1] = a[1] & ~sat``,
-``a[0] = a[0] | sat`` maps onto two-input cells and inverters as five NAND2,
-three NOR2 and three inverters a lane (nine cells where AOI21 and OAI21 take
-the last stage), so a lane draws on two or three neighbouring groups. The
-groups of each level are given in the following table.
+``a[0] = a[0] | sat`` maps onto two-input cells and inverters as nine to
+eleven cells a lane.
 
-==========================  =========  =========
-Cell                        Partition  Top
-==========================  =========  =========
-``NAND2x1_ASAP7_75t_R``     2          1
-``NOR2x1_ASAP7_75t_R``      2          1
-``INVx1_ASAP7_75t_R``       1          1
-``AOI21x1_ASAP7_75t_R``     1          1
-``OAI21x1_ASAP7_75t_R``     1          1
-``XOR2x1_ASAP7_75t_R``      1          1
-``XNOR2x1_ASAP7_75t_R``     1          1
-``BUFx2_ASAP7_75t_R``       1          1
-``TIELOx1_ASAP7_75t_R``     1          1
-Cells a group               11         9
-==========================  =========  =========
+In the alpha path the late bit is ``a[1]``, and the path has about 200 ps
+left at 909 ps. Through RVT grid groups 10 um to 25 um away, a clamp mapped
+for area passes ``a[1]`` through four cells and misses 909 ps by 42 ps in
+a routed trial (finding S2-1 of the design review). The clamp is therefore
+written with ``t = ~&a[7:2]`` so that ``a[1]`` passes two cells, as
+``a[1] = INV(NAND2(a[1], t))`` and ``a[0] = OAI21(~a[1], t, ~a[0])``, and
+the partition has anchored groups of LVT cells beside the two ``alpha_4``
+registers of every lane that the clamp changes, found by name, for these
+last stages. The early part, ``t`` from ``a[7:2]``, can come from grid
+groups. The groups of each level are given in the following table.
+
+==========================  ==========  ===================  ===================  =====
+Cell                        Partition   Partition, beside    Partition, beside    Top
+                            grid        ``alpha_4[1]``       ``alpha_4[0]``       grid
+==========================  ==========  ===================  ===================  =====
+``NAND2x1``                 2           2                    2                    1
+``NOR2x1``                  2           1                                         1
+``INVx1``                   1           2                    2                    1
+``AOI21x1``                 1                                1                    1
+``OAI21x1``                 1                                1                    1
+``XOR2x1``                  1                                                     1
+``XNOR2x1``                 1                                                     1
+``BUFx2``                   1                                                     1
+``TIELOx1``                 1           1                    1                    1
+Flavour                     RVT         LVT                  LVT                  RVT
+Groups                      81          4                    4                    69
+==========================  ==========  ===================  ===================  =====
 
 Grid
 ----
@@ -932,7 +943,12 @@ digits, but any change to those views would lay the top out again from its
 floorplan. The top is therefore placed and routed against views written
 from the partition as routed before its spares, and only its final stage,
 its sign-off and the 1,100 MHz round read the final views. Both levels then
-keep every design cell of release 1.1 in place.
+keep every design cell of release 1.1 in place. The incremental router
+does change the wires of a few design nets near the new cells, and the
+stage lists them in ``spares_rerouted.rpt``. One of them is a clock leaf
+net of the spine (``clknet_leaf_31_clknet_spine``), none is one in the
+partition. The base is signed off whole on these wires, clock checks
+included.
 
 The plan asks for about 1% to 2% of each level's logic cells and a group
 within about 10 um of every point. The figures of the layout are given in
@@ -942,13 +958,14 @@ that added the stage.
 =====================================  ===========  ===========
 Quantity                               Partition    Top
 =====================================  ===========  ===========
-Groups                                 81           69
-Spare cells, tie cells included        891          621
+Groups                                 89           69
+Spare cells, tie cells included        943          621
 Design logic cells, taps apart         47,357       33,195
-Spares over design logic cells         1.88%        1.87%
+Spares over design logic cells         1.99%        1.87%
 Standard-cell area                     13,474 um2   11,615 um2
 Farthest point of the area to a group  11.6 um      11.6 um
 Design cells moved                     0            0
+Design nets whose wires changed        26           10
 =====================================  ===========  ===========
 
 Every size, utilization and Vt figure of this document and of the project's

@@ -19,6 +19,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Wire lengths of the routed nets, to count the nets that the tie nets' routing
+# disturbs.
+set wires_before [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set wires_before [$net getName] [$wire getLength]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Standard-cell area
 # ------------------------------------------------------------------------------
@@ -225,6 +235,35 @@ proc nearest_site {x y width radius} {
     return $best
 }
 
+# Anchored groups: one beside each cluster of the named registers (those of
+# one module instance), for a change that the next stepping is known to need.
+set anchored {}
+if {[info exists spares(anchored)]} {
+    foreach {pattern masters} $spares(anchored) {
+        set clusters [dict create]
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[string match $pattern $name]} {
+                dict lappend clusters [string range $name 0 [expr {[string last / $name] - 1}]] $inst
+            }
+        }
+        if {![dict size $clusters]} {
+            error "no register matches the anchor $pattern"
+        }
+        foreach owner [lsort [dict keys $clusters]] {
+            set sum_x 0
+            set sum_y 0
+            set insts [dict get $clusters $owner]
+            foreach inst $insts {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            lappend anchored [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $masters]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Insertion
 # ------------------------------------------------------------------------------
@@ -235,11 +274,18 @@ set vss [$block findNet VSS]
 set count [dict create]
 set placed_centres {}
 set group 0
+set sites {}
 foreach centre $centres {
-    lassign $centre x y
+    lappend sites [list {*}$centre $spares(group)]
+}
+foreach site $anchored {
+    lappend sites $site
+}
+foreach site $sites {
+    lassign $site x y group_masters
     set name [format "spare_g%03d" $group]
     set tie_net [odb::dbNet_create $block ${name}_low]
-    set members [concat [list $spares(tie)] $spares(group)]
+    set members [concat [list $spares(tie)] $group_masters]
     set member 0
     set sum_x 0
     set sum_y 0
@@ -322,6 +368,19 @@ if {$moved} {
     error "$moved design cells moved or changed during spare insertion"
 }
 
+set rerouted {}
+dict for {name length} $wires_before {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire getLength] != $length} {
+        lappend rerouted $name
+    }
+}
+set channel [open $out_dir/spares_rerouted.rpt w]
+foreach name $rerouted {
+    puts $channel [format "%-60s %s" $name [[$block findNet $name] getSigType]]
+}
+close $channel
+
 set antennas [check_antennas -report_file $out_dir/spares_antenna.rpt]
 set violations 0
 if {[file exists $out_dir/spares_drc.rpt]} {
@@ -352,6 +411,8 @@ puts $report [format "%-36s %10.2f %%" "spares over design logic cells" [expr {1
 puts $report [format "%-36s %10.0f um2" "standard-cell area" $cell_area_um2]
 puts $report [format "%-36s %10.2f um" "farthest point from a group" [expr {$farthest / $dbu}]]
 puts $report [format "%-36s %10d" "design cells moved" $moved]
+puts $report [format "%-36s %10d" "anchored groups" [llength $anchored]]
+puts $report [format "%-36s %10d" "design nets rerouted" [llength $rerouted]]
 puts $report [format "%-36s %10d" "router violations" $violations]
 puts $report [format "%-36s %10d" "antenna violations" $antennas]
 dict for {master number} $count {
