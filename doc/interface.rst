@@ -195,6 +195,11 @@ The pixel's alpha ``a`` (u0.8) is formed from ``E`` in these steps.
 2. ``n = E >> 20`` and ``f = (E >> 15) mod 32``.
 3. If ``n >= 8``, ``a = 0``.
 4. Otherwise ``m = TABLE[f]`` and ``a = (opacity * m) >> (8 + n)``.
+5. In the metal-only revision, if ``a > 253``, ``a = 253``.
+
+Step 5 applies to the metal-only revision alone. The limited alpha is the
+one that is inserted and blended, so no entry in any slot holds more than
+253.
 
 ``TABLE[k]`` is ``round(256 * 2^(-k/32))``. Its 32 values, from ``k = 0``, are
 given in the following table.
@@ -325,7 +330,7 @@ Byte enable ``wstrb[k]`` qualifies bits ``8k+7 : 8k``.
 =======  ===============  ======  ===========================================
 Offset   Name             Access  Contents
 =======  ===============  ======  ===========================================
-0x00     ID               RO      0x4B425201
+0x00     ID               RO      revision code, 0x4B425201 or 0x4B425202
 0x04     STATUS           RO      bit 0 CORE_RESET, bit 1 BUSY,
                                   bit 2 ERR_HEADER, bit 3 ERR_ORPHAN
 0x08     CMD              RW1S    bit 0 CLEAR_COUNTERS, bit 1 CLEAR_ERRORS
@@ -340,6 +345,16 @@ Offset   Name             Access  Contents
 =======  ===============  ======  ===========================================
 
 Unlisted bits read as 0. The fields behave as follows.
+
+* ``ID`` depends on the revision, as given in the following table.
+
+  ==============  ==========  ==========  ===================================
+  Revision        Core clock  ID          Change from the revision before
+  ==============  ==========  ==========  ===================================
+  base            1,066 MHz   0x4B425201
+  1,100 MHz       1,100 MHz   0x4B425201  clock period only
+  metal-only      1,100 MHz   0x4B425202  alpha limited to 253 (section 3.3)
+  ==============  ==========  ==========  ===================================
 
 * ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset.
   ``STATUS.BUSY`` is 1 while any accepted tile has not left the pixel
