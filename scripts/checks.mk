@@ -9,7 +9,7 @@ HIER_DIR       := build/hier
 CHECK_THREADS  ?= 4
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: flat-timing flat-timing-run clock-check vt-check utilization-check bundle-check hier-checks hier-checks-test \
+.PHONY: flat-timing flat-timing-run clock-check clock-check-run vt-check utilization-check bundle-check hier-checks hier-checks-test \
         spef-kbr_part spef-kbr_top
 
 hier-checks: flat-timing clock-check vt-check utilization-check bundle-check
@@ -81,6 +81,10 @@ flat-timing-run:
 # ------------------------------------------------------------------------------
 
 clock-check: spef-kbr_part spef-kbr_top
+	@$(MAKE) --no-print-directory clock-check-run
+
+# The check alone, on the files that FLAT_INPUTS names
+clock-check-run:
 	@mkdir -p $(HIER_DIR)
 	@rm -f $(HIER_DIR)/clock_tree.rpt
 	@$(FLAT_INPUTS) CLOCK_REPORT=$(HIER_DIR)/clock_tree.rpt \
