@@ -230,6 +230,10 @@ verif-test:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/metal.mk
+include eco/metal_round.mk
+include eco/metal_route.mk
+include eco/metal_views.mk
 include tests/mutants.mk
 
 # ------------------------------------------------------------------------------
@@ -305,15 +309,15 @@ early-top: $(TOP_NETLIST) abstract-kbr_part macro-libs
 
 # The whole sign-off of each level, one after the other, then the project's
 # own checks of what the command does not judge, and the hand-off views, for
-# the base revision and then for the 1,100 MHz revision. SIGNOFF_FLAGS adds
-# options to each run, such as --record.
+# the base revision, the 1,100 MHz revision and the metal-only revision.
+# SIGNOFF_FLAGS adds options to each run, such as --record.
 SIGNOFF_FLAGS ?=
 
 # Whole runs take a lock, so that a parallel make still runs one at a time
 # and the layout stages go on beside it.
 SIGNOFF_RUN := flock $(BUILD_DIR)/.signoff.lock signoff run
 
-signoff: signoff-part signoff-top signoff-scripts views signoff-eco
+signoff: signoff-part signoff-top signoff-scripts views signoff-eco signoff-metal
 
 signoff-part: finish-kbr_part abstract-kbr_part macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS)
@@ -333,9 +337,18 @@ signoff-part-eco: eco-src eco-kbr_part macro-libs
 signoff-top-eco: signoff-part-eco eco-kbr_top macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_top.eco.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# The release bars on all four configurations, after make signoff, each in
+.PHONY: signoff-metal signoff-part-metal signoff-top-metal
+signoff-metal: signoff-part-metal signoff-top-metal metal-checks metal-views
+
+signoff-part-metal: metal-src metal-synth metal-kbr_part macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_part.metal.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-metal: signoff-part-metal metal-kbr_top macro-libs
+	$(SIGNOFF_RUN) signoff/kbr_top.metal.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# The release bars on all six configurations, after make signoff, each in
 # a folder of its own. Every configuration runs even after a failure.
-RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco
+RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco kbr_part.metal kbr_top.metal
 
 .PHONY: release
 release: macro-libs

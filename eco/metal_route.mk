@@ -36,7 +36,7 @@ metal-route: metal-route-kbr_part metal-route-kbr_top
 # $(1) level, $(2) folder, $(3) further inputs, $(4) further variables
 define metal_route
 $(2)/route.inputs: eco/metal_route.tcl scripts/def_splice.py $(LAYOUT_COMMON) flow/$(1).cfg.tcl \
-		$(2)/1_apply.odb $(2)/changed_nets.txt $(METAL_ROUTE_SDC_$(1)) $(3) FORCE
+		$(2)/1_apply.odb $(2)/changed_nets.txt $(2)/check.passed $(METAL_ROUTE_SDC_$(1)) $(3) FORCE
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
