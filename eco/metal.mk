@@ -62,5 +62,5 @@ $(METAL_SRC)/cases.sha256 $(METAL_SRC)/design.json $(METAL_SRC)/designs/kbr_part
 # ------------------------------------------------------------------------------
 
 # Lock, design file and bench on the patched RTL, in a folder of their own.
-metal-bench: metal-src
+metal-bench: metal-src eco-src
 	signoff run signoff/kbr_top.metal.toml --only lock,design,bench -j $(JOBS) --out build/signoff-metal-bench
