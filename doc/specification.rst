@@ -793,7 +793,7 @@ Size and Vt mix
 
 At most 35% of the cells of each level may be SLVT, and LVT is free. The plan
 let the base revision go up to about 25% SLVT. It closed with 10.5% in the
-partition and 6.3% at the top (``make hier-checks`` on the release 1.1
+partition and 5.8% at the top (``make vt-check`` on the release 1.1
 layout). The ECO may touch at most 3% of each level's instances, so even if
 all touched instances became SLVT the share would stay under 14%. The sizes
 that the Vt and ECO figures rest on are given in the following table. Each
@@ -1012,10 +1012,15 @@ The round is a script on the 1,100 MHz revision's routed database
    routed netlist and the resynthesized one. A changed cone is cut where it
    meets nets of the routed netlist, and the logic between the cut and the
    D pins is the patch.
-3. The patch is mapped onto the spare masters alone, and each of its cells
-   takes the nearest free spare of its master. Spares leave their group's
-   tie net, and the D pins move to the patch outputs. The old drivers stay
-   in place.
+3. The patch is mapped onto the spare masters alone, in candidate forms,
+   and the round keeps the smallest form in which a changed bit's old value
+   passes at most two cells. Each cell takes the nearest free spare of its
+   function, of either Vt flavour, so the last stages land in the anchored
+   groups beside their registers. Spares leave their group's tie net, and
+   the D pins move to the patch outputs. The old drivers stay in place.
+   The applied netlist is checked against the resynthesized one by
+   simulation at every register, macro pin and output, and proved equal to
+   it register by register.
 4. The changed nets are routed in a session of their own, in which every
    other net is held as special wiring, because the router otherwise rips up
    neighbouring nets and clock wires whatever their status. Their wires are
@@ -1040,9 +1045,11 @@ both modes, the clock tree and the register-file clock offset, the scan
 shift, the four-state simulation, and the count of spares used and nets
 rerouted against the 1,100 MHz layout.
 
-The alpha path has room for the clamp and its wires. In the 1,100 MHz
-revision of release 1.1, the setup slack at the D pins of ``alpha_4`` at
-909 ps and SS is 216 ps to 523 ps in the flow's routed timing. The register-file
+The alpha path has little room for the clamp and its wires. In the
+1,100 MHz revision, the setup slack at the D pins of ``alpha_4`` at 909 ps
+and SS is 216 ps to 523 ps in the flow's routed timing, and the late bit
+``a[1]`` of lane 0 has the 216 ps. After round 1 the least is 37.1 ps, at
+lane 0's ``alpha_4[0]`` (run record "Metal-only revision, round 1"). The register-file
 clock offset has about 3 ps left at SS and 4 ps at FF, so the round must
 leave the clock wires as they are. The top's change lies on a control-clock
 path at 550 MHz.
@@ -1072,8 +1079,10 @@ Verification
 ============
 
 The sign-off configurations are ``signoff/kbr_top.toml`` and
-``signoff/kbr_part.toml``, and ``signoff/kbr_top.eco.toml`` and
-``signoff/kbr_part.eco.toml`` for the ECO revision. The partition is tested where it stands, by the
+``signoff/kbr_part.toml``, ``signoff/kbr_top.eco.toml`` and
+``signoff/kbr_part.eco.toml`` for the ECO revision, and
+``signoff/kbr_top.metal.toml`` and ``signoff/kbr_part.metal.toml`` for the
+metal-only revision. The partition is tested where it stands, by the
 top's testbench, with ``dut.u_part3`` as its instance. The workload run of
 the testbench prints ``FIGURE updates_per_cycle``, measured over a
 conflict-free stretch of aligned 4x4 splats. The project's own scripts cover
