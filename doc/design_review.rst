@@ -324,3 +324,104 @@ there.
        as the existing M7 straps were already off grid.
      - sign-off drc check of ``kbr_top`` and ``kbr_top_eco``
      - closed
+
+Spare cells and the metal-only revision
+=======================================
+
+The plan's section on spare cells and the metal-only revision was reviewed
+by a reviewer who had no part in it, with the requirements and the whole
+plan, and SR-1 to SR-5 are its findings. The specification's sections
+"Spare cells" and "Metal-only revision" were then reviewed by another
+reviewer who had no part in them, before the round was built. That reviewer
+ran the round's scripts as they stood on the new base, and S2-1 to S2-3
+are its findings. The following table gives each finding with the state
+after the runs named in the run records "Spare cells" and "Metal-only
+revision, round 1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SR-1
+     - Spares put in after global placement move the cells around each
+       group and rebuild the clock tree, so the 1,100 MHz revision breaks
+       its own frozen rules against release 1.1's base and its swaps must
+       be found again.
+     - serious
+     - Spares go into free sites after detailed routing, and the stage
+       stops if a design cell moves. The top is placed and routed against
+       the partition's views from before its spares. The 1,100 MHz
+       revision is judged against the new base.
+     - moved design cells against release 1.1 (``scripts/eco_check.py``),
+       whole runs of both revisions on the new base
+     - closed
+   * - SR-2
+     - A dont_touch spare flop with a tied clock stops the tree builder,
+       and a used one adds a clock sink outside every scan chain.
+     - serious
+     - Groups hold combinational cells only.
+     - the base's clock tree stage and ``make scan-sim``
+     - closed
+   * - SR-3
+     - Rerouting the clamp's nets rips up neighbouring nets and lane clock
+       wires, and the register-file clock offset has about 3 ps left. An
+       antenna miss would get a diode, which the base layers forbid.
+     - serious
+     - The changed nets are routed in a session of their own with every
+       other net held as special wiring, and spliced into the DEF. Antennas
+       are repaired by raising a net's lowest layer.
+     - ``make metal-check`` (nets rerouted), ``make metal-clock-check``,
+       ``make metal-flat-timing``, the revision's frozen check
+     - open: no net outside the list was rerouted and no clock wire moved, but the files' clock in lanes 0 and 1 is 3.3 ps later from coupling, and the offset at SS is 74.6 ps against 75 ps (``signoff/pending``)
+   * - SR-4
+     - A splat at a = 255 in slot 1 behind a nearer splat drains unclamped
+       through the pair unit if the clamp sits at a blend input.
+     - serious
+     - The clamp stays ahead of ``alpha_4``.
+     - the revision's case ``alpha_limit`` (a limited splat drained from
+       each of slots 0 to 3) in ``+test=hazard``
+     - closed
+   * - SR-5
+     - The clamp takes 9 to 11 two-input cells a lane, not 6, and a patch
+       written as ``&a[7:2]`` passes tests at 254 and 255 only.
+     - minor
+     - Groups are sized from the mapping, and the case covers a = 252 to
+       255. The revision's bench fails on the ``&a[7:2]`` form.
+     - the revision's bench and its timing at 909 ps
+     - closed
+   * - S2-1
+     - Through grid groups alone, a clamp mapped for area passes the late
+       bit a[1] through four RVT cells over 10 um to 25 um of wire, and
+       lane 0 misses 909 ps at SS by 42 ps once routed.
+     - serious
+     - The round keeps a mapping in which a changed bit's old value passes
+       at most two cells, and each changed ``alpha_4`` register has an
+       anchored LVT group beside it for those stages.
+     - routed setup of the revision at every lane's ``alpha_4``
+       (``make metal-flat-timing``, sign-off of ``kbr_part_metal``)
+     - closed: ``kbr_part_metal`` passes its slack check, least ``alpha_4`` slack +37.1 ps in the flow's timing
+   * - S2-2
+     - A net that only gains a load is rerouted whole, so its other loads
+       can get slower (lane 0's ``alpha_4[7:2]`` lost 16 ps to 67 ps in
+       the trial) and the count of rerouted nets grows.
+     - serious
+     - None in round 1: such nets are rerouted whole, and the anchored
+       groups sit beside the registers that the nets already reach. Routing
+       only the new branch is open.
+     - the revision's flat timing and sign-off slack, ``make metal-check``
+     - open
+   * - S2-3
+     - The base's spares stage changes the wires of design nets near the
+       new cells, a clock leaf among them, while it checks only cells.
+     - minor
+     - The stage lists those nets (26 in the partition, 10 at the top, one
+       of them the spine's clock leaf ``clknet_leaf_31_clknet_spine``), and
+       the base is signed off whole on them.
+     - ``spares_rerouted.rpt``, the base's sign-off and ``make clock-check``
+     - closed

@@ -7,8 +7,9 @@ jalousie-kbr integration notes
 jalousie-kbr is delivered as one hard macro, ``kbr_top``, for each raster
 unit of the GPU. It contains four copies of the hardened partition
 ``kbr_part``, so chip integration sees only ``kbr_top``. The block comes in
-two revisions with the same outline, pins and clock tree: the base revision
-at 1,066 MHz and the ECO revision at 1,100 MHz. Its ports and their
+three revisions with the same outline, pins and clock tree: the base
+revision at 1,066 MHz, the ECO revision at 1,100 MHz, and the metal-only
+revision, which changes function on the ECO revision's metal and vias. Its ports and their
 behaviour are defined in the interface specification, and its floorplan and
 budgets in the block specification. Figures below that are not measured yet
 are targets.
@@ -18,7 +19,9 @@ Views
 
 The views of the base revision are built by ``make views`` from a clean
 checkout and written to ``build/kbr_top/views/``, and those of the ECO
-revision by ``make eco`` to ``build/kbr_top/eco_views/``. Each set holds a
+revision by ``make eco`` to ``build/kbr_top/eco_views/``, and those of the
+metal-only revision by ``make metal`` to ``build/kbr_top/metal_views/``.
+Each set holds a
 ``SHA256SUMS`` file with the checksums of its files. The files are listed
 in the following table.
 
@@ -161,6 +164,16 @@ changes only cells inside the block, so the outline, pins, clock entry and
 power connection stay as in the base revision, and its views replace the
 base views one for one.
 
+Metal-only revision
+===================
+
+The metal-only revision limits every pixel's alpha to 253 and reads ID
+``0x4B425202``, so that software can tell it from the earlier revisions.
+It runs at the ECO revision's clocks and constraints, and changes only
+metal and vias, through spare cells placed in the base layout. Cells,
+outline, pins, clock entry and power connection stay as in the ECO
+revision, and its views replace the ECO views one for one.
+
 Timing figures
 ==============
 
@@ -170,13 +183,13 @@ with 5% OCV) and from the project's flat timing of the whole block. Every
 figure rests in part on the SRAMs' single typical model and is an estimate
 where an SRAM path is the worst. The runs are listed in ``runs/runs.rst``.
 
-===============================  ==================  ==================
-Figure                           Base, 938 ps        ECO, 909 ps
-===============================  ==================  ==================
-Setup, partition                 +29.9 ps            +13.0 ps
-Hold, partition (FF)             +13.6 ps            +13.6 ps
-Setup, top                       +39.7 ps            +18.7 ps
-Hold, top (FF)                   +14.4 ps            +14.4 ps
-Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.8 ps
-Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps
-===============================  ==================  ==================
+===============================  ==================  ==================  ==================
+Figure                           Base, 938 ps        ECO, 909 ps         Metal-only, 909 ps
+===============================  ==================  ==================  ==================
+Setup, partition                 +29.9 ps            +12.8 ps            +12.7 ps
+Hold, partition (FF)             +13.6 ps            +13.6 ps            +13.7 ps
+Setup, top                       +39.7 ps            +18.7 ps            running
+Hold, top (FF)                   +14.4 ps            +14.4 ps            running
+Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.7 ps            +13.5 ps
+Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps            +15.3 ps
+===============================  ==================  ==================  ==================

@@ -658,3 +658,33 @@ column.
      - 0
      - --
      - release-1-1
+   * - 64
+     - both
+     - spare cells in the base (stage 9_spares after detailed routing; the top placed and routed against the partition's views from before the spares), then make signoff-part signoff-top with --record and make signoff-scripts: kbr_part PASS 28, kbr_top PASS 29; 943 and 621 spares, 0 design cells moved against release 1.1
+     - +29.9 / +39.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,294 / 4,916
+     - spare-cells
+   * - 65
+     - both
+     - make eco on the new base (119 and 3 cells swapped to SLVT, as in release 1.1), make signoff-eco with --record and make eco-checks: kbr_part_eco PASS 29, kbr_top_eco PASS 30 (frozen and goals pass, 0.31% and 0.01% touched, none moved); flat +13.7 ps setup, +15.3 ps hold
+     - +12.8 / +18.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,294 / 4,916
+     - spare-cells
+   * - 66
+     - both
+     - make metal (round 1 of the metal-only revision on the 1,100 MHz layout: 40 and 4 spares used, 46 and 5 nets rerouted), make signoff-metal with --record and make metal-checks: kbr_part_metal PASS 29 (frozen base layers, ports, pins, pin order, outline and clock tree; equivalence with the resynthesized patched RTL; 0 cells changed, 86 nets rerouted); kbr_top_metal running at this commit; own checks pass; register-file offset 74.6 ps at SS in lane 0 (pending row)
+     - +12.7 / running
+     - 0
+     - +13.7 / running
+     - --
+     - 0
+     - 7,294 / 4,916
+     - metal-round-1

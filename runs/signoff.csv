@@ -1,57 +1,70 @@
 name,figure,value
 kbr_part,bench_updates_per_cycle,16
-kbr_part,cell_area_um2,7201.51
+kbr_part,cell_area_um2,7293.82
 kbr_part,core_area_um2,19481.7
 kbr_part,die_area_um2,20093.8
 kbr_part,excepted_endpoints,0
 kbr_part,exceptions,1
-kbr_part,hold_slack_ns,0.013628
+kbr_part,hold_slack_ns,0.013642
 kbr_part,period_ns,0.938
-kbr_part,power_mw,80.5958
+kbr_part,power_mw,80.5974
 kbr_part,setup_slack_ns,0.029904
 kbr_part,synth_cells,38491
 kbr_part,timed_endpoints,46374
-kbr_part,wire_length_um,340498
+kbr_part,wire_length_um,340993
 kbr_part_eco,bench_updates_per_cycle,16
-kbr_part_eco,cell_area_um2,7201.51
+kbr_part_eco,cell_area_um2,7293.82
 kbr_part_eco,core_area_um2,19481.7
 kbr_part_eco,die_area_um2,20093.8
 kbr_part_eco,excepted_endpoints,0
 kbr_part_eco,exceptions,1
-kbr_part_eco,hold_slack_ns,0.013628
+kbr_part_eco,hold_slack_ns,0.013642
 kbr_part_eco,period_ns,0.909
-kbr_part_eco,power_mw,81.4606
-kbr_part_eco,setup_slack_ns,0.012952
+kbr_part_eco,power_mw,81.4623
+kbr_part_eco,setup_slack_ns,0.012757
 kbr_part_eco,synth_cells,38491
 kbr_part_eco,timed_endpoints,46374
 kbr_part_eco,touched_pct,0.30963
-kbr_part_eco,wire_length_um,340498
+kbr_part_eco,wire_length_um,340993
+kbr_part_metal,bench_updates_per_cycle,16
+kbr_part_metal,cell_area_um2,7293.82
+kbr_part_metal,core_area_um2,19481.7
+kbr_part_metal,die_area_um2,20093.8
+kbr_part_metal,excepted_endpoints,0
+kbr_part_metal,exceptions,1
+kbr_part_metal,hold_slack_ns,0.013655
+kbr_part_metal,period_ns,0.909
+kbr_part_metal,power_mw,81.4945
+kbr_part_metal,setup_slack_ns,0.012651
+kbr_part_metal,synth_cells,38620
+kbr_part_metal,timed_endpoints,46374
+kbr_part_metal,wire_length_um,341429
 kbr_top,bench_updates_per_cycle,16
-kbr_top,cell_area_um2,4852.28
+kbr_top,cell_area_um2,4915.66
 kbr_top,core_area_um2,18309.9
 kbr_top,die_area_um2,108539
 kbr_top,excepted_endpoints,8
 kbr_top,exceptions,10
-kbr_top,hold_slack_ns,0.014402
+kbr_top,hold_slack_ns,0.014401
 kbr_top,max_delays_ns,12.814
 kbr_top,period_ns,0.938
-kbr_top,power_mw,358.082
-kbr_top,setup_slack_ns,0.039735
+kbr_top,power_mw,358.089
+kbr_top,setup_slack_ns,0.039741
 kbr_top,synth_cells,23810
 kbr_top,timed_endpoints,37675
-kbr_top,wire_length_um,344334
+kbr_top,wire_length_um,344644
 kbr_top_eco,bench_updates_per_cycle,16
-kbr_top_eco,cell_area_um2,4852.28
+kbr_top_eco,cell_area_um2,4915.66
 kbr_top_eco,core_area_um2,18309.9
 kbr_top_eco,die_area_um2,108539
 kbr_top_eco,excepted_endpoints,8
 kbr_top_eco,exceptions,10
-kbr_top_eco,hold_slack_ns,0.014402
+kbr_top_eco,hold_slack_ns,0.014401
 kbr_top_eco,max_delays_ns,12.727
 kbr_top_eco,period_ns,0.909
-kbr_top_eco,power_mw,362.008
-kbr_top_eco,setup_slack_ns,0.018723
+kbr_top_eco,power_mw,362.015
+kbr_top_eco,setup_slack_ns,0.018717
 kbr_top_eco,synth_cells,23810
 kbr_top_eco,timed_endpoints,37675
 kbr_top_eco,touched_pct,0.0126566
-kbr_top_eco,wire_length_um,344334
+kbr_top_eco,wire_length_um,344644
