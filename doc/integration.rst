@@ -188,8 +188,8 @@ Figure                           Base, 938 ps        ECO, 909 ps         Metal-o
 ===============================  ==================  ==================  ==================
 Setup, partition                 +29.9 ps            +12.8 ps            +12.7 ps
 Hold, partition (FF)             +13.6 ps            +13.6 ps            +13.7 ps
-Setup, top                       +39.7 ps            +18.7 ps            running
-Hold, top (FF)                   +14.4 ps            +14.4 ps            running
+Setup, top                       +39.7 ps            +18.7 ps            +18.7 ps
+Hold, top (FF)                   +14.4 ps            +14.4 ps            +14.4 ps
 Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.7 ps            +13.5 ps
 Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps            +15.3 ps
 ===============================  ==================  ==================  ==================

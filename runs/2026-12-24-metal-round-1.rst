@@ -108,19 +108,19 @@ against the 1,100 MHz revision's runs on the same base.
 Figure                                 1,100 MHz           Metal-only
 =====================================  ==================  ==================
 Partition verdict                      PASS, 29 checks     PASS, 29 checks
-Top verdict                            PASS, 30 checks     running
-Setup, partition / top                 +12.8 / +18.7 ps    +12.7 / running
-Hold at FF, partition / top            +13.6 / +14.4 ps    +13.7 / running
-Power, partition / top                 81.46 / 362.01 mW   81.49 / running
-Static drop, partition / top           0.63% / 1.72%       0.63% / running
-Sign-off ``nets_rerouted``, partition  --                  86
+Top verdict                            PASS, 30 checks     PASS, 30 checks
+Setup, partition / top                 +12.8 / +18.7 ps    +12.7 / +18.7 ps
+Hold at FF, partition / top            +13.6 / +14.4 ps    +13.7 / +14.4 ps
+Power, partition / top                 81.46 / 362.01 mW   81.49 / 362.14 mW
+Static drop, partition / top           0.63% / 1.72%       0.63% / 1.72%
+Sign-off ``nets_rerouted``             --                  86 / 9
 Flat timing, setup SS / hold FF        +13.7 / +15.3 ps    +13.5 / +15.3 ps
 Clock insertion, skew (SS, flat)       489.2, 56.3 ps      489.2, 56.0 ps
 Register-file offset, SS, flat         77.9 to 89.2 ps     74.6 to 87.4 ps
 Register-file offset, FF, flat, least  43.2 ps             40.4 ps
 =====================================  ==================  ==================
 
-The partition's frozen check passed all six items (base layers, ports,
+Each level's frozen check passed all six items (base layers, ports,
 pins, pin order, outline, clock tree) against the 1,100 MHz revision's
 final DEF, and its equivalence check proved the routed netlist equal to the
 resynthesized patched RTL. The bench, coverage and mutant checks ran on the

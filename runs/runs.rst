@@ -680,10 +680,10 @@ column.
      - spare-cells
    * - 66
      - both
-     - make metal (round 1 of the metal-only revision on the 1,100 MHz layout: 40 and 4 spares used, 46 and 5 nets rerouted), make signoff-metal with --record and make metal-checks: kbr_part_metal PASS 29 (frozen base layers, ports, pins, pin order, outline and clock tree; equivalence with the resynthesized patched RTL; 0 cells changed, 86 nets rerouted); kbr_top_metal running at this commit; own checks pass; register-file offset 74.6 ps at SS in lane 0 (pending row)
-     - +12.7 / running
+     - make metal (round 1 of the metal-only revision on the 1,100 MHz layout: 40 and 4 spares used, 46 and 5 nets rerouted), make signoff-metal with --record and make metal-checks: kbr_part_metal PASS 29 (frozen base layers, ports, pins, pin order, outline and clock tree; equivalence with the resynthesized patched RTL; 0 cells changed, 86 nets rerouted); kbr_top_metal PASS 30 (frozen, equivalence and goals pass, 9 nets rerouted); own checks pass; register-file offset 74.6 ps at SS in lane 0 (pending row)
+     - +12.7 / +18.7
      - 0
-     - +13.7 / running
+     - +13.7 / +14.4
      - --
      - 0
      - 7,294 / 4,916

@@ -68,3 +68,17 @@ kbr_top_eco,synth_cells,23810
 kbr_top_eco,timed_endpoints,37675
 kbr_top_eco,touched_pct,0.0126566
 kbr_top_eco,wire_length_um,344644
+kbr_top_metal,bench_updates_per_cycle,16
+kbr_top_metal,cell_area_um2,4915.66
+kbr_top_metal,core_area_um2,18309.9
+kbr_top_metal,die_area_um2,108539
+kbr_top_metal,excepted_endpoints,8
+kbr_top_metal,exceptions,10
+kbr_top_metal,hold_slack_ns,0.014401
+kbr_top_metal,max_delays_ns,12.727
+kbr_top_metal,period_ns,0.909
+kbr_top_metal,power_mw,362.144
+kbr_top_metal,setup_slack_ns,0.018717
+kbr_top_metal,synth_cells,23769
+kbr_top_metal,timed_endpoints,37675
+kbr_top_metal,wire_length_um,344680
