@@ -76,7 +76,9 @@ include tools/tools.mk
 PART_NETLIST := build/kbr_part/synth/kbr_part.v
 TOP_NETLIST  := build/kbr_top/synth/kbr_top.v
 
-LAYOUT_THREADS := $(JOBS)
+# The layout's thread count is pinned, apart from JOBS, so that a stage repeats
+# exactly whatever the sign-off runs are given.
+LAYOUT_THREADS := 8
 
 include flow/layout.mk
 
@@ -347,7 +349,8 @@ signoff-top-metal: signoff-part-metal metal-kbr_top macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_top.metal.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # The release bars on all six configurations, after make signoff, each in
-# a folder of its own. Every configuration runs even after a failure.
+# a folder of its own, under the same lock as the whole runs. Every
+# configuration runs even after a failure.
 RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco kbr_part.metal kbr_top.metal
 
 .PHONY: release
@@ -355,7 +358,7 @@ release: macro-libs
 	@status=0; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "==> $$config"; \
-	  signoff run signoff/$$config.toml --release -j $(JOBS) --out build/release/$$config || status=1; \
+	  $(SIGNOFF_RUN) signoff/$$config.toml --release -j $(JOBS) --out build/release/$$config || status=1; \
 	done; \
 	exit $$status
 
