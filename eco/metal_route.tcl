@@ -30,7 +30,18 @@ if {![llength $changed_names]} {
 # which the routers keep as fixed metal. A special net loses the spacing of
 # its non-default rule, so the wires of such a net, the clock tree's, are
 # widened by the rule's extra spacing. These shapes serve only this session.
+#
+# The register files' clock offset has about 3 ps left at SS, and a changed
+# net that runs beside a clock wire adds its coupling to that wire. Every
+# clock wire from the keep-out layer up is therefore widened by at least the
+# layer's own spacing, as the tree's double-spacing rule does for its roots,
+# so that no changed net takes the track next to it. Below that layer the
+# clock wires are pin stubs among the cells, whose pins must stay open.
+set clock_keepout_min_layer M3
+
 proc hold_nets {block routed} {
+    set tech [[$block getDb] getTech]
+    set keepout_level [[$tech findLayer $::clock_keepout_min_layer] getRoutingLevel]
     set shapes [odb::dbWireShapeItr]
     set shape  [odb::dbShape]
     set held 0
@@ -41,6 +52,7 @@ proc hold_nets {block routed} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             set rule [$net getNonDefaultRule]
+            set clock [expr {[$net getSigType] eq "CLOCK"}]
             set special_wire [odb::dbSWire_create $net ROUTED]
             $shapes begin $wire
             while {[$shapes next $shape]} {
@@ -56,6 +68,9 @@ proc hold_nets {block routed} {
                     set margin 0
                     if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
                         set margin [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+                    }
+                    if {$clock && [$layer getRoutingLevel] >= $keepout_level} {
+                        set margin [expr {max($margin, [$layer getSpacing])}]
                     }
                     set box [$shape getBox]
                     odb::dbSBox_create $special_wire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
