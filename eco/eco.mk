@@ -17,7 +17,7 @@ ECO_SDC_FILES := $(ECO_SRC)/sdc/kbr_part.func.sdc $(ECO_SRC)/sdc/kbr_part.shift.
                  $(ECO_SRC)/sdc/kbr_top.func.sdc $(ECO_SRC)/sdc/kbr_top.shift.sdc
 
 .PHONY: eco eco-src eco-kbr_part eco-kbr_top eco-views eco-checks eco-check eco-flat-timing \
-        eco-vt-check
+        eco-vt-check eco-clock-check
 
 eco: eco-kbr_part eco-kbr_top eco-views
 
@@ -198,7 +198,7 @@ endef
 $(eval $(call eco_extract,kbr_part,$(ECO_PART)))
 $(eval $(call eco_extract,kbr_top,$(ECO_TOP)))
 
-eco-checks: eco-check eco-vt-check eco-flat-timing
+eco-checks: eco-check eco-vt-check eco-flat-timing eco-clock-check
 
 eco-check: $(ECO_PART)/final.def $(ECO_TOP)/final.def
 	@mkdir -p $(HIER_DIR)
@@ -216,6 +216,13 @@ eco-vt-check: $(ECO_PART)/final.v $(ECO_TOP)/final.v
 
 eco-flat-timing: $(ECO_PART)/final.spef $(ECO_TOP)/final.spef $(ECO_SDC_FILES)
 	@$(MAKE) --no-print-directory flat-timing-run HIER_DIR=build/hier/eco \
+	  FLAT_PART_NETLIST=$(ECO_PART)/final.v FLAT_TOP_NETLIST=$(ECO_TOP)/final.v \
+	  FLAT_PART_SPEF=$(ECO_PART)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
+	  FLAT_SDC_DIR=$(ECO_SRC)/sdc
+
+# Insertion, skew and the register files' clock offset on the revision
+eco-clock-check: $(ECO_PART)/final.spef $(ECO_TOP)/final.spef $(ECO_SDC_FILES)
+	@$(MAKE) --no-print-directory clock-check-run HIER_DIR=build/hier/eco \
 	  FLAT_PART_NETLIST=$(ECO_PART)/final.v FLAT_TOP_NETLIST=$(ECO_TOP)/final.v \
 	  FLAT_PART_SPEF=$(ECO_PART)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
 	  FLAT_SDC_DIR=$(ECO_SRC)/sdc

@@ -83,15 +83,21 @@ flat-timing-run:
 clock-check: spef-kbr_part spef-kbr_top
 	@$(MAKE) --no-print-directory clock-check-run
 
-# The check alone, on the files that FLAT_INPUTS names
+# The check alone, on the files that FLAT_INPUTS names. CLOCK_CORNER = FF
+# writes clock_tree_FF.rpt beside the slow corner's report, for the fast
+# corner's figures; the limits stay the slow corner's.
+CLOCK_CORNER ?= SS
+CLOCK_NAME = clock_tree$(if $(filter SS,$(CLOCK_CORNER)),,_$(CLOCK_CORNER))
+
 clock-check-run:
 	@mkdir -p $(HIER_DIR)
-	@rm -f $(HIER_DIR)/clock_tree.rpt
-	@$(FLAT_INPUTS) CLOCK_REPORT=$(HIER_DIR)/clock_tree.rpt \
-	 timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_tree_check.tcl > $(HIER_DIR)/clock_tree.log 2>&1; \
+	@rm -f $(HIER_DIR)/$(CLOCK_NAME).rpt
+	@$(FLAT_INPUTS) CLOCK_REPORT=$(HIER_DIR)/$(CLOCK_NAME).rpt CLOCK_CORNER=$(CLOCK_CORNER) \
+	 timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_tree_check.tcl > $(HIER_DIR)/$(CLOCK_NAME).log 2>&1; \
 	 status=$$?; \
-	 if [ ! -f $(HIER_DIR)/clock_tree.rpt ]; then grep -m 3 '^Error' $(HIER_DIR)/clock_tree.log; echo "clock tree: did not run (exit $$status)"; exit 1; fi; \
-	 sed -n '5,10p' $(HIER_DIR)/clock_tree.rpt; grep '^FAIL' $(HIER_DIR)/clock_tree.rpt; tail -n 1 $(HIER_DIR)/clock_tree.rpt; exit $$status
+	 if [ ! -f $(HIER_DIR)/$(CLOCK_NAME).rpt ]; then grep -m 3 '^Error' $(HIER_DIR)/$(CLOCK_NAME).log; echo "clock tree: did not run (exit $$status)"; exit 1; fi; \
+	 sed -n '5,10p' $(HIER_DIR)/$(CLOCK_NAME).rpt; grep 'offset over the lanes' $(HIER_DIR)/$(CLOCK_NAME).rpt; \
+	 grep '^FAIL' $(HIER_DIR)/$(CLOCK_NAME).rpt; tail -n 1 $(HIER_DIR)/$(CLOCK_NAME).rpt; exit $$status
 
 # ------------------------------------------------------------------------------
 # Vt mix and utilization

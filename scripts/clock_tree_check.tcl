@@ -12,7 +12,10 @@ set part_limit    [expr {[info exists ::env(CLOCK_PARTITION_LIMIT)] ? $::env(CLO
 set sdc_dir       [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : [file join [file dirname [info script]] .. sdc]}]
 set sdc_file      [file normalize [file join $sdc_dir kbr_top.func.sdc]]
 
-set ::env(FLAT_CORNER) SS
+# The limits above are the slow corner's. CLOCK_CORNER = FF gives the fast
+# corner's figures, the register files' offset among them.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+set ::env(FLAT_CORNER) $corner
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set ::clock_tree_built 1
@@ -144,7 +147,7 @@ if {$skew > $skew_limit} {
 # ------------------------------------------------------------------------------
 
 set report [open $report_file.new w]
-puts $report "Clock tree of kbr_top and its partitions, flat, mode func, corner SS"
+puts $report "Clock tree of kbr_top and its partitions, flat, mode func, corner $corner"
 puts $report "Late arrivals of the rising edge from the clk port, with propagated clocks, extracted"
 puts $report "parasitics and derates. Skew is the spread of those arrivals over the flip-flops."
 puts $report ""
