@@ -375,10 +375,12 @@ revision, round 1".
      - serious
      - The changed nets are routed in a session of their own with every
        other net held as special wiring, and spliced into the DEF. Antennas
-       are repaired by raising a net's lowest layer.
+       are repaired by raising a net's lowest layer. From round 2 the held
+       clock wires on M3 and above are widened by their layer's spacing,
+       so that no changed net runs beside them.
      - ``make metal-check`` (nets rerouted), ``make metal-clock-check``,
        ``make metal-flat-timing``, the revision's frozen check
-     - open: no net outside the list was rerouted and no clock wire moved, but the files' clock in lanes 0 and 1 is 3.3 ps later from coupling, and the offset at SS is 74.6 ps against 75 ps (``signoff/pending``)
+     - closed: round 1 rerouted no net outside the list and moved no clock wire, but its wires beside the files' clock branch made that clock 3.3 ps later (offset 74.6 ps at SS); round 2 leaves every clock net's extracted capacitance within 0.4 fF, lower, and the offset at SS reads 77.9 to 89.1 ps, as the base (run record "Metal-only revision, round 2")
    * - SR-4
      - A splat at a = 255 in slot 1 behind a nearer splat drains unclamped
        through the pair unit if the clamp sits at a blend input.

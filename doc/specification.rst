@@ -573,7 +573,11 @@ the files (about 13 ps at FF, estimate). The tree's delays at SS are about
 bound protects the write side, which loses the offset from its cycle. The
 read side gains it. Hold into the files is checked at FF. The flat clock
 check of the same layout reads offsets of 77.9 to 89.2 ps at SS over the
-lanes.
+lanes. On the layout with spare cells it reads 43.2 to 66.0 ps at FF
+(``make clock-check CLOCK_CORNER=FF``), in all three revisions, so the
+least lane lies 1.8 ps under the FF bound, which rests on the estimate
+above. Hold into the files is judged by the sign-off's slack check at FF,
+which passes in every revision; the miss stands in ``signoff/pending``.
 
 Control clock
 -------------
@@ -1023,9 +1027,11 @@ The round is a script on the 1,100 MHz revision's routed database
    it register by register.
 4. The changed nets are routed in a session of their own, in which every
    other net is held as special wiring, because the router otherwise rips up
-   neighbouring nets and clock wires whatever their status. Their wires are
-   spliced into the revision's DEF. An antenna violation is repaired by a
-   layer change, since no diode can be added.
+   neighbouring nets and clock wires whatever their status. In that session
+   every clock wire on M3 and above is held widened by its layer's spacing,
+   so that no changed net takes the track beside it and adds coupling to
+   the clock. Their wires are spliced into the revision's DEF. An antenna
+   violation is repaired by a layer change, since no diode can be added.
 5. No cell is added, removed, moved or resized, and the fill stays. The
    partition's change is made once in its master and so applies to all four
    instances.
@@ -1049,9 +1055,13 @@ The alpha path has little room for the clamp and its wires. In the
 1,100 MHz revision, the setup slack at the D pins of ``alpha_4`` at 909 ps
 and SS is 216 ps to 523 ps in the flow's routed timing, and the late bit
 ``a[1]`` of lane 0 has the 216 ps. After round 1 the least is 37.1 ps, at
-lane 0's ``alpha_4[0]`` (run record "Metal-only revision, round 1"). The register-file
-clock offset has about 3 ps left at SS and 4 ps at FF, so the round must
-leave the clock wires as they are. The top's change lies on a control-clock
+lane 0's ``alpha_4[0]`` (run record "Metal-only revision, round 1"), and
+after round 2, whose routing keeps off the tracks beside clock wires,
+40.4 ps at the same pin (run record "Metal-only revision, round 2"). The
+register-file clock offset has about 3 ps left at SS and 4 ps at FF, so
+the round must leave the clock wires as they are and must not run beside
+them: round 1's wires beside the files' clock branch took the offset at SS
+to 74.6 ps, and round 2 reads that of the base. The top's change lies on a control-clock
 path at 550 MHz.
 
 RTL freeze

@@ -688,3 +688,13 @@ column.
      - 0
      - 7,294 / 4,916
      - metal-round-1
+   * - 67
+     - both
+     - round 2 of the metal-only revision in the working build: the routing session holds clock wires on M3 and above widened by their layer's spacing; make metal-route-kbr_part, make metal-checks, make metal-clock-check and, with CLOCK_CORNER=FF, clock-check, eco-clock-check and metal-clock-check: 86 and 9 nets, 0 router and antenna violations, clock nets within 0.4 fF of the 1,100 MHz revision, register-file offset 77.9 to 89.1 ps at SS (round 1: 74.6 ps), 43.2 ps least at FF in all three revisions (pending row); flat +13.6 ps setup, +15.3 ps hold; least alpha_4 slack +40.4 ps (flow)
+     - +8.1 / +13.1 (flow)
+     - 0
+     - +13.3 / +14.5 (flow)
+     - --
+     - 0
+     - 7,294 / 4,916
+     - metal-round-2
