@@ -407,7 +407,7 @@ revision, round 1".
        anchored LVT group beside it for those stages.
      - routed setup of the revision at every lane's ``alpha_4``
        (``make metal-flat-timing``, sign-off of ``kbr_part_metal``)
-     - closed: ``kbr_part_metal`` passes its slack check, least ``alpha_4`` slack +37.1 ps in the flow's timing
+     - closed: ``kbr_part_metal`` passes its slack check, least ``alpha_4`` slack +37.1 ps in round 1 and +40.4 ps in round 2 in the flow's timing
    * - S2-2
      - A net that only gains a load is rerouted whole, so its other loads
        can get slower (lane 0's ``alpha_4[7:2]`` lost 16 ps to 67 ps in

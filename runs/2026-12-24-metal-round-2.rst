@@ -82,6 +82,21 @@ Sign-off
 The revision's whole runs and release bars are those of the clean clone
 in the run record "Release 1.2".
 
+Mutant proofs on the patched RTL
+================================
+
+The revision's mutant checks run on the patched RTL, and the mutants that
+survive its bench are those of release 1.1. ``make metal-mutant-proofs``
+(new, ``MUTANT_PROOF_JOBS=3`` at low priority beside sign-off runs) runs
+the proofs of ``make mutant-proofs`` on a copy of ``build/metal/src/rtl``
+instead of ``rtl/``. It ended with ``MUTANT PROOFS PASS`` (exit 0): 43
+cases ``ok``, among them every control, which found its difference, and
+seven direct proofs (partition mutants 6, 19, 90, 99, 101 and 109, top
+mutant 108) that stay undecided after 600 s and are listed, each of those
+mutants being proved by its difference-tracking proof as on the frozen
+RTL. Partition mutant 93 and top mutants 90, 95, 96 and 8 (by the chain
+through the spine) are proved too.
+
 Not checked
 ===========
 

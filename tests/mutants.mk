@@ -10,3 +10,10 @@ MUTANT_PROOF_JOBS   ?= 4
 .PHONY: mutant-proofs
 mutant-proofs:
 	python3 tests/mutants/prove.py --work $(MUTANT_PROOF_WORK) --timeout $(MUTANT_PROOF_BUDGET) --jobs $(MUTANT_PROOF_JOBS)
+
+# The same proofs on the metal-only revision's patched RTL, made by
+# make metal-src, in a work folder of their own.
+.PHONY: metal-mutant-proofs
+metal-mutant-proofs: metal-src
+	python3 tests/mutants/prove.py --source-root build/metal/src --work $(MUTANT_PROOF_WORK)-metal \
+	  --timeout $(MUTANT_PROOF_BUDGET) --jobs $(MUTANT_PROOF_JOBS)

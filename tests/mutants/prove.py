@@ -494,8 +494,16 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--source-root", default=None,
+                        help="folder whose rtl/ is mutated and proved, such as a revision's patched copy")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
+    if arguments.source_root:
+        global ROOT
+        ROOT = os.path.abspath(arguments.source_root)
+        if not os.path.isdir(os.path.join(ROOT, "rtl")):
+            print(f"{ROOT} has no rtl folder")
+            return 1
 
     def attempt(case):
         try:
