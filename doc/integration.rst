@@ -65,11 +65,12 @@ GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
 other raster units are balanced to these figures. In the flat clock check of
-the layout at commit 18c455f, at SS, the insertion delay is 489.2 ps at the
+the layout of release 1.2, at SS, the insertion delay is 489.2 ps at the
 latest ``clk`` sink and 460.4 ps at the latest control clock sink, and the
 skew over the 41,526 flip-flops of both levels is 56.3 ps. That leaves
-105.8 ps of the 595 ps for the other raster units. The ECO revision keeps the
-clock tree as it is.
+105.8 ps of the 595 ps for the other raster units. The ECO revision and the
+metal-only revision keep the clock tree as it is (metal-only: 460.3 ps at
+the latest control clock sink).
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -122,19 +123,19 @@ partitions also carry a power mesh, so the GPU must not route over the
 block below M8. The block's static drop, counted from those feed points, is
 specified at 3% per rail, of which 1% is inside the partitions and 2% at
 the top. The measured figures are given in the following table, from the
-whole sign-off runs of the layout at commit 18c455f. Power and drop are
+whole sign-off runs of release 1.2. Power and drop are
 estimates, because the SRAMs have only a typical model and are counted at
 the powers of the block specification.
 
-=====================================  ==================  ==================
-Figure                                 Base revision       ECO revision
-=====================================  ==================  ==================
-Power of the block (workload run)      358.1 mW            362.0 mW
-Power of one partition                 80.6 mW             81.5 mW
-Static drop inside the partition       0.61%               0.63%
-Static drop at the top, worst rail     1.71% (VDD)         1.72% (VDD)
-Sum of both levels, worst rail         2.32%               2.35%
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+Figure                                 Base revision       ECO revision        Metal-only revision
+=====================================  ==================  ==================  ==================
+Power of the block (workload run)      358.1 mW            362.0 mW            362.1 mW
+Power of one partition                 80.6 mW             81.5 mW             81.5 mW
+Static drop inside the partition       0.61%               0.63%               0.63%
+Static drop at the top, worst rail     1.71% (VDD)         1.72% (VDD)         1.72% (VDD)
+Sum of both levels, worst rail         2.32%               2.35%               2.35%
+=====================================  ==================  ==================  ==================
 
 The top's drop is worst at the partitions' supply pins.
 
@@ -177,7 +178,7 @@ revision, and its views replace the ECO views one for one.
 Timing figures
 ==============
 
-The worst slacks of both revisions are given in the following table, from
+The worst slacks of the three revisions are given in the following table, from
 the whole sign-off runs of each level (every mode, SS and FF, extracted,
 with 5% OCV) and from the project's flat timing of the whole block. Every
 figure rests in part on the SRAMs' single typical model and is an estimate
@@ -186,10 +187,10 @@ where an SRAM path is the worst. The runs are listed in ``runs/runs.rst``.
 ===============================  ==================  ==================  ==================
 Figure                           Base, 938 ps        ECO, 909 ps         Metal-only, 909 ps
 ===============================  ==================  ==================  ==================
-Setup, partition                 +29.9 ps            +12.8 ps            +12.7 ps
-Hold, partition (FF)             +13.6 ps            +13.6 ps            +13.7 ps
+Setup, partition                 +29.9 ps            +12.8 ps            +12.6 ps
+Hold, partition (FF)             +13.6 ps            +13.6 ps            +13.6 ps
 Setup, top                       +39.7 ps            +18.7 ps            +18.7 ps
 Hold, top (FF)                   +14.4 ps            +14.4 ps            +14.4 ps
-Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.7 ps            +13.5 ps
+Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.7 ps            +13.6 ps
 Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps            +15.3 ps
 ===============================  ==================  ==================  ==================

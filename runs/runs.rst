@@ -698,3 +698,13 @@ column.
      - 0
      - 7,294 / 4,916
      - metal-round-2
+   * - 68
+     - both
+     - make signoff JOBS=12 -j3 from a clean clone of commit 95ce6ef with an empty build folder (kbr_part PASS 29, kbr_part_eco PASS 30, then stopped), then make signoff JOBS=14 -j3 SIGNOFF_FLAGS=--release in the same build, no stage redone: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31, kbr_part_metal PASS 30, kbr_top_metal SIGNOFF PASS, 31 passed, each with the release bars and the record check; own checks pass; final DEFs byte-equal to the working build's; release 1.2
+     - +29.9 / +39.7 (base), +12.8 / +18.7 (1,100 MHz), +12.6 / +18.7 ps (metal-only)
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,294 / 4,916
+     - release-1-2
