@@ -185,7 +185,7 @@ VERIF_DIR    := build/verif
 CELL_MODELS  := $(VERIF_DIR)/cells/asap7_cells.v
 MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv
 
-.PHONY: four-state scan-sim verif-test
+.PHONY: four-state scan-sim scan-sim-run verif-test
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
@@ -209,11 +209,17 @@ TOP_PLACED         := build/kbr_top/layout/6_detail_place.odb
 SCAN_DIR           ?= $(VERIF_DIR)/scan
 SCAN_TOP_NETLIST   ?= build/kbr_top/layout/6_detail_place.v
 SCAN_PART_NETLIST  ?= $(PART_PLACED_NETLIST)
+SCAN_PART_CHAINS   ?= build/kbr_part/layout/scan_chains.rpt
+SCAN_TOP_CHAINS    ?= build/kbr_top/layout/scan_chains.rpt
 
-scan-sim: $(PART_PLACED) $(TOP_PLACED) $(CELL_MODELS)
+scan-sim: $(PART_PLACED) $(TOP_PLACED)
+	@$(MAKE) --no-print-directory scan-sim-run
+
+# The simulation alone, on the netlists and chain reports named above
+scan-sim-run: $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_lengths.py --partition build/kbr_part/layout/scan_chains.rpt \
-	  --top build/kbr_top/layout/scan_chains.rpt $(SCAN_DIR)/lengths.hex
+	python3 scripts/scan_lengths.py --partition $(SCAN_PART_CHAINS) \
+	  --top $(SCAN_TOP_CHAINS) $(SCAN_DIR)/lengths.hex
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) \
 	  tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	$(call simulate,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,+lengths=$(SCAN_DIR)/lengths.hex) \
@@ -236,6 +242,7 @@ include eco/metal.mk
 include eco/metal_round.mk
 include eco/metal_route.mk
 include eco/metal_views.mk
+include fast/fast.mk
 include tests/mutants.mk
 
 # ------------------------------------------------------------------------------
@@ -309,17 +316,19 @@ early-part: $(PART_PLACED) macro-libs
 early-top: $(TOP_NETLIST) abstract-kbr_part macro-libs
 	signoff run signoff/kbr_top.toml --early $(TOP_NETLIST) -j $(JOBS)
 
-# The whole sign-off of each level, one after the other, then the project's
-# own checks of what the command does not judge, and the hand-off views, for
-# the base revision, the 1,100 MHz revision and the metal-only revision.
+# The whole sign-off of each level, then the project's own checks of what
+# the command does not judge, and the hand-off views, for the base revision,
+# the 1,100 MHz revision, the metal-only revision and the 1,200 MHz grade.
 # SIGNOFF_FLAGS adds options to each run, such as --record.
 SIGNOFF_FLAGS ?=
 
-# Whole runs take a lock, so that a parallel make still runs one at a time
-# and the layout stages go on beside it.
-SIGNOFF_RUN := flock $(BUILD_DIR)/.signoff.lock signoff run
+# Whole runs take one of SIGNOFF_SLOTS lock slots, so that a parallel make
+# runs at most that many side by side and the layout stages go on beside
+# them. Two runs of a level together stay well inside the machine's memory.
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RUN := scripts/signoff_slot.sh $(BUILD_DIR)/.signoff $(SIGNOFF_SLOTS) signoff run
 
-signoff: signoff-part signoff-top signoff-scripts views signoff-eco signoff-metal
+signoff: signoff-part signoff-top signoff-scripts views signoff-eco signoff-metal signoff-fast
 
 signoff-part: finish-kbr_part abstract-kbr_part macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_part.toml -j $(JOBS) $(SIGNOFF_FLAGS)
@@ -348,19 +357,11 @@ signoff-part-metal: metal-src metal-synth metal-kbr_part macro-libs
 signoff-top-metal: signoff-part-metal metal-kbr_top macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_top.metal.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# The release bars on all six configurations, after make signoff, each in
-# a folder of its own, under the same lock as the whole runs. Every
-# configuration runs even after a failure.
-RELEASE_CONFIGS := kbr_part kbr_top kbr_part.eco kbr_top.eco kbr_part.metal kbr_top.metal
-
+# The release bars are make signoff with --release on every run. Every
+# whole run goes on after another fails, so that one release shows them all.
 .PHONY: release
-release: macro-libs
-	@status=0; \
-	for config in $(RELEASE_CONFIGS); do \
-	  echo "==> $$config"; \
-	  $(SIGNOFF_RUN) signoff/$$config.toml --release -j $(JOBS) --out build/release/$$config || status=1; \
-	done; \
-	exit $$status
+release:
+	$(MAKE) -k signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -26,21 +26,21 @@ LAYER_NUMBER = re.compile(r"^M(\d+)$")
 # Inputs
 # ------------------------------------------------------------------------------
 
-def read_settings(level):
+def read_settings(level, flow):
     """Sources the flow's settings in tclsh and returns its arrays as dicts."""
     script = """
         set ::env(LAYOUT_BLOCK_LEF) {}
         set ::env(LAYOUT_BLOCK_LIB) {}
-        source ROOT/flow/asap7.cfg.tcl
-        source ROOT/flow/LEVEL.cfg.tcl
-        source ROOT/flow/LEVEL.spares.tcl
+        source FLOW/asap7.cfg.tcl
+        source FLOW/LEVEL.cfg.tcl
+        source FLOW/LEVEL.spares.tcl
         foreach array {kit level_cfg floorplan pins pdn scan place checks finish spares} {
             if {![array exists $array]} continue
             foreach key [lsort [array names $array]] {
                 puts "$array\t$key\t[string map {"\\n" " "} [set ${array}($key)]]"
             }
         }
-    """.replace("ROOT", str(ROOT)).replace("LEVEL", level)
+    """.replace("FLOW", str(flow)).replace("LEVEL", level)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl") as handle:
         handle.write(script)
         handle.flush()
@@ -347,6 +347,7 @@ def main():
     parser.add_argument("level", choices=["kbr_part", "kbr_top"])
     parser.add_argument("def_file")
     parser.add_argument("--block-lef", default=str(ROOT / "build/kbr_part/layout/kbr_part.lef"))
+    parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder of the layout's settings")
     parser.add_argument("--utilization-only", action="store_true",
                         help="check only the utilization, on a placed or routed level")
     parser.add_argument("--growth", type=float,
@@ -355,7 +356,7 @@ def main():
 
     if not Path(args.def_file).is_file():
         sys.exit(f"FAIL: no placed design at {args.def_file}")
-    settings = read_settings(args.level)
+    settings = read_settings(args.level, Path(args.flow).resolve())
     lefs = settings["kit"]["cell_lefs"].split() + settings["level_cfg"]["macro_lefs"].split()
     if args.level == "kbr_top":
         lefs.append(args.block_lef)

@@ -187,6 +187,34 @@ dict for {instance entry} $pin_arrivals {
 }
 puts $report ""
 
+# The offset that the paths into a lane's files leave room for: at SS the
+# write paths' setup slack raises the offset's upper bound, at FF the hold
+# slack lowers its lower bound. The hold path's launch, the clock-to-output
+# and route of its register, and its need, the files' hold time and
+# uncertainty after their clock, are given apart.
+proc file_window {instance lane offset clock_pins} {
+    set cells [get_cells -of_objects [get_pins $clock_pins]]
+    set pins [lsearch -all -inline -not -regexp [lmap pin [get_pins -of_objects $cells -filter "direction == input"] {
+        get_full_name $pin}] {clk$}]
+    if {![llength $pins]} {
+        error "no register file input in $instance lane $lane"
+    }
+    if {$::corner eq "SS"} {
+        set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay max -group_path_count 1] 0]
+        set slack [get_property $path slack]
+        return [format "  %-8s lane %d  offset %6.1f ps  write setup slack %6.1f ps  upper bound %6.1f ps" \
+            $instance $lane $offset $slack [expr {$offset + $slack}]]
+    }
+    set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay min -group_path_count 1] 0]
+    set slack [get_property $path slack]
+    set points [get_property $path points]
+    set arrival [get_property [lindex $points end] arrival]
+    set launch [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+    set need [expr {$arrival - $slack - [late_arrival [get_property $path endpoint_clock_pin] clk]}]
+    return [format "  %-8s lane %d  offset %6.1f ps  hold slack %6.1f ps  launch %5.1f ps  need %5.1f ps  lower bound %6.1f ps" \
+        $instance $lane $offset $slack $launch $need [expr {$offset - $slack}]]
+}
+
 # The register files' clock pins count under the clk limit above. They are
 # taken early on purpose and held to their own offset budget, so they are
 # left out of the flip-flop skew, as is the divider.
@@ -199,6 +227,7 @@ if {[llength $files]} {
     puts $report [format "%-44s %8.1f ps" "register file insertion, latest" [lindex $files 0 3]]
     puts $report [format "%-44s %8.1f ps" "register file insertion, earliest" [lindex $files end 3]]
     set offsets {}
+    set window {}
     foreach instance $partitions {
         foreach lane [lsort -unique [lmap entry $files {
             if {![regexp "^$instance/.*u_lane(\\d+)/" [lindex $entry 0] -> lane]} continue
@@ -207,23 +236,53 @@ if {[llength $files]} {
             set pattern "$instance/*u_lane$lane/*"
             set lane_files {}
             set lane_flops {}
+            set lane_file_pins {}
             foreach entry [concat $files $flops] {
                 if {[string match $pattern [lindex $entry 0]]} {
                     if {[lindex $entry 2] eq "file"} {
                         lappend lane_files [lindex $entry 3]
+                        lappend lane_file_pins [lindex $entry 0]
                     } else {
                         lappend lane_flops [lindex $entry 3]
                     }
                 }
             }
             if {[llength $lane_flops]} {
-                lappend offsets [expr {[mean $lane_flops] - [mean $lane_files]}]
+                set offset [expr {[mean $lane_flops] - [mean $lane_files]}]
+                lappend offsets $offset
+                if {[info exists ::env(CLOCK_WINDOW)]} {
+                    lappend window [file_window $instance $lane $offset $lane_file_pins]
+                }
             }
         }
     }
     if {[llength $offsets]} {
         puts $report [format "%-44s %8.1f to %.1f ps" "register file offset over the lanes" \
             [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+
+if {[info exists ::env(CLOCK_WINDOW)] && [info exists window]} {
+    puts $report "Room for the offset by lane, from the paths into the files"
+    foreach line $window {
+        puts $report $line
+    }
+    puts $report ""
+}
+
+# A window for the offset is judged only where one is given.
+foreach {bound compare} {CLOCK_OFFSET_MIN < CLOCK_OFFSET_MAX >} {
+    if {![info exists ::env($bound)]} continue
+    if {![info exists offsets] || [llength $offsets] == 0} {
+        lappend failures "no register file offset measured against $bound"
+        continue
+    }
+    set limit $::env($bound)
+    set extreme [expr {$compare eq "<" ? [tcl::mathfunc::min {*}$offsets] : [tcl::mathfunc::max {*}$offsets]}]
+    puts $report [format "%-44s %8.1f ps" "register file offset [expr {$compare eq {<} ? {at least} : {at most}}]" $limit]
+    if {[expr "$extreme $compare $limit"]} {
+        lappend failures [format "register file offset %.1f ps %s the bound of %.1f ps" $extreme \
+            [expr {$compare eq "<" ? "under" : "over"}] $limit]
     }
 }
 foreach entry [select clk generator] {
