@@ -32,13 +32,13 @@ kbr_part_metal,core_area_um2,19481.7
 kbr_part_metal,die_area_um2,20093.8
 kbr_part_metal,excepted_endpoints,0
 kbr_part_metal,exceptions,1
-kbr_part_metal,hold_slack_ns,0.013655
+kbr_part_metal,hold_slack_ns,0.013646
 kbr_part_metal,period_ns,0.909
-kbr_part_metal,power_mw,81.4945
-kbr_part_metal,setup_slack_ns,0.012651
+kbr_part_metal,power_mw,81.4811
+kbr_part_metal,setup_slack_ns,0.012648
 kbr_part_metal,synth_cells,38620
 kbr_part_metal,timed_endpoints,46374
-kbr_part_metal,wire_length_um,341429
+kbr_part_metal,wire_length_um,341476
 kbr_top,bench_updates_per_cycle,16
 kbr_top,cell_area_um2,4915.66
 kbr_top,core_area_um2,18309.9
@@ -77,7 +77,7 @@ kbr_top_metal,exceptions,10
 kbr_top_metal,hold_slack_ns,0.014401
 kbr_top_metal,max_delays_ns,12.727
 kbr_top_metal,period_ns,0.909
-kbr_top_metal,power_mw,362.144
+kbr_top_metal,power_mw,362.09
 kbr_top_metal,setup_slack_ns,0.018717
 kbr_top_metal,synth_cells,23769
 kbr_top_metal,timed_endpoints,37675
