@@ -43,4 +43,8 @@ SIM_TIMEOUT_S := 600
 # $(call simulate,TOP,FILE_LIST,LOG,PLUSARGS)
 simulate = timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $2 --top $1 -nospecify --seed 1 $4 > $3 2>&1
 
+# Compiles a bench and its C++ harness with Verilator's options, for runs
+# too long for event simulation.
+SIM_COMPILE := $(SIM) verilate
+
 include tools/equiv.mk
