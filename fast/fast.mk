@@ -40,7 +40,7 @@ fast-flow: $(FAST_FLOW)/inputs.sha256 $(FAST_FLOW)/setup.tcl
 $(FAST_SRC)/inputs.sha256: $(METAL_SRC)/cases.sha256 FORCE
 	@$(call content_stamp,$@,$(wildcard $(METAL_SRC)/rtl/*.sv $(METAL_SRC)/model/*.py $(METAL_SRC)/tb/*.sv \
 	  $(METAL_SRC)/tb/macros/*.sv) $(METAL_SRC)/cases.sha256 $(METAL_SRC)/design.json \
-	  $(METAL_SRC)/designs/kbr_part.json $(FAST_RTL_PATCH) fast/fast.mk,)
+	  $(METAL_SRC)/designs/kbr_part.json $(FAST_RTL_PATCH),)
 
 $(FAST_SRC)/design.json $(FAST_SRC)/designs/kbr_part.json &: $(FAST_SRC)/inputs.sha256
 	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/model $(FAST_SRC)/tb $(FAST_SRC)/tests $(FAST_SRC)/designs $(FAST_SRC)/design.json
@@ -337,16 +337,19 @@ $(eval $(call fast_extract,kbr_top,$(FAST_TOP)))
 FAST_FLAT := HIER_DIR=$(FAST_HIER) FLAT_PART_NETLIST=$(FAST_PART)/final.v FLAT_TOP_NETLIST=$(FAST_TOP)/final.v \
              FLAT_PART_SPEF=$(FAST_PART)/final.spef FLAT_TOP_SPEF=$(FAST_TOP)/final.spef FLAT_SDC_DIR=$(FAST_SDC_DIR)
 
-# The register files' clock offset window of the grade, derived from its
-# routed layout (section Register files of the block specification).
-FAST_OFFSET_MIN ?= 45.0
-FAST_OFFSET_MAX ?= 100.0
+# The register files' clock offset window of the grade, from its routed
+# layout by lane: at SS the offset plus the write paths' setup slack was
+# 306.2 ps at least, and at FF the offset less the hold slack into the
+# files 34.7 ps at most (section 1,200 MHz speed grade of the block
+# specification). The released revisions keep their own bounds.
+FAST_OFFSET_MIN ?= 35.0
+FAST_OFFSET_MAX ?= 300.0
 
 .PHONY: fast-checks fast-flat-timing fast-clock-check fast-vt-check fast-utilization-check fast-footprint-check \
         fast-sources-check fast-scan-sim fast-four-state
 
 fast-checks: fast-flat-timing fast-clock-check fast-vt-check fast-utilization-check fast-footprint-check \
-             fast-sources-check fast-scan-sim fast-four-state
+             fast-sources-check fast-scan-sim fast-four-state fast-equiv-rtl
 
 fast-flat-timing: $(FAST_PART)/final.spef $(FAST_TOP)/final.spef
 	@$(MAKE) --no-print-directory flat-timing-run $(FAST_FLAT)
@@ -369,8 +372,9 @@ fast-utilization-check: $(FAST_PART)/final.def $(FAST_TOP)/final.def
 	@rm -f $(FAST_HIER)/utilization.rpt
 	@status=0; \
 	for level in kbr_part kbr_top; do \
+	  target=$$(awk '$$1 == "utilization" { print $$2 / 100 }' $(FAST)/$$level/layout/floorplan.rpt); \
 	  python3 scripts/check_floorplan.py --utilization-only --flow $(FAST_FLOW) --block-lef $(FAST_BLOCK_LEF) \
-	    $$level $(FAST)/$$level/layout/final.def >> $(FAST_HIER)/utilization.rpt 2>&1 || status=1; \
+	    --target $$target $$level $(FAST)/$$level/layout/final.def >> $(FAST_HIER)/utilization.rpt 2>&1 || status=1; \
 	done; \
 	cat $(FAST_HIER)/utilization.rpt; \
 	exit $$status
@@ -396,6 +400,14 @@ fast-scan-sim: $(FAST_PART)/6_detail_place.odb $(FAST_TOP)/6_detail_place.odb
 	@$(MAKE) --no-print-directory scan-sim-run SCAN_DIR=$(VERIF_DIR)/fast/scan \
 	  SCAN_PART_NETLIST=$(FAST_PART)/6_detail_place.v SCAN_TOP_NETLIST=$(FAST_TOP)/6_detail_place.v \
 	  SCAN_PART_CHAINS=$(FAST_PART)/scan_chains.rpt SCAN_TOP_CHAINS=$(FAST_TOP)/scan_chains.rpt
+
+# The grade's lane against the metal-only revision's, by induction over a
+# relation of their registers, since the equivalence tool's sequential check
+# of the partition gave no answer. Each run starts in the relation, which
+# no tool checks (run record "Speed grade, loop trial").
+.PHONY: fast-equiv-rtl
+fast-equiv-rtl: $(FAST_SRC)/design.json $(METAL_SRC)/cases.sha256
+	VERILATE="$(SIM_COMPILE)" sh tests/fast_equiv.sh $(METAL_SRC)/rtl $(FAST_SRC)/rtl $(VERIF_DIR)/fast_equiv
 
 fast-four-state: $(FAST_SRC)/design.json
 	@$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(VERIF_DIR)/fast/four_state \
@@ -423,6 +435,7 @@ fast-bench: fast-src macro-libs
 .PHONY: fast-checks-test
 fast-checks-test:
 	tests/footprint_check_bad.sh
+	VERILATE="$(SIM_COMPILE)" sh tests/fast_equiv_bad.sh $(METAL_SRC)/rtl $(FAST_SRC)/rtl
 	PNR="$(PNR)" tests/path_classes_bad.sh
 	tests/clock_tree_bad.sh
 

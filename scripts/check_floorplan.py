@@ -350,6 +350,8 @@ def main():
     parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder of the layout's settings")
     parser.add_argument("--utilization-only", action="store_true",
                         help="check only the utilization, on a placed or routed level")
+    parser.add_argument("--target", type=float,
+                        help="utilization at floorplan, as a fraction, where the outline is fixed apart from the netlist")
     parser.add_argument("--growth", type=float,
                         help="largest rise of utilization over the floorplan's, as a fraction")
     args = parser.parse_args()
@@ -364,6 +366,8 @@ def main():
     settings["macro_masters"] = {m for m in sizes if not m.endswith(("_R", "_L", "_SL"))}
     design = read_def(args.def_file)
 
+    if args.target is not None:
+        settings["floorplan"]["utilization"] = str(args.target)
     if args.growth is not None:
         settings["checks"]["utilization_growth"] = str(args.growth)
 
