@@ -26,6 +26,19 @@ kbr_part_eco,synth_cells,38491
 kbr_part_eco,timed_endpoints,46374
 kbr_part_eco,touched_pct,0.30963
 kbr_part_eco,wire_length_um,340993
+kbr_part_fast,bench_updates_per_cycle,16
+kbr_part_fast,cell_area_um2,7849.13
+kbr_part_fast,core_area_um2,19481.7
+kbr_part_fast,die_area_um2,20093.8
+kbr_part_fast,excepted_endpoints,0
+kbr_part_fast,exceptions,1
+kbr_part_fast,hold_slack_ns,0.015553
+kbr_part_fast,period_ns,0.833
+kbr_part_fast,power_mw,92.2585
+kbr_part_fast,setup_slack_ns,0.029411
+kbr_part_fast,synth_cells,42358
+kbr_part_fast,timed_endpoints,48854
+kbr_part_fast,wire_length_um,363207
 kbr_part_metal,bench_updates_per_cycle,16
 kbr_part_metal,cell_area_um2,7293.82
 kbr_part_metal,core_area_um2,19481.7

@@ -14,9 +14,15 @@ if {[string match *.def $stage]} {
 } else {
     read_db $out_dir/$stage.odb
 }
+# After the clock tree the port budgets count from the built tree's mean
+# arrival, as in the flow.
+set placed [string match {[456]_*} $stage]
+if {!$placed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(LAYOUT_SDC)
 source $kit(rc)
-if {[string match {[456]_*} $stage]} {
+if {$placed} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
