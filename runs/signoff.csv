@@ -81,6 +81,20 @@ kbr_top_eco,synth_cells,23810
 kbr_top_eco,timed_endpoints,37675
 kbr_top_eco,touched_pct,0.0126566
 kbr_top_eco,wire_length_um,344644
+kbr_top_fast,bench_updates_per_cycle,16
+kbr_top_fast,cell_area_um2,4950.67
+kbr_top_fast,core_area_um2,18309.9
+kbr_top_fast,die_area_um2,108539
+kbr_top_fast,excepted_endpoints,8
+kbr_top_fast,exceptions,10
+kbr_top_fast,hold_slack_ns,0.013839
+kbr_top_fast,max_delays_ns,12.499
+kbr_top_fast,period_ns,0.833
+kbr_top_fast,power_mw,409.562
+kbr_top_fast,setup_slack_ns,0.034315
+kbr_top_fast,synth_cells,23867
+kbr_top_fast,timed_endpoints,37675
+kbr_top_fast,wire_length_um,351074
 kbr_top_metal,bench_updates_per_cycle,16
 kbr_top_metal,cell_area_um2,4915.66
 kbr_top_metal,core_area_um2,18309.9
