@@ -369,7 +369,7 @@ release:
 
 # Every step runs even after a failure, so that one landing shows them all.
 # The mutants need a passing bench and count as failed without one.
-CI_STEPS := bench mutants metal-bench four-state place-kbr_part layout-check layout-test equiv-part-placed early-part early-top
+CI_STEPS := bench mutants metal-bench fast-bench four-state place-kbr_part layout-check layout-test equiv-part-placed early-part early-top
 
 .PHONY: ci
 

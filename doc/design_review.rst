@@ -427,3 +427,64 @@ revision, round 1".
        the base is signed off whole on them.
      - ``spares_rerouted.rpt``, the base's sign-off and ``make clock-check``
      - closed
+
+1,200 MHz speed grade
+=====================
+
+The plan's section on the 1,200 MHz speed grade has the findings SG-1 to
+SG-4. The following table gives each with its state after the runs named
+in the run records "Speed grade, loop trial" and "Speed grade closure".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SG-1
+     - The routed base gives the insertion, transmittance and colour loops
+       +98.9, +29.6 and +41.2 ps at 938 ps, so at 833 ps they fall about
+       6, 75 and 64 ps short, and Vt alone gives little on paths that are
+       already SLVT. A logarithm form of the transmittance changes the
+       outputs.
+     - serious
+     - All three loops restructured in an RTL patch of the grade, bit for
+       bit equal, each loop still one cycle, judged by placed timing of the
+       partition at 833 ps before the first routing; no logarithm form.
+     - the grade's placed timing of each loop at SS
+       (``make fast-paths-kbr_part``), the metal-only testbench with
+       unchanged expected outputs on the patched RTL
+     - closed: placed at 833 ps the loops have +22.1, +6.7 and +30.7 ps and every other class is within 42 ps (run record "Speed grade, loop trial"); the testbench passes on the patched RTL with unchanged expected outputs; ``kbr_part_fast`` passes its whole run, +29.4 ps setup
+   * - SG-2
+     - The top's drop scales from 1.71% to about 1.96% against its 2%
+       share, and the top's M9 straps cannot widen.
+     - serious
+     - The grade's limits split the 3% per rail as 0.8% in the partition
+       and 2.2% at the top.
+     - sign-off ir check of ``kbr_part_fast`` and ``kbr_top_fast``
+     - closed: drop 0.64% in ``kbr_part_fast`` and 1.95% in ``kbr_top_fast``, each inside its share
+   * - SG-3
+     - Deriving the offset's lower bound again from measurement would close
+       the released revisions' pending row by changing its bar.
+     - serious
+     - The measured window holds for the grade alone; the released
+       revisions keep their 45 ps bound and their pending row.
+     - ``make fast-clock-check`` at SS and FF against the grade's window,
+       ``signoff/pending`` unchanged for the released revisions
+     - closed: the grade's window of 35 to 300 ps, derived by lane from its routed layout, holds its offsets of 82.9 to 105.1 ps at SS and 47.8 to 74.6 ps at FF; the released revisions' 45 ps bound and pending row are unchanged
+   * - SG-4
+     - The partition's scan inputs start their hold budget at 37.0 ps, 4.1%
+       of 938 ps, which is 4.4% of 833 ps, so the sign-off sdc check fails
+       if the budget is carried over, and editing the base's constraints
+       would rebuild the released base.
+     - serious
+     - The grade has its own partition constraints and configuration, with
+       the hold start measured on the grade's routed top at FF and written
+       as a share of 833 ps.
+     - sign-off sdc check of ``kbr_part_fast``, ``make fast-scan-route``,
+       the grade's flat timing of the scan inputs at FF
+     - closed: the hold start is 5.0% of the period (41.7 ps) against a least route of 51.6 ps (6.19%) on the grade's routed top at FF; ``kbr_part_fast`` passes its sdc check; flat hold +15.8 ps (func) and +13.1 ps (shift) at FF

@@ -9,7 +9,9 @@ unit of the GPU. It contains four copies of the hardened partition
 ``kbr_part``, so chip integration sees only ``kbr_top``. The block comes in
 three revisions with the same outline, pins and clock tree: the base
 revision at 1,066 MHz, the ECO revision at 1,100 MHz, and the metal-only
-revision, which changes function on the ECO revision's metal and vias. Its ports and their
+revision, which changes function on the ECO revision's metal and vias. A
+1,200 MHz speed grade with the metal-only revision's function has the same
+outline, pins, macro places and power grid, and its own layout. Its ports and their
 behaviour are defined in the interface specification, and its floorplan and
 budgets in the block specification. Figures below that are not measured yet
 are targets.
@@ -19,8 +21,10 @@ Views
 
 The views of the base revision are built by ``make views`` from a clean
 checkout and written to ``build/kbr_top/views/``, and those of the ECO
-revision by ``make eco`` to ``build/kbr_top/eco_views/``, and those of the
-metal-only revision by ``make metal`` to ``build/kbr_top/metal_views/``.
+revision by ``make eco`` to ``build/kbr_top/eco_views/``, those of the
+metal-only revision by ``make metal`` to ``build/kbr_top/metal_views/``,
+and those of the 1,200 MHz grade by ``make fast-views`` to
+``build/fast/kbr_top/views/``.
 Each set holds a
 ``SHA256SUMS`` file with the checksums of its files. The files are listed
 in the following table.
@@ -70,7 +74,9 @@ latest ``clk`` sink and 460.4 ps at the latest control clock sink, and the
 skew over the 41,526 flip-flops of both levels is 56.3 ps. That leaves
 105.8 ps of the 595 ps for the other raster units. The ECO revision and the
 metal-only revision keep the clock tree as it is (metal-only: 460.3 ps at
-the latest control clock sink).
+the latest control clock sink). The 1,200 MHz grade has its own tree:
+469.1 ps at the latest ``clk`` sink, 468.3 ps at the latest control clock
+sink and 41.2 ps of skew over 43,510 flip-flops.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -83,12 +89,12 @@ Both resets are asynchronous and active low, and either can be asserted
 alone. Their minimum lengths follow from the interface specification,
 section 9, and are given in the following table.
 
-===============  ====================  ==============  ==============
-Reset            Minimum length        At 1,066 MHz    At 1,100 MHz
-===============  ====================  ==============  ==============
-``core_rst_n``   4 cycles of ``clk``   3.75 ns         3.64 ns
-``ctrl_rst_n``   4 control cycles      7.50 ns         7.27 ns
-===============  ====================  ==============  ==============
+===============  ====================  ==============  ==============  ==============
+Reset            Minimum length        At 1,066 MHz    At 1,100 MHz    At 1,200 MHz
+===============  ====================  ==============  ==============  ==============
+``core_rst_n``   4 cycles of ``clk``   3.75 ns         3.64 ns         3.33 ns
+``ctrl_rst_n``   4 control cycles      7.50 ns         7.27 ns         6.66 ns
+===============  ====================  ==============  ==============  ==============
 
 The reset ports are timed as asynchronous inputs, bounded to half a core
 cycle for ``core_rst_n`` and half a control cycle for ``ctrl_rst_n`` from the
@@ -122,20 +128,20 @@ denser than one per rail every 40 um in each direction. M6 and M7 over the
 partitions also carry a power mesh, so the GPU must not route over the
 block below M8. The block's static drop, counted from those feed points, is
 specified at 3% per rail, of which 1% is inside the partitions and 2% at
-the top. The measured figures are given in the following table, from the
-whole sign-off runs of release 1.2. Power and drop are
+the top (0.8% and 2.2% for the 1,200 MHz grade). The measured figures are given in the following table, from the
+whole sign-off runs of release 1.2 and of the grade. Power and drop are
 estimates, because the SRAMs have only a typical model and are counted at
 the powers of the block specification.
 
-=====================================  ==================  ==================  ==================
-Figure                                 Base revision       ECO revision        Metal-only revision
-=====================================  ==================  ==================  ==================
-Power of the block (workload run)      358.1 mW            362.0 mW            362.1 mW
-Power of one partition                 80.6 mW             81.5 mW             81.5 mW
-Static drop inside the partition       0.61%               0.63%               0.63%
-Static drop at the top, worst rail     1.71% (VDD)         1.72% (VDD)         1.72% (VDD)
-Sum of both levels, worst rail         2.32%               2.35%               2.35%
-=====================================  ==================  ==================  ==================
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 Base            ECO             Metal-only      1,200 MHz
+=====================================  ==============  ==============  ==============  ==============
+Power of the block (workload run)      358.1 mW        362.0 mW        362.1 mW        409.6 mW
+Power of one partition                 80.6 mW         81.5 mW         81.5 mW         92.3 mW
+Static drop inside the partition       0.61%           0.63%           0.63%           0.64%
+Static drop at the top, worst rail     1.71% (VDD)     1.72% (VDD)     1.72% (VDD)     1.95%
+Sum of both levels, worst rail         2.32%           2.35%           2.35%           2.59%
+=====================================  ==============  ==============  ==============  ==============
 
 The top's drop is worst at the partitions' supply pins.
 
@@ -146,14 +152,14 @@ The block's timing assumes the external delays in the following table,
 counted from the mean clock arrival at the block's port registers. Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 
-==============================  ============  ==============  ==============
-Ports                           Clock         At 1,066 MHz    At 1,100 MHz
-==============================  ============  ==============  ==============
-``s_splat_*``                   ``clk``       375.0 ps        363.4 ps
-``m_pix_*``                     ``clk``       470.0 ps        455.5 ps
-``s_axil_*``, ``irq``           ``clk_ctrl``  1,030.0 ps      998.3 ps
-``clk_ctrl_phase``              ``clk``       469.0 ps        454.5 ps
-==============================  ============  ==============  ==============
+==============================  ============  ==============  ==============  ==============
+Ports                           Clock         At 1,066 MHz    At 1,100 MHz    At 1,200 MHz
+==============================  ============  ==============  ==============  ==============
+``s_splat_*``                   ``clk``       375.0 ps        363.4 ps        333.0 ps
+``m_pix_*``                     ``clk``       470.0 ps        455.5 ps        417.4 ps
+``s_axil_*``, ``irq``           ``clk_ctrl``  1,030.0 ps      998.3 ps        914.8 ps
+``clk_ctrl_phase``              ``clk``       469.0 ps        454.5 ps        416.5 ps
+==============================  ============  ==============  ==============  ==============
 
 ECO revision
 ============
@@ -175,22 +181,33 @@ metal and vias, through spare cells placed in the base layout. Cells,
 outline, pins, clock entry and power connection stay as in the ECO
 revision, and its views replace the ECO views one for one.
 
+1,200 MHz speed grade
+=====================
+
+The speed grade runs ``clk`` at 1,200 MHz and the control clock at
+600 MHz, with the metal-only revision's function. Its constraints use a
+period of 833.0 ps, a little under the exact 833.3 ps. It is laid out anew
+from synthesis, so its cells, clock tree and wires differ from the other
+revisions, but its outline, pins and their order, macro places, clock entry
+and power connection with its feed points are the base's, and its views
+replace the base views one for one.
+
 Timing figures
 ==============
 
-The worst slacks of the three revisions are given in the following table, from
+The worst slacks of the revisions are given in the following table, from
 the whole sign-off runs of each level (every mode, SS and FF, extracted,
 with 5% OCV) and from the project's flat timing of the whole block. Every
 figure rests in part on the SRAMs' single typical model and is an estimate
 where an SRAM path is the worst. The runs are listed in ``runs/runs.rst``.
 
-===============================  ==================  ==================  ==================
-Figure                           Base, 938 ps        ECO, 909 ps         Metal-only, 909 ps
-===============================  ==================  ==================  ==================
-Setup, partition                 +29.9 ps            +12.8 ps            +12.6 ps
-Hold, partition (FF)             +13.6 ps            +13.6 ps            +13.6 ps
-Setup, top                       +39.7 ps            +18.7 ps            +18.7 ps
-Hold, top (FF)                   +14.4 ps            +14.4 ps            +14.4 ps
-Setup, flat, mode ``func`` (SS)  +31.5 ps            +13.7 ps            +13.6 ps
-Hold, flat, both modes (FF)      +15.3 ps            +15.3 ps            +15.3 ps
-===============================  ==================  ==================  ==================
+===============================  ==============  ==============  ==============  ==============
+Figure                           Base, 938 ps    ECO, 909 ps     Metal, 909 ps   Grade, 833 ps
+===============================  ==============  ==============  ==============  ==============
+Setup, partition                 +29.9 ps        +12.8 ps        +12.6 ps        +29.4 ps
+Hold, partition (FF)             +13.6 ps        +13.6 ps        +13.6 ps        +15.6 ps
+Setup, top                       +39.7 ps        +18.7 ps        +18.7 ps        +34.3 ps
+Hold, top (FF)                   +14.4 ps        +14.4 ps        +14.4 ps        +13.8 ps
+Setup, flat, mode ``func`` (SS)  +31.5 ps        +13.7 ps        +13.6 ps        +31.3 ps
+Hold, flat, both modes (FF)      +15.3 ps        +15.3 ps        +15.3 ps        +13.1 ps
+===============================  ==============  ==============  ==============  ==============

@@ -10,7 +10,9 @@ the binning unit, keeps the four nearest splats of each pixel in depth order,
 blends each splat that leaves the k-buffer front to back into the pixel's
 colour and transmittance, and sends the finished tile out as RGBA8. It is
 built in ASAP7 and closes at 1,066 MHz (938 ps) at SS, 0.63 V, 100 C. A timing
-ECO of the routed design lifts it to 1,100 MHz in a second revision.
+ECO of the routed design lifts it to 1,100 MHz in a second revision, and a
+1,200 MHz speed grade of the same footprint is laid out anew from synthesis
+(section "1,200 MHz speed grade").
 
 Ports, formats, pixel arithmetic, ordering rules, registers and the
 behaviour of clocks, resets and scan at the ports are defined in the
@@ -1064,6 +1066,185 @@ them: round 1's wires beside the files' clock branch took the offset at SS
 to 74.6 ps, and round 2 reads that of the base. The top's change lies on a control-clock
 path at 550 MHz.
 
+1,200 MHz speed grade
+=====================
+
+The speed grade runs ``clk`` at 1,200 MHz and the control clock at
+600 MHz, for a GPU that pairs with LPDDR5X-9600, whose CK is 1,200 MHz. A
+timing ECO cannot reach it, because the base's slowest paths take about
+908 ps at SS, so the grade is laid out anew from synthesis. It drops into
+the same place in the GPU as the other revisions and has the metal-only
+revision's function (alpha limited to 253, ID ``0x4B425202``). The three
+released revisions build from their own sources and scripts beside it.
+
+Targets
+-------
+
+The grade's targets are given in the following table. Where a target is
+not listed, the base's holds.
+
+==========================  ===================================================
+Target                      Value
+==========================  ===================================================
+Core clock                  1,200 MHz at SS, 0.63 V, 100 C, written as 833.0 ps
+Control clock               600 MHz (1,666 ps), divided by two
+Uncertainty and derates     28 ps setup, 8 ps hold, 5% OCV, met at SS and FF
+Port budgets                39.98%, 50.11% and 54.91% of their period
+                            (333.0 ps, 417.4 ps and 914.8 ps)
+Static drop                 3% per rail, 0.8% in the partition and 2.2% at
+                            the top
+SRAM power                  2.82, 6.76 and 4.51 mW (the stated power scaled by
+                            1,200/1,066)
+Vt mix                      at most 35% SLVT per level, aim under 30%
+Outline, pins, macros       the base's, unchanged
+==========================  ===================================================
+
+What is kept
+------------
+
+The grade keeps the ports, the block pins and their order, both outlines,
+the partition pins, the 2x2 arrangement and its channels, every macro's
+place and orientation, the clock root at the south-west corner, the layer
+stack and the power grid with its feed points. The floorplan script
+derives the outline from the netlist's area, so the grade's settings fix
+the partition's core width (123.552 um) and the spine's width (55.404 um)
+to the base's. ``make fast-footprint-check`` compares the die area, every
+macro's place and orientation, and the pins with their order, layer and
+place, against the base's final layout, and ``make fast-sources-check``
+derives the drop analysis's feed points from the grade's top and compares
+them with the base's. Synthesis, placement, clock trees, routing, sizing,
+the Vt choice and the spare cells are the grade's own.
+
+Sources and flow
+----------------
+
+The grade's sources are the metal-only revision's with ``fast/rtl.patch``,
+written by ``make fast-src`` to ``build/fast/src``; model, testbench and
+cases are the metal-only revision's, with their expected outputs
+unchanged. Its constraints are ``sdc/fast/``, which set 833.0 ps and keep
+the base's port fractions, uncertainty and derates. The flow runs the
+layout's scripts from a copy in ``build/fast/flow`` with ``fast/flow.patch``
+applied and ``fast/kbr_part.cfg.tcl`` or ``fast/kbr_top.cfg.tcl`` added to
+each level's settings, so the released revisions' scripts do not change.
+``make fast`` builds both levels from synthesis to views.
+
+Loops
+-----
+
+Each lane has three one-cycle loops: the insertion network, the
+transmittance product and the colour sums. The routed base gave them
++98.9, +29.6 and +41.2 ps at 938 ps. The grade's RTL patch restructures all
+three, bit for bit equal in every output, and keeps every loop at one cycle.
+The changes are given in the following table (run record "Speed grade, loop
+trial").
+
+=============  =================================================================
+Loop           Change
+=============  =================================================================
+insertion      depth compare as a tree of less and equal pairs, shift selects
+               formed twice, for the depth fields and for the entry fields
+transmittance  alpha recoded to radix-4 digits in stage 4 for each of its
+               sources and picked by the blend selects, with the loop select
+               folded in, so the loop's product starts at partial-product
+               selection; the loop reads its own copy of ``transmittance_6``
+colour         the loop reads its own copy of the sum, one loop select per
+               byte
+=============  =================================================================
+
+Placed at 833 ps at SS, the loops have +22.1, +6.7 and +30.7 ps, and every
+other class of paths is within 42 ps of the period. The drain unit's pair
+weight is also held once per channel, for its fanout.
+
+Partition ports
+---------------
+
+The 60/40 split of a partition crossing is kept. At 833 ps it gives the
+spine side 499.8 ps and the partition side 333.2 ps less the uncertainty.
+With the crossing's parts estimated at 350 ps, as for the base at
+``u_part3``, 252 ps of the spine side and 70 ps of the partition side are
+taken, which leaves about 248 ps and 235 ps. The scan inputs are not
+registered in the spine. On the first build of the grade's top they
+crossed at least 44.2 ps of buffers and wires at FF (5.31% of the period),
+and on the final one 51.6 ps (6.19%, ``make fast-scan-route``), so their
+hold budget in mode ``func`` starts at 5.0% of the period (41.7 ps). The base's 37 ps, 4.1% of 938 ps, would be
+4.4% of 833 ps.
+
+Register files
+--------------
+
+The register files' clock offset window is derived again for the grade
+from its routed layout, flat and extracted, for each lane, by
+``make fast-clock-check``. Its upper bound at SS is the offset plus the
+least setup slack of the write paths into the lane's files, and its lower
+bound at FF is the offset less the least hold slack into the files, which
+is the files' hold time with the hold uncertainty less the measured
+clock-to-output and route of the launching register. The measured room is
+given in the following table, and the window is set inside it with some
+margin. The released revisions keep their 45 ps bound.
+
+=========================================  ================  ================
+Quantity                                   Measured          Grade's bound
+=========================================  ================  ================
+Offset at SS                               82.9 to 105.1 ps
+Offset plus write setup slack at SS        306.2 ps least    at most 300 ps
+Offset at FF                               47.8 to 74.6 ps
+Hold time and uncertainty at FF            42.7 to 43.2 ps
+Launching register's clock-to-output       18.3 to 19.8 ps
+and route at FF, least
+Offset less hold slack at FF               34.7 ps most      at least 35 ps
+=========================================  ================  ================
+
+The launch delay is about 19 ps, 6 ps more than the base's estimate of
+13 ps, but the launching registers are also clocked earlier than their
+lane's mean, so the room at FF is the offset less the hold slack rather
+than the hold time less the launch delay alone.
+
+Power and Vt mix
+----------------
+
+The grade's figures beside the base's are given in the following table,
+from the whole runs of each level and ``make fast-vt-check``. Power is at
+the sign-off command's workload run, with the SRAMs at the grade's stated
+powers, and is an estimate, since the SRAMs have only a typical model.
+
+==============================  ==============  ==============
+Figure                          Base            Grade
+==============================  ==============  ==============
+Partition power                 80.60 mW        92.26 mW
+Partition leakage               2.67 mW         2.71 mW
+Top power, four partitions      358.09 mW       409.56 mW
+Partition drop                  0.61%           0.64%
+Top drop                        1.71%           1.95%
+SLVT share, partition           10.5%           17.4%
+SLVT share, top                 5.8%            10.8%
+Hold buffers, partition         4,199           5,032
+Hold buffers, top               4,121           4,176
+Cells synthesized, partition    38,491          42,358
+Cells placed, partition         48,300          53,247
+Cells synthesized, top          23,810          23,867
+Cells placed, top               33,816          34,103
+Spare cells, partition and top  943 and 621     943 and 621
+==============================  ==============  ==============
+
+Power rises by about the clock ratio (12.6%), and the drop stays inside
+the grade's shares. Both SLVT shares are under the plan's 30% aim.
+
+Sign-off
+--------
+
+``signoff/kbr_part.fast.toml`` (``kbr_part_fast``) and
+``signoff/kbr_top.fast.toml`` (``kbr_top_fast``) include only the grade's
+limits, ``signoff/kbr_part.fast.limits.toml`` and
+``signoff/kbr_top.fast.limits.toml``. Their frozen tables start from the
+base's final layout of each level and keep its ports, pins, pin order and
+outline. Equivalence is judged against the grade's synthesized netlist and
+the testbench runs on the grade's RTL. The project's own checks of the grade
+(``make fast-checks``) are flat timing in both modes at SS and FF, the
+clock tree with insertion, skew and the files' offset at SS and FF, the Vt
+mix and utilization with spares apart, the footprint and feed points
+against the base, the scan shift through all 20 chains and the four-state
+simulation.
+
 RTL freeze
 ==========
 
@@ -1092,7 +1273,8 @@ The sign-off configurations are ``signoff/kbr_top.toml`` and
 ``signoff/kbr_part.toml``, ``signoff/kbr_top.eco.toml`` and
 ``signoff/kbr_part.eco.toml`` for the ECO revision, and
 ``signoff/kbr_top.metal.toml`` and ``signoff/kbr_part.metal.toml`` for the
-metal-only revision. The partition is tested where it stands, by the
+metal-only revision, and ``signoff/kbr_top.fast.toml`` and
+``signoff/kbr_part.fast.toml`` for the 1,200 MHz grade. The partition is tested where it stands, by the
 top's testbench, with ``dut.u_part3`` as its instance. The workload run of
 the testbench prints ``FIGURE updates_per_cycle``, measured over a
 conflict-free stretch of aligned 4x4 splats. The project's own scripts cover

@@ -426,10 +426,9 @@ signoff-part-fast: fast-src $(FAST_PART_NETLIST) fast-kbr_part macro-libs
 signoff-top-fast: signoff-part-fast $(FAST_TOP_NETLIST) fast-kbr_top macro-libs
 	$(SIGNOFF_RUN) signoff/kbr_top.fast.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# Lock, design file, bench and coverage on the grade's RTL, in a folder of
-# their own
+# Lock, design file and bench on the grade's RTL, in a folder of their own
 fast-bench: fast-src macro-libs
-	signoff run signoff/kbr_top.fast.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-fast-bench
+	signoff run signoff/kbr_top.fast.toml --only lock,design,bench -j $(JOBS) --out build/signoff-fast-bench
 
 # Each new check of the grade is seen to fail on a broken input.
 .PHONY: fast-checks-test

@@ -708,3 +708,43 @@ column.
      - 0
      - 7,294 / 4,916
      - release-1-2
+   * - 69
+     - both
+     - make signoff-part-metal and signoff-top-metal with --record on the working build of release 1.2's layouts: kbr_part_metal PASS 29, kbr_top_metal PASS 30; runs/signoff.csv now holds round 2's figures
+     - +12.6 / +18.7
+     - 0
+     - +13.6 / +14.4
+     - --
+     - 0
+     - 7,294 / 4,916
+     - --
+   * - 70
+     - partition
+     - 1,200 MHz grade, loop trial: the partition placed at 833 ps (make fast-paths-kbr_part) with the unchanged metal-only RTL and 15 patches; chosen patch r13: insertion +0.2 to +22.1 ps, transmittance -25.8 to +6.7 ps, colour +39.2 to +30.7 ps, every other class within 42 ps
+     - -40.7 / -37.5 (placed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - speed-grade-loop-trial
+   * - 71
+     - both
+     - 1,200 MHz grade, first build of the unchanged RTL (make fast): kbr_part_fast FAIL on its record check alone (no row yet), setup +23.8 ps, hold +15.1 ps, 90.83 mW, drop 0.66%; own checks' faults in the utilization window, feed-point comparison and offset window found and mended; two whole runs stopped by the kernel for memory
+     - +23.8 / +38.3 (flow)
+     - 0
+     - +15.1 / +11.5 (flow)
+     - --
+     - 0
+     - 7,463 / --
+     - speed-grade-closure
+   * - 72
+     - both
+     - 1,200 MHz grade with the loop patch (make fast, signoff-part-fast and signoff-top-fast with --record, fast-checks): kbr_part_fast PASS 29, kbr_top_fast PASS 30; power 92.26 and 409.56 mW, drop 0.64% and 1.95%; flat +31.3 ps setup, +13.1 ps hold; offset 82.9 to 105.1 ps at SS, 47.8 to 74.6 ps at FF
+     - +29.4 / +34.3
+     - 0
+     - +15.6 / +13.8
+     - --
+     - 0
+     - 7,849 / 4,951
+     - speed-grade-closure

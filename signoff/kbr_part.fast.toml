@@ -43,9 +43,9 @@ reason = "a drop-in of the same footprint: the grade is laid out anew from synth
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Scan inputs cross at least 44.2 ps of the grade top's wires at FF, so
-# their hold budget starts at 5.0% of the period (section 1,200 MHz speed
-# grade of the block specification).
+# Scan inputs cross at least 44.2 ps of the first grade top's wires at FF
+# and 51.6 ps of the final one's, so their hold budget starts at 5.0% of
+# the period (section 1,200 MHz speed grade of the block specification).
 [[timing.port]]
 name       = "scan_in*"
 modes      = ["func"]
