@@ -110,11 +110,11 @@ into the files was 34.7 ps or less, with the launching registers' least
 clock-to-output and route at 18.3 to 19.8 ps. The window of 35 to 300 ps
 holds for the grade alone.
 
-Not done
-========
+Open
+====
 
-The grade's DEFs and GDS of a clean clone were not yet compared with the
-working build's in this record; the release record gives that comparison.
-The sequential equivalence of the grade's lane with the metal-only lane
+The clean clone of release 1.3 rebuilt the grade to the same final DEFs,
+netlists, GDS and timing views (run record "Release 1.3"). The sequential
+equivalence of the grade's lane with the metal-only lane
 rests on an unchecked start in the register relation (run record "Speed
 grade, loop trial").

@@ -748,3 +748,13 @@ column.
      - 0
      - 7,849 / 4,951
      - speed-grade-closure
+   * - 73
+     - both
+     - release 1.3 in a clean clone of commit 5e00567 pulled to 8af88a8, empty build folder, every whole run with the release bars, as separate make calls after a first make -k -j3 ran out of memory (48.3 GB) and lost the base top's run: kbr_part PASS 29, kbr_top PASS 30, kbr_part_eco PASS 30, kbr_top_eco PASS 31, kbr_part_metal PASS 30, kbr_top_metal PASS 31, kbr_part_fast PASS 30, kbr_top_fast PASS 31; own checks and hand-off views of all four revisions pass; all eight final DEFs byte-equal to the working build's; largest process of a whole run 6.9 to 9.2 GB, machine peak 41.1 GB after the stop
+     - +29.9 / +39.7 (base), +12.8 / +18.7 (1,100 MHz), +12.6 / +18.7 (metal-only), +29.4 / +34.3 ps (grade)
+     - 0
+     - +13.6 / +14.4, grade +15.6 / +13.8
+     - --
+     - 0
+     - 7,849 / 4,951 (grade)
+     - release-1-3
