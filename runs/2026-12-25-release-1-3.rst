@@ -46,8 +46,8 @@ Configuration       Make call                    Time      Verdict
 The first make took 4,370 s until it was stopped. Beside the whole runs,
 ``make signoff-scripts views eco-checks eco-views metal-checks
 metal-views`` (3,056 s) and ``make fast-checks fast-views fast-scan-route``
-ran the project's own checks and wrote the hand-off views of all
-four revisions; every check passed. From the clone to the last verdict the
+(2,116 s) ran the project's own checks and wrote the hand-off views of all
+four revisions, and every check passed. From the clone to the last verdict the
 release took about four hours of wall time beside other work, so a single
 uninterrupted ``make release`` was not timed.
 
