@@ -104,6 +104,10 @@ $(FAST_FLOW)/setup.tcl: $(FAST_FLOW)/inputs.sha256
 	patch -s -p1 -d $(FAST_FLOW) < $(FAST_FLOW_PATCH)
 	for level in kbr_part kbr_top; do cat fast/$$level.cfg.tcl >> $(FAST_FLOW)/$$level.cfg.tcl || exit 1; done
 
+# The other copies are written by the same recipe, so that a stage that names
+# one of them waits for it under make -j.
+$(filter-out $(FAST_FLOW)/setup.tcl,$(addprefix $(FAST_FLOW)/,$(notdir $(wildcard flow/*.tcl)))): $(FAST_FLOW)/setup.tcl ;
+
 # ------------------------------------------------------------------------------
 # Stage rules
 # ------------------------------------------------------------------------------
