@@ -89,7 +89,10 @@ module kbr_csr
   // that are not control edges (update_edge). Both clocks rise together at a
   // control edge, so this keeps RTL and zero-delay gate simulation free of
   // races between the domains. Events of a control-edge cycle are held for
-  // one cycle and added at the next update edge.
+  // one cycle and added at the next update edge. The core reset clears the
+  // counters' held events with the counters, but not the held interrupt
+  // events: an event taken before core_rst_n falls still sets its
+  // IRQ_STATUS bit.
   logic update_edge;
   logic held_tile_in_q;
   logic held_splat_in_q;
@@ -106,19 +109,25 @@ module kbr_csr
     if (core_rst || update_edge) begin
       held_tile_in_q      <= 1'b0;
       held_splat_in_q     <= 1'b0;
-      held_tile_out_q     <= 1'b0;
       held_group_update_q <= 1'b0;
       held_drain_stall_q  <= 1'b0;
-      held_error_q        <= 1'b0;
       clear_deferred_q    <= 1'b0;
     end else begin
       held_tile_in_q      <= tile_in_q;
       held_splat_in_q     <= splat_in_q;
-      held_tile_out_q     <= tile_out_q;
       held_group_update_q <= group_update_q;
       held_drain_stall_q  <= drain_stall_q;
-      held_error_q        <= err_header_event_q || err_orphan_event_q;
       clear_deferred_q    <= clear_counters;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_edge) begin
+      held_tile_out_q <= 1'b0;
+      held_error_q    <= 1'b0;
+    end else begin
+      held_tile_out_q <= tile_out_q;
+      held_error_q    <= err_header_event_q || err_orphan_event_q;
     end
   end
 
@@ -249,13 +258,15 @@ module kbr_csr
   // Interrupt events
   // --------------------------------------------------------------------------
 
+  // The core reset does not clear these: the event registers that feed them
+  // are cleared by it, so nothing taken after the reset acts reaches them.
   logic tile_done_pending_q;
   logic error_pending_q;
 
   always_ff @(posedge clk) begin
     if (update_edge) begin
-      tile_done_pending_q <= !core_rst && (held_tile_out_q || tile_out_q);
-      error_pending_q     <= !core_rst && (held_error_q || err_header_event_q || err_orphan_event_q);
+      tile_done_pending_q <= held_tile_out_q || tile_out_q;
+      error_pending_q     <= held_error_q || err_header_event_q || err_orphan_event_q;
     end
   end
 

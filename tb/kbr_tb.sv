@@ -1632,6 +1632,86 @@ module kbr_tb;
     monitor_on = 1'b1;
   endtask
 
+  // Interrupt event just ahead of a core reset. The event's handshake is
+  // planned for edge k, a control edge or not as asked, and core_rst_n falls
+  // in the same cycle after k, is held low for 5 core cycles and released.
+  // Interface specification, "Resets": an event whose handshake came before
+  // the fall sets its IRQ_STATUS bit, and "Clocks": no event is lost.
+  task automatic interrupt_before_core_reset(input bit tile_event, input bit at_control);
+    case_t c;
+    string what;
+    logic [31:0] want;
+    int planned, taken, waited;
+    bit taken_ctrl;
+
+    what = tile_event ? "last pixel beat" : "orphan record";
+    what = {what, at_control ? " taken at a control edge" : " taken at a non-control edge", " just before a core reset"};
+    want = tile_event ? 32'h1 : 32'h2;
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    write_reg(REG_IRQ_ENABLE, want);
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h3, {what, ": IRQ_STATUS before the event"});
+
+    if (tile_event) begin
+      make_tiles("reset interrupt tile", 1, 0, at_control ? 'h3100 : 'h3200, c);
+      sink_release = 1'b0;
+      sink_mode    = SINK_HOLD_LAST;
+      expect_output(c);
+      send(c, 0);
+      wait_sent(2000);
+      waited = 0;
+      while (!(m_pix_tvalid && m_pix_tlast) && waited < 2000) begin
+        core_step();
+        waited++;
+      end
+      if (expected_next - expected_first != 31) begin
+        fail($sformatf("%s: %0d beats taken ahead of the held last beat, 31 expected", what,
+                       expected_next - expected_first));
+        return;
+      end
+    end else begin
+      make_tiles("reset interrupt orphan", 0, 1, 0, c);
+    end
+
+    // At the sample point of the cycle that ends at edge e+1, clk_ctrl_phase
+    // says whether e+1 is a control edge; the handshake released here comes
+    // at e+2, which is a control edge when e+1 is not.
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(sample_ns);
+      waited++;
+    end while (clk_ctrl_phase !== !at_control && waited < 8);
+    planned = int'(cycle) + 2;
+    if (tile_event) sink_release = 1'b1;
+    else send(c, 0);
+    core_cycles(2);
+    // drive slot after edge k: ctrl_edge still describes k
+    taken      = tile_event ? (tlast_edges.size() > 0 ? tlast_edges[0] : 0) : in_tlast_edge;
+    taken_ctrl = ctrl_edge;
+    core_rst_n   = 1'b0;
+    sink_release = 1'b0;
+    if (taken != planned || taken_ctrl != at_control)
+      fail($sformatf("%s: handshake at edge %0d (control edge %b), planned for edge %0d", what, taken, taken_ctrl,
+                     planned));
+    core_cycles(5);
+    core_rst_n = 1'b1;
+    sink_mode  = SINK_ALWAYS;
+    core_cycles(20);
+    if (tile_event && expected_next != expected_end)
+      fail($sformatf("%s: %0d of 32 beats taken", what, expected_next - expected_first));
+    expect_reg(REG_IRQ_STATUS, want, 32'h3, {what, ": IRQ_STATUS after the core reset"});
+    if (irq !== 1'b1) fail($sformatf("%s: irq low after the core reset", what));
+    write_reg(REG_IRQ_STATUS, 32'h3);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic control_interrupt_core_reset();
+    for (int at_control = 1; at_control >= 0; at_control--) begin
+      interrupt_before_core_reset(1'b1, at_control[0]);
+      interrupt_before_core_reset(1'b0, at_control[0]);
+    end
+  endtask
+
   task automatic test_control();
     case_t short_case, workload;
     load_case("short", short_case);
@@ -1641,6 +1721,7 @@ module kbr_tb;
     control_counters(short_case, workload);
     control_errors();
     control_interrupts();
+    control_interrupt_core_reset();
     control_pending_command(short_case);
   endtask
 
