@@ -146,6 +146,10 @@ The block recovers from two stream errors without losing alignment.
   discarded, and ``STATUS.ERR_ORPHAN`` is set. Its ``s_splat_tlast`` has no
   effect. No tile is open after a core reset.
 
+A stream error is found as its beat is accepted at the input, so a core
+reset that then discards the beat (in the staging FIFO, for example) keeps
+its ``IRQ_STATUS.ERROR``.
+
 Pixel evaluation
 ================
 
@@ -309,8 +313,10 @@ Flush writes against output reads             No beat is lost or repeated under 
 Control write against a core event on the     The event wins. A set bit of IRQ_STATUS
 same bit                                      stays set, a counter cleared in the cycle
                                               of an event counts that event.
-Read and write of one register in one         The read returns the value before the
-control cycle                                 write.
+Read and write of one register                A write takes effect at the control edge
+                                              at which ``s_axil_bvalid`` rises. A read
+                                              accepted at that edge or earlier returns
+                                              the value before the write.
 ============================================  ============================================
 
 Four tiles can be in the lanes at once, one in each tile slot, and up to
@@ -340,8 +346,7 @@ Offset   Name             Access  Contents
 0x18     SPLATS_IN        RO      splat records accepted, orphans included
 0x1C     TILES_OUT        RO      tiles whose last beat was taken
 0x20     GROUP_UPDATES    RO      group updates issued, 16 pixel updates each
-0x24     DRAIN_STALLS     RO      cycles in which a ready update waited for a
-                                  drain
+0x24     DRAIN_STALLS     RO      drains during which a group update waited
 =======  ===============  ======  ===========================================
 
 Unlisted bits read as 0. The fields behave as follows.
@@ -356,31 +361,51 @@ Unlisted bits read as 0. The fields behave as follows.
   metal-only      1,100 MHz   0x4B425202  alpha limited to 253 (section 3.3)
   ==============  ==========  ==========  ===================================
 
-* ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset.
-  ``STATUS.BUSY`` is 1 while any accepted tile has not left the pixel
-  output. ``ERR_HEADER`` and ``ERR_ORPHAN`` are sticky (section 2.4) and are
-  cleared by ``CLEAR_ERRORS`` or a core reset.
+* ``STATUS.CORE_RESET`` reads 1 in reads accepted from the fourth core edge
+  after ``core_rst_n`` falls to the third after it rises, and the other
+  bits of ``STATUS`` read 0 in that window. ``STATUS.BUSY`` is 1 while any
+  accepted tile has not left the pixel output, from the handshake of its
+  header until its 32nd output beat is taken. ``ERR_HEADER`` and
+  ``ERR_ORPHAN`` are sticky (section 2.4) and are cleared by
+  ``CLEAR_ERRORS`` or a core reset. Outside the reset window, a read
+  accepted at core edge r shows ``BUSY``, ``ERR_HEADER`` and ``ERR_ORPHAN``
+  as the handshakes at the ports up to edge r-3 left them.
 * The five counters count core events exactly, wrap at 2^32, and are
   cleared by ``CLEAR_COUNTERS`` or a core reset. A read returns the number
   of events counted before the core edge at which the read address was
-  accepted, and reads as 0 while the core is in reset. ``GROUP_UPDATES``
-  counts every group of a splat's mask, whether or not a pixel takes an
-  insert.
+  accepted. For a read accepted at core edge r, ``TILES_IN``, ``SPLATS_IN``
+  and ``TILES_OUT`` count the handshakes at the ports up to edge r-3 and
+  none later. Every counter reads 0 in the reset window of
+  ``STATUS.CORE_RESET``, and a read accepted before that window returns
+  the value before the reset. ``GROUP_UPDATES`` counts every group of a
+  splat's mask, whether or not a pixel takes an insert.
+  ``DRAIN_STALLS`` counts each drain during which a splat record with a
+  group update still to issue waits for the lanes, so it counts at most
+  one per drain. A drain counts none while a header or a splat with no
+  groups waits, or while no record waits.
 * ``IRQ_STATUS.TILE_DONE`` is set when a tile's last beat is taken.
   ``IRQ_STATUS.ERROR`` is set by every stream error, whether or not
   ``ERR_HEADER`` or ``ERR_ORPHAN`` was already set.
+  An event sets its bit at the first control edge that is at least 3 core
+  edges after the event's handshake, which is within 4 core cycles.
   Events that arrive while a bit is already set merge into it. Writing 1
   clears a bit. ``irq`` is high while any bit of ``IRQ_STATUS`` and the same
-  bit of ``IRQ_ENABLE`` are both 1.
+  bit of ``IRQ_ENABLE`` are both 1, so for an enabled bit it rises at the
+  control edge that sets the bit.
 * Writing 1 to a bit of ``CMD`` requests that command. The bit reads 1
   until the core has carried the command out. The core carries out each
   request in exactly one core cycle, the first in which it is out of reset.
+  While the core runs, this is the core cycle that begins at the control
+  edge at which ``s_axil_bvalid`` rises, so the request is carried out
+  within 3 core cycles of the later of the write's AW and W handshakes.
   A request written while the core is in reset stays pending until then. A
   control reset drops pending requests.
 
 The slave accepts one write and one read at a time. The write address and
-write data can arrive in either order or together. Reads and writes are
-independent of each other.
+write data can arrive in either order or together. ``s_axil_bvalid`` rises
+at the first control edge after the later of the AW and W handshakes, and
+``s_axil_rvalid`` rises at the control edge of the AR handshake. Reads and
+writes are independent of each other.
 
 Clocks
 ======
@@ -426,10 +451,16 @@ Reset                    Effect
                          ``s_splat_tready`` and ``m_pix_tvalid`` are low. The
                          AXI4-Lite slave keeps working, ``STATUS.CORE_RESET``
                          reads 1, counters read 0 and commands stay pending.
+                         An event whose handshake came before ``core_rst_n``
+                         falls sets its ``IRQ_STATUS`` bit (a core reset alone
+                         does not clear ``IRQ_STATUS`` and drops no such
+                         event).
 ``ctrl_rst_n`` alone     The AXI4-Lite slave, ``IRQ_ENABLE``, ``IRQ_STATUS``
                          and pending commands clear, and ``irq`` is low. The
-                         core keeps processing tiles. Events during the
-                         reset set no interrupt bit.
+                         core keeps processing tiles. Events up to the rise
+                         of ``ctrl_rst_n`` set no interrupt bit, events from
+                         the first control cycle out of reset on do, and for
+                         events in between either outcome is allowed.
 Both                     Both of the above.
 =======================  =====================================================
 
@@ -439,12 +470,15 @@ port falls, and the logic is cleared at the third. The ready and valid
 outputs of that domain's ports are gated by the asserted internal reset, so
 transfers can complete at the first and second edges after the fall, and
 are then discarded by the reset, but none completes from the third edge
-until the internal reset releases. The internal reset releases after the
+until the internal reset releases. Whether a last pixel beat taken at the
+first or second edge after ``core_rst_n`` falls sets
+``IRQ_STATUS.TILE_DONE``, and whether a stream error at those edges sets
+``IRQ_STATUS.ERROR``, is free. The internal reset releases after the
 second edge of its own clock after the port rises, and the port can accept
 a transfer at the next edge, its very first cycle out of reset.
-``s_splat_tready`` is high within 8 core cycles of ``core_rst_n`` rising,
-and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` within 4
-control cycles of ``ctrl_rst_n`` rising.
+``s_splat_tready`` after a core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` after a control reset, are high
+at that edge.
 
 The clock divider has no reset. It follows ``clk_ctrl_phase`` whatever the
 resets do.
