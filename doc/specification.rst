@@ -500,21 +500,22 @@ The clock root arrives at the south-west corner. One trunk on M6 and M7 runs
 from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
-table, at SS, with the figures of the flat clock check on the layout at
-commit 18c455f.
+table, at SS, with the figures of the flat clock check on the layout of
+commit 28d2429, whose top was laid out from the repaired control
+registers.
 
 ===============================================================  ==========  ==========  ==========
 Quantity                                                         Value       Kind        Measured
 ===============================================================  ==========  ==========  ==========
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       489.2 ps
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       460.4 ps
-Skew over every flip-flop of both levels                         100 ps      limit       56.3 ps
-``clk`` port to the four partition clock pins                    195 ps      target      195.0 ps
-Partition clock pin to its latest flip-flop                      280 ps      target      268.6 ps
-Spine flip-flops later than the partitions' latest               30 ps       target      25.6 ps
-Margin left for the other raster units                           90 ps       target      105.8 ps
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       463.0 ps
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       521.3 ps
+Skew over every flip-flop of both levels                         100 ps      limit       92.8 ps
+``clk`` port to the four partition clock pins                    195 ps      target      190.3 ps
+Partition clock pin to its latest flip-flop                      280 ps      target      268.7 ps
+Spine flip-flops later than the partitions' latest               30 ps       target      62.4 ps
+Margin left for the other raster units                           90 ps       target      132.0 ps
 Spread of flip-flops inside one partition                        60 ps       target      27.7 ps
-Spread of the four partition clock pins                          10 ps       target      2.9 ps
+Spread of the four partition clock pins                          10 ps       target      2.5 ps
 ===============================================================  ==========  ==========  ==========
 
 The split was first set at about 330 ps to the partition pins and 220 ps
@@ -595,10 +596,14 @@ control flip-flops land inside the skew window of the core flip-flops and
 well under 714 ps. Because the divider samples no port, it is free of the
 limit on the clock arrival at port registers.
 
-In the flat clock check of the layout at commit 18c455f the divider's clock
-pin arrives at 135.5 ps, about 315 ps ahead of the mean arrival at the core
-flip-flops (about 450 ps). The control flip-flops arrive at 460.4 ps at the
-latest, inside the core flip-flops' window of 432.8 to 489.2 ps.
+In the flat clock check of the layout of commit 28d2429 the divider's
+clock pin arrives at 133.6 ps, about 315 ps ahead of the mean arrival at
+the core flip-flops (about 445 ps). The control flip-flops arrive at
+521.3 ps at the latest, 58.3 ps after the core flip-flops' window of
+428.5 to 463.0 ps, so the spine's flip-flops miss their 30 ps target
+against the partitions' latest (62.4 ps) while the skew over both levels
+stays under its limit. The top laid out before the repair, with the same
+scripts, had them at 460.4 ps, inside the window.
 
 Power grid and IR drop
 ======================
@@ -799,8 +804,8 @@ Size and Vt mix
 
 At most 35% of the cells of each level may be SLVT, and LVT is free. The plan
 let the base revision go up to about 25% SLVT. It closed with 10.5% in the
-partition and 5.8% at the top (``make vt-check`` on the release 1.1
-layout). The ECO may touch at most 3% of each level's instances, so even if
+partition and 4.6% at the top (``make vt-check`` on the layout of commit
+28d2429). The ECO may touch at most 3% of each level's instances, so even if
 all touched instances became SLVT the share would stay under 14%. The sizes
 that the Vt and ECO figures rest on are given in the following table. Each
 figure counts standard-cell instances without macros, fillers and spare
@@ -810,8 +815,8 @@ cells.
 Quantity                                 Partition    Top          Block
 =======================================  ===========  ===========  ===========
 Standard cells, first plan (estimate)    27,000       17,000       125,000
-Standard cells after synthesis           38,491       23,810       177,774
-Standard cells placed and routed         47,357       33,195       222,623
+Standard cells after synthesis           38,491       23,797       177,761
+Standard cells placed and routed         47,357       32,729       222,157
 Planned size of the sign-off limits      54,000       34,000
 SRAMs                                    20           4            84
 ECO changes at 3% of the routed cells    1,422
@@ -874,6 +879,14 @@ added, removed or resized against the base layout. Because placement is
 frozen, no cell may move at all, which is stricter than the 5 um allowed.
 ``make eco-checks`` counts the touched instances and the moves against the
 base layout, the Vt mix, and flat timing of the revision.
+
+On the top laid out from the repaired control registers (commit 28d2429)
+the top's round finds no path under 8 ps at 909 ps and swaps no cell, so
+the revision's top layout equals the base top's. The partition's round
+swaps 119 cells. The sign-off command's frozen check stops when the final
+layout equals its start, so the top's frozen check and the goal on its
+touched share stand in rows of ``signoff/pending`` that start with
+'tool:', and ``make eco-check`` stands in for them.
 
 Spare cells
 ===========
@@ -958,20 +971,20 @@ included.
 
 The plan asks for about 1% to 2% of each level's logic cells and a group
 within about 10 um of every point. The figures of the layout are given in
-the following table, from ``spares.rpt`` of the base layout at the commit
-that added the stage.
+the following table, from ``spares.rpt`` of the base layout, the top's
+from the layout of commit 28d2429.
 
 =====================================  ===========  ===========
 Quantity                               Partition    Top
 =====================================  ===========  ===========
 Groups                                 89           69
 Spare cells, tie cells included        943          621
-Design logic cells, taps apart         47,357       33,195
-Spares over design logic cells         1.99%        1.87%
+Design logic cells, taps apart         47,357       32,729
+Spares over design logic cells         1.99%        1.90%
 Standard-cell area                     13,474 um2   11,615 um2
-Farthest point of the area to a group  11.6 um      11.6 um
+Farthest point of the area to a group  11.6 um      11.5 um
 Design cells moved                     0            0
-Design nets whose wires changed        26           10
+Design nets whose wires changed        26           13
 =====================================  ===========  ===========
 
 Every size, utilization and Vt figure of this document and of the project's
@@ -1165,7 +1178,8 @@ With the crossing's parts estimated at 350 ps, as for the base at
 taken, which leaves about 248 ps and 235 ps. The scan inputs are not
 registered in the spine. On the first build of the grade's top they
 crossed at least 44.2 ps of buffers and wires at FF (5.31% of the period),
-and on the final one 51.6 ps (6.19%, ``make fast-scan-route``), so their
+and on the top laid out from the repaired control registers 50.9 ps
+(6.11%, ``make fast-scan-route``), so their
 hold budget in mode ``func`` starts at 5.0% of the period (41.7 ps). The base's 37 ps, 4.1% of 938 ps, would be
 4.4% of 833 ps.
 
@@ -1212,17 +1226,17 @@ Figure                          Base            Grade
 ==============================  ==============  ==============
 Partition power                 80.60 mW        92.26 mW
 Partition leakage               2.67 mW         2.71 mW
-Top power, four partitions      358.09 mW       409.56 mW
+Top power, four partitions      358.19 mW       409.66 mW
 Partition drop                  0.61%           0.64%
 Top drop                        1.71%           1.95%
 SLVT share, partition           10.5%           17.4%
-SLVT share, top                 5.8%            10.8%
+SLVT share, top                 4.6%            8.5%
 Hold buffers, partition         4,199           5,032
-Hold buffers, top               4,121           4,176
+Hold buffers, top               3,726           4,105
 Cells synthesized, partition    38,491          42,358
 Cells placed, partition         48,300          53,247
-Cells synthesized, top          23,810          23,867
-Cells placed, top               33,816          34,103
+Cells synthesized, top          23,797          23,890
+Cells placed, top               33,350          33,828
 Spare cells, partition and top  943 and 621     943 and 621
 ==============================  ==============  ==============
 

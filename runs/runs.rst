@@ -758,3 +758,33 @@ column.
      - 0
      - 7,849 / 4,951 (grade)
      - release-1-3
+   * - 74
+     - top
+     - repaired control registers (commit 28d2429): the bench's control runs fail on the RTL before the repair (IRQ_STATUS 0 after a last beat or an orphan at a control edge just before a core reset), 15 of 15 items pass with it; every top laid out again from synthesis (make finish-kbr_top eco metal fast), partitions unchanged; 1,100 MHz round at the top swaps no cell; metal-only round 4 spares, 9 changed nets; flat clock skew 92.8 ps (control flip-flops 521.3 ps), grade 53.0 ps
+     - +38.5 / +14.9 (flow, base / grade)
+     - 0
+     - +10.2 / +17.3 (flow)
+     - --
+     - 0
+     - 4,890
+     - interrupt-core-reset
+   * - 75
+     - both
+     - whole runs in the working build: kbr_part PASS 29, kbr_part_eco PASS 30, kbr_part_metal PASS 30, kbr_part_fast PASS 30; with --record kbr_top PASS 29, kbr_top_metal PASS 30, kbr_top_fast PASS 30, kbr_top_eco FAIL (frozen stops on a final DEF equal to its start, touched-share goal without figure)
+     - +45.1 (base), +16.1 (1,100 MHz and metal-only), +23.1 ps (grade), top
+     - 0
+     - +10.8, +10.8, +4.9, +14.6 (top, FF)
+     - --
+     - 0
+     - 4,890 (base top)
+     - interrupt-core-reset
+   * - 76
+     - top
+     - kbr_top_eco again with the frozen check and the touched-share goal in 'tool:' rows of signoff/pending: SIGNOFF OPEN, 29 passed, frozen and goals open on those rows alone, record check passed against the rows of run 75
+     - +16.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 4,890
+     - interrupt-core-reset
