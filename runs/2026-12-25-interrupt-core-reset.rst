@@ -57,10 +57,10 @@ on the RTL before the repair.
 Layouts
 =======
 
-The layout flow repeats exactly on this machine: the top synthesized from
-the RTL before the repair gave the finish report and the flat clock
-figures of release 1.3 (clk insertion 489.2 ps, ``clk_ctrl`` 460.4 ps,
-skew 56.3 ps). A top takes a few minutes from synthesis to GDS. The tops
+The layout flow repeats on this machine: the top synthesized from the RTL
+before the repair, in a separate checkout, gave the flat clock figures of
+release 1.3 (clk insertion 489.2 ps, ``clk_ctrl`` 460.4 ps, skew 56.3 ps),
+and the partitions' whole runs gave release 1.3's figures. A top takes a few minutes from synthesis to GDS. The tops
 were therefore laid out again from the repaired RTL, rather than patched
 onto spare cells: the new netlist comes straight from synthesis and is
 proved against the RTL by sign-off, with no mapped patch, and the 1,100 MHz
@@ -102,8 +102,7 @@ Sign-off
 ========
 
 Every whole run was made in the working build, on the layouts of commit
-28d2429.
-The partitions' runs are plain and pass their record check against the
+28d2429. The partitions' runs are plain and pass their record check against the
 existing rows. The tops' runs used ``--record``, since their figures moved
 by more than the record check's 2%, and their rows in ``runs/signoff.csv``
 were written by those runs.
@@ -140,9 +139,11 @@ that start with 'tool:', and ``make eco-check`` stands in for them (0 of
 was made with those rows.
 
 The least hold of the metal-only top, +4.9 ps at FF, is on
-``scan_in[3]`` into ``u_part0``: the new top's route from the port is
-shorter, and the metal-only partition's view asks 6.4 ps more hold at that
-pin than the base partition's (+10.8 ps on the base top). Power of the
+``scan_in[3]`` into ``u_part0``, where the base top reads +11.3 ps in mode
+``func``. The metal-only top keeps the base top's wires on that path, so
+the difference lies in the metal-only partition's FF view, which was not
+read further. Release 1.3's metal-only top read +14.4 ps as its least
+hold. Power of the
 tops moved by 0.1 mW, and the drop at the top is unchanged (1.71% VDD,
 1.52% VSS; grade 1.95%). Synthesis gives the top 23,797 cells (23,810
 before), and placement 3,726 hold buffers (4,121 before; grade 4,105
@@ -165,8 +166,8 @@ passed on the repaired RTL, whose proofs cut the control registers out.
 Not checked
 ===========
 
-``make equiv-top`` ended INCONCLUSIVE (exit 2) on the repaired RTL and on
-the RTL before the repair alike, with no difference found. The top's
+``make equiv-top`` ended with no answer (exit 2) on the repaired RTL and
+on the RTL before the repair alike, with no difference found. The top's
 netlist is proved against its RTL by each top's whole run (equiv and rtl
 checks).
 
