@@ -161,7 +161,10 @@ equal to release 1.3's, since the worst paths lie inside the partitions;
 1,100 MHz revision +13.7 ps; grade +25.0 ps (release 1.3 +31.3 ps), hold
 +15.8 ps, shift +13.3 ps. The grade's least route from a scan port to a
 partition is 50.9 ps at FF (6.11% of the period). ``make mutant-proofs``
-passed on the repaired RTL, whose proofs cut the control registers out.
+and ``make metal-mutant-proofs`` passed on the repaired RTL, whose proofs
+cut the control registers out. ``.ci/run`` passed its 11 steps in fresh
+clones of commits 1ee8273 (4 cores beside two whole runs, 1,217 s) and
+b6d82d3 (8 cores, 638 s).
 
 Not checked
 ===========
