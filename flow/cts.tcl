@@ -337,6 +337,7 @@ if {$level eq "kbr_part"} {
     }
 
     # Cells that synthesis put between the divider and its buffer go along.
+    set path_cells {}
     set inst [$block findInst $cts(divider_buffer)]
     while {$inst ne $divider} {
         set driver ""
@@ -351,6 +352,31 @@ if {$level eq "kbr_part"} {
         set inst $driver
         if {$inst ne $divider} {
             lappend control_cells $inst
+            lappend path_cells $inst
+        }
+    }
+
+    # The divider and the cells after it drive short nets, whose routed load
+    # is about twice what placement prices. With the kit's weakest drives
+    # their delay grew by about 23 ps from this stage to the extracted
+    # layout, where the core trees' delays fell. Sized up, they leave the
+    # control tree's lag less open to that error.
+    foreach inst [concat [list $divider] $path_cells] {
+        set master [[$inst getMaster] getName]
+        if {$inst eq $divider} {
+            set strong $cts(divider_master)
+        } elseif {![regsub {^([A-Z]+)x[0-9]+f?_} $master "\\1x$cts(path_drive)_" strong]} {
+            error "no drive strength in the master $master of [$inst getName]"
+        }
+        set strong_master [$db findMaster $strong]
+        if {$strong_master eq "NULL"} {
+            error "no master $strong for [$inst getName]"
+        }
+        if {$strong ne $master} {
+            if {![$inst swapMaster $strong_master]} {
+                error "[$inst getName]: $master can't be swapped for $strong"
+            }
+            puts "[$inst getName]: $master sized to $strong"
         }
     }
     foreach inst $control_cells {
@@ -499,29 +525,76 @@ if {$level eq "kbr_part"} {
     # Early tap of the divider
     # --------------------------------------------------------------------------
 
-    # Delay buffers ahead of the divider's own buffer land the control
-    # flip-flops on the core flip-flops' mean, if the tap is early enough.
+    # The control flip-flops must arrive no later than the partitions' latest
+    # flip-flop, less an allowance for the parasitics: placement prices the
+    # core trees' long wires high against the extracted layout and the control
+    # path's short nets low, so the control flip-flops land later against the
+    # partitions once routed. Their lag behind the divider's clock pin is
+    # read from the built tree, which fixes the divider's target.
+    proc late_arrival {pin} {
+        return [lindex [clock_arrival $pin SS] 1]
+    }
+    proc partition_latest {} {
+        return [expr {[tcl::mathfunc::max {*}[partition_pin_arrival SS 1]] + $::partition_inner(latest,SS)}]
+    }
+    proc control_latest {} {
+        return [tcl::mathfunc::max {*}[lmap pin $::control_pins {late_arrival $pin}]]
+    }
     set divider_clock [get_pins [$divider getName]/[[$divider_pin getMTerm] getName]]
-    set lag [expr {[mean [lmap pin $control_pins {mid_arrival $pin SS}]] - [mid_arrival $divider_clock SS]}]
-    set divider_target [expr {$core_mean - $lag}]
-    puts [format "divider: control tree lags %.1f ps, target %.1f ps" $lag $divider_target]
+    set lag [expr {[control_latest] - [late_arrival $divider_clock]}]
+    proc divider_target {} {
+        return [expr {[partition_latest] - $::cts(control_allowance) - $::lag}]
+    }
+    puts [format "divider: control flip-flops lag %.1f ps, partitions' latest %.1f ps, target %.1f ps" \
+        $lag [partition_latest] [divider_target]]
 
-    # Delay stages ahead of a buffer until a pin reaches its target.
+    # Delay stages can only add to the divider's arrival, so its tap is the
+    # latest trunk net that leaves it no later than its target and the
+    # tolerance: from the configured tap back along the trunk to the port's
+    # own net. The divider's and the test clock's buffers stay beside the
+    # control cells.
+    set taps [lmap buffer [lrange $trunk_buffers 0 [expr {$cts(divider_tap) - 1}]] {[$buffer findITerm Y] getNet}]
+    set taps [concat [list $clock_net] $taps]
+    set tap_name [$tap_buffer getName]
+    while {[late_arrival $divider_clock] > [divider_target] + $cts(tap_tolerance)} {
+        if {![llength $taps]} {
+            error [format "divider: %.1f ps on the port's own net, after its target of %.1f ps" \
+                [late_arrival $divider_clock] [divider_target]]
+        }
+        set net [lindex $taps end]
+        set taps [lrange $taps 0 end-1]
+        foreach buffer [list $divider_buffer $test_buffer] {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $net
+        }
+        estimate_parasitics -placement
+        puts [format "divider: tapped from %s, %.1f ps, target %.1f ps" [$net getName] \
+            [late_arrival $divider_clock] [divider_target]]
+        set tap_name [$net getName]
+    }
+
+    # Delay stages ahead of a buffer, each about as long as the one before,
+    # while the pin stays short of its target and one more stage would not
+    # pass it by more than the tolerance.
     proc delay_to {buffer pin target label} {
         set name [$buffer getName]
+        set step 0.0
         for {set stage 0} {$stage <= $::cts(max_delay_stages)} {incr stage} {
-            set arrival [mid_arrival $pin SS]
+            set arrival [late_arrival $pin]
             puts [format "%s: %.1f ps after %d delay stages, target %.1f ps" $label $arrival $stage $target]
-            if {$arrival >= $target - $::cts(tap_tolerance) || $stage == $::cts(max_delay_stages)} {
+            if {$arrival >= $target - $::cts(tap_tolerance) || $arrival + $step > $target + $::cts(tap_tolerance) || \
+                $stage == $::cts(max_delay_stages)} {
                 return $arrival
             }
             insert_buffer -buffer_cell $::cts(delay_buffer) -load_pins [get_pins $name/A] \
                 -buffer_name "${name}_delay$stage" -net_name "clknet_${name}_delay$stage"
             detailed_placement
             estimate_parasitics -placement
+            set step [expr {[late_arrival $pin] - $arrival}]
         }
     }
-    delay_to $divider_buffer $divider_clock $divider_target divider
+    delay_to $divider_buffer $divider_clock [divider_target] divider
 
     # In mode shift the mux passes the port's clock, which must reach it when
     # the divided clock does in mode func, so that the control tree keeps its
@@ -529,10 +602,12 @@ if {$level eq "kbr_part"} {
     set divided_arrival ""
     foreach iterm [[$block findInst $cts(test_mux)] getITerms] {
         if {[$iterm getNet] eq [[[$block findInst $cts(divider_buffer)] findITerm Y] getNet]} {
-            set divided_arrival [mid_arrival [get_pins $cts(test_mux)/[[$iterm getMTerm] getName]] SS]
+            set divided_arrival [late_arrival [get_pins $cts(test_mux)/[[$iterm getMTerm] getName]]]
         }
     }
     delay_to $test_buffer [get_pins $cts(test_mux)/[[$test_pin getMTerm] getName]] $divided_arrival "test clock"
+    puts [format "control flip-flops: latest %.1f ps, %.1f ps after the partitions' latest, divider tapped from %s" \
+        [control_latest] [expr {[control_latest] - [partition_latest]}] $tap_name]
 
     # The tree is balanced across both levels by hand, so timing repair must
     # leave its cells and nets as they stand.
@@ -685,6 +760,8 @@ if {$level eq "kbr_part"} {
         puts $report [format "%-44s %8.1f ps" "control flip-flops, mean ($corner)" $control_mid]
         puts $report [format "%-44s %8.1f ps" "control flip-flops, latest late ($corner)" \
             [tcl::mathfunc::max {*}$control_late]]
+        puts $report [format "%-44s %8.1f ps" "control flip-flops after partitions' latest ($corner)" \
+            [expr {[tcl::mathfunc::max {*}$control_late] - $inner_latest}]]
         puts $report [format "%-44s %8.1f ps" "divider clock pin, mean ($corner)" [mid_arrival $divider_clock $corner]]
         puts $report [format "%-44s %8.1f ps" "clk insertion, latest late ($corner)" $clk_latest]
         puts $report [format "%-44s %8.1f ps" "late spread over both levels ($corner)" [expr {$latest - $earliest}]]

@@ -180,10 +180,21 @@ set cts(delay_buffer)      BUFx4f_ASAP7_75t_L
 set cts(spine_tolerance)   10.0
 set cts(max_delay_stages)  12
 
-# The divider takes an early tap, so that the control flip-flops land on the
-# core flip-flops' mean. Its lead is about 340 ps at SS, and only the trunk's
-# first repeater (stage 1) arrives that far ahead of the hub's branches.
+# The divider takes an early tap, so that the control flip-flops arrive no
+# later than the partitions' latest flip-flop, less the allowance. Its lead
+# is about 340 ps at SS. The tap named is the latest that the stage may take:
+# where it leaves the divider after its target, the stage taps the trunk
+# nearer the port, down to the port's own net, and fails beyond that.
 set cts(divider_tap)       1
+# Routed and extracted, the control flip-flops land later against the
+# partitions' latest than this stage estimates: by 24.4 ps with the divider's
+# cells sized up (-37.7 ps here, -13.3 ps in the flat clock check), and by
+# 49.3 ps with the kit's weakest drives (run record "Control clock tap").
+set cts(control_allowance) 35.0
+# The divider and the single-input cells after it are sized up, so that
+# their delay depends less on the routed load of their short nets.
+set cts(divider_master)    SDFHx4_ASAP7_75t_R
+set cts(path_drive)        4
 set cts(divider)           {u_clock_reset/divider_q*}
 set cts(divider_buffer)    u_clock_reset/u_divider_buffer/u_cell
 set cts(test_mux)          u_clock_reset/u_clock_mux/u_cell
