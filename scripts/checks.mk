@@ -96,7 +96,7 @@ clock-check-run:
 	 timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_tree_check.tcl > $(HIER_DIR)/$(CLOCK_NAME).log 2>&1; \
 	 status=$$?; \
 	 if [ ! -f $(HIER_DIR)/$(CLOCK_NAME).rpt ]; then grep -m 3 '^Error' $(HIER_DIR)/$(CLOCK_NAME).log; echo "clock tree: did not run (exit $$status)"; exit 1; fi; \
-	 sed -n '5,10p' $(HIER_DIR)/$(CLOCK_NAME).rpt; grep 'offset over the lanes' $(HIER_DIR)/$(CLOCK_NAME).rpt; \
+	 sed -n '5,12p' $(HIER_DIR)/$(CLOCK_NAME).rpt; grep 'offset over the lanes' $(HIER_DIR)/$(CLOCK_NAME).rpt; \
 	 grep '^FAIL' $(HIER_DIR)/$(CLOCK_NAME).rpt; tail -n 1 $(HIER_DIR)/$(CLOCK_NAME).rpt; exit $$status
 
 # ------------------------------------------------------------------------------

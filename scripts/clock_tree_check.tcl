@@ -9,6 +9,9 @@ set skew_limit    [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SK
 # The partition's share of the insertion: from its clock pin to its latest
 # flip-flop (section Insertion and skew of the block specification).
 set part_limit    [expr {[info exists ::env(CLOCK_PARTITION_LIMIT)] ? $::env(CLOCK_PARTITION_LIMIT) : 280.0}]
+# The spine's latest flip-flop, of either clock, after the partitions' latest
+# (same section): a target at SS, held as the partition's share is.
+set spine_limit   [expr {[info exists ::env(CLOCK_SPINE_LIMIT)] ? $::env(CLOCK_SPINE_LIMIT) : 30.0}]
 set sdc_dir       [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : [file join [file dirname [info script]] .. sdc]}]
 set sdc_file      [file normalize [file join $sdc_dir kbr_top.func.sdc]]
 
@@ -128,9 +131,29 @@ foreach instance $partitions {
 }
 set part_worst [tcl::mathfunc::max {*}[lmap {instance entry} $pin_arrivals {lindex $entry 3}]]
 
+# The spine's flip-flops are those of neither partition.
+set part_flops  {}
+set spine_flops {}
+foreach entry $flops {
+    if {[regexp {^([^/]+)/} [lindex $entry 0] -> instance] && $instance in $partitions} {
+        lappend part_flops [lindex $entry 3]
+    } else {
+        lappend spine_flops [lindex $entry 3]
+    }
+}
+if {![llength $part_flops] || ![llength $spine_flops]} {
+    error "no flip-flop of the partitions or of the spine"
+}
+set part_latest  [tcl::mathfunc::max {*}$part_flops]
+set spine_latest [tcl::mathfunc::max {*}$spine_flops]
+set spine_later  [expr {$spine_latest - $part_latest}]
+
 set failures {}
 if {$part_worst > $part_limit} {
     lappend failures [format "partition insertion %.1f ps over %.1f ps" $part_worst $part_limit]
+}
+if {$corner eq "SS" && $spine_later > $spine_limit} {
+    lappend failures [format "spine flip-flops %.1f ps after the partitions' latest, over %.1f ps" $spine_later $spine_limit]
 }
 if {$core_worst > $core_limit} {
     lappend failures [format "clk insertion %.1f ps over %.1f ps" $core_worst $core_limit]
@@ -158,6 +181,7 @@ puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk insertion, worst sin
 puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "clk_ctrl insertion, worst sink" $control_worst $control_limit]
 puts $report [format "%-44s %8.1f ps   limit %6.1f ps" "flip-flop skew, both levels" $skew $skew_limit]
 puts $report [format "%-44s %8.1f ps   target %5.1f ps" "partition insertion, clock pin to latest" $part_worst $part_limit]
+puts $report [format "%-44s %8.1f ps   target %5.1f ps" "spine flip-flops after the partitions' latest" $spine_later $spine_limit]
 puts $report [format "%-44s %8.1f ps" "flip-flop latest" $flop_latest]
 puts $report [format "%-44s %8.1f ps" "flip-flop earliest" $flop_earliest]
 puts $report ""

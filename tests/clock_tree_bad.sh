@@ -14,11 +14,13 @@ for file in build/kbr_part/layout/final.spef build/kbr_top/layout/final.spef; do
     fi
 done
 
-# A skew limit of 1 ps holds no real tree, and no partition reaches its
-# flip-flops 100 ps after its clock pin. No lane's register files are
+# A skew limit of 1 ps holds no real tree, no partition reaches its
+# flip-flops 100 ps after its clock pin, and the spine's latest flip-flop is
+# not 100 ps ahead of the partitions' latest. No lane's register files are
 # clocked 200 ps early, nor under 10 ps early.
 for case in "skew CLOCK_SKEW_LIMIT=1.0 flip-flop skew .* over 1.0 ps" \
             "partition CLOCK_PARTITION_LIMIT=100.0 partition insertion .* over 100.0 ps" \
+            "spine CLOCK_SPINE_LIMIT=-100.0 spine flip-flops .* after the partitions' latest, over -100.0 ps" \
             "offset_min CLOCK_OFFSET_MIN=200.0 register file offset .* under the bound of 200.0 ps" \
             "offset_max CLOCK_OFFSET_MAX=10.0 register file offset .* over the bound of 10.0 ps"; do
     set -- $case
