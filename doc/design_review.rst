@@ -281,7 +281,7 @@ there.
      - serious
      - Sign-off reads copies of the three SRAM views without their internal
        power groups (``make macro-libs``). The partition draws 80.6 mW and
-       the top 358.2 mW.
+       the top 358.3 mW.
      - sign-off power check of all four configurations
      - closed
    * - G-1
@@ -487,4 +487,4 @@ in the run records "Speed grade, loop trial" and "Speed grade closure".
        as a share of 833 ps.
      - sign-off sdc check of ``kbr_part_fast``, ``make fast-scan-route``,
        the grade's flat timing of the scan inputs at FF
-     - closed: the hold start is 5.0% of the period (41.7 ps) against a least route of 50.9 ps (6.11%) on the grade's routed top at FF; ``kbr_part_fast`` passes its sdc check; flat hold +15.8 ps (func) and +13.3 ps (shift) at FF
+     - closed: the hold start is 5.0% of the period (41.7 ps) against a least route of 54.2 ps (6.50%) on the grade's routed top of commit 2955b18 at FF; ``kbr_part_fast`` passes its sdc check; flat hold +12.1 ps (func) and +11.8 ps (shift) at FF

@@ -69,14 +69,13 @@ GPU's clock spine ends. Its insertion delay to every register of the block is
 at most 595 ps, and at most 714 ps to the registers of the divided control
 clock, with at most 100 ps of skew across all of them (targets, at SS). The
 other raster units are balanced to these figures. In the flat clock check of
-the layout of commit 28d2429, at SS, the insertion delay is 463.0 ps at the
-latest ``clk`` sink and 521.3 ps at the latest control clock sink, and the
-skew over the 41,526 flip-flops of both levels is 92.8 ps, set by the
-control flip-flops. That leaves 132.0 ps of the 595 ps for the other raster
-units. The ECO revision and the metal-only revision keep the clock tree as
-it is. The 1,200 MHz grade has its own tree:
-478.2 ps at the latest ``clk`` sink, 484.7 ps at the latest control clock
-sink and 53.0 ps of skew over 43,510 flip-flops.
+the layout of commit 2955b18, at SS, the insertion delay is 485.3 ps at the
+latest ``clk`` sink and 450.1 ps at the latest control clock sink, and the
+skew over the 41,526 flip-flops of both levels is 51.3 ps. That leaves
+109.7 ps of the 595 ps for the other raster units. The ECO revision and the
+metal-only revision keep the clock tree as it is. The 1,200 MHz grade has
+its own tree: 467.4 ps at the latest ``clk`` sink, 438.7 ps at the latest
+control clock sink and 35.1 ps of skew over 43,510 flip-flops.
 
 ``clk_ctrl_phase`` is driven by the GPU's clock controller, high in every
 core cycle that ends on a rising edge of the GPU's control clock. The same
@@ -129,14 +128,15 @@ partitions also carry a power mesh, so the GPU must not route over the
 block below M8. The block's static drop, counted from those feed points, is
 specified at 3% per rail, of which 1% is inside the partitions and 2% at
 the top (0.8% and 2.2% for the 1,200 MHz grade). The measured figures are given in the following table, from the
-whole sign-off runs of the working build at commit 28d2429. Power and drop are
+whole sign-off runs of the working build, the tops on the layouts of
+commit 2955b18. Power and drop are
 estimates, because the SRAMs have only a typical model and are counted at
 the powers of the block specification.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Base            ECO             Metal-only      1,200 MHz
 =====================================  ==============  ==============  ==============  ==============
-Power of the block (workload run)      358.2 mW        362.1 mW        362.2 mW        409.7 mW
+Power of the block (workload run)      358.3 mW        362.3 mW        362.3 mW        409.4 mW
 Power of one partition                 80.6 mW         81.5 mW         81.5 mW         92.3 mW
 Static drop inside the partition       0.61%           0.63%           0.63%           0.64%
 Static drop at the top, worst rail     1.71% (VDD)     1.72% (VDD)     1.72% (VDD)     1.95%
@@ -206,8 +206,8 @@ Figure                           Base, 938 ps    ECO, 909 ps     Metal, 909 ps  
 ===============================  ==============  ==============  ==============  ==============
 Setup, partition                 +29.9 ps        +12.8 ps        +12.6 ps        +29.4 ps
 Hold, partition (FF)             +13.6 ps        +13.6 ps        +13.6 ps        +15.6 ps
-Setup, top                       +45.1 ps        +16.1 ps        +16.1 ps        +23.1 ps
-Hold, top (FF)                   +10.8 ps        +10.8 ps        +4.9 ps         +14.6 ps
-Setup, flat, mode ``func`` (SS)  +31.5 ps        +13.7 ps        +13.6 ps        +25.0 ps
-Hold, flat, both modes (FF)      +15.3 ps        +15.3 ps        +15.3 ps        +13.3 ps
+Setup, top                       +55.4 ps        +41.0 ps        +41.0 ps        +17.9 ps
+Hold, top (FF)                   +12.7 ps        +12.7 ps        +12.7 ps        +10.6 ps
+Setup, flat, mode ``func`` (SS)  +31.5 ps        +13.7 ps        +13.6 ps        +18.2 ps
+Hold, flat, both modes (FF)      +13.1 ps        +13.1 ps        +13.1 ps        +11.8 ps
 ===============================  ==============  ==============  ==============  ==============

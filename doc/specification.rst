@@ -469,7 +469,7 @@ The logic band beside the flush column is 22.1 um wide. The area term sets
 the width while the spine's standard cell area stays above about 2,600 um2,
 below which the staging row sets it and the utilization falls below 52%. In
 the same layout the utilization, with buffers and tap cells, is 56.3% after
-placement and 59.3% after routing. The macros are placed and oriented by
+placement and 59.5% after routing. The macros are placed and oriented by
 query in the floorplan script.
 
 Top pins
@@ -501,21 +501,20 @@ from the corner to the die centre (about 329 um), where it branches to the
 four partition clock pins and to the spine's tree. The insertion delay and
 skew limits and their split between the levels are given in the following
 table, at SS, with the figures of the flat clock check on the layout of
-commit 28d2429, whose top was laid out from the repaired control
-registers.
+commit 2955b18.
 
 ===============================================================  ==========  ==========  ==========
 Quantity                                                         Value       Kind        Measured
 ===============================================================  ==========  ==========  ==========
-Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       463.0 ps
-Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       521.3 ps
-Skew over every flip-flop of both levels                         100 ps      limit       92.8 ps
-``clk`` port to the four partition clock pins                    195 ps      target      190.3 ps
+Insertion delay, ``clk`` port to every ``clk`` sink              595 ps      limit       485.3 ps
+Insertion delay, ``clk`` port to every ``clk_ctrl`` sink         714 ps      limit       450.1 ps
+Skew over every flip-flop of both levels                         100 ps      limit       51.3 ps
+``clk`` port to the four partition clock pins                    195 ps      target      194.8 ps
 Partition clock pin to its latest flip-flop                      280 ps      target      268.7 ps
-Spine flip-flops later than the partitions' latest               30 ps       target      62.4 ps
-Margin left for the other raster units                           90 ps       target      132.0 ps
+Spine flip-flops later than the partitions' latest               30 ps       target      21.9 ps
+Margin left for the other raster units                           90 ps       target      109.7 ps
 Spread of flip-flops inside one partition                        60 ps       target      27.7 ps
-Spread of the four partition clock pins                          10 ps       target      2.5 ps
+Spread of the four partition clock pins                          10 ps       target      1.5 ps
 ===============================================================  ==========  ==========  ==========
 
 The split was first set at about 330 ps to the partition pins and 220 ps
@@ -530,17 +529,17 @@ was therefore derived again from the trunk measured to ``u_part3``, the
 instance farthest from the clock corner (188.3 ps). The trunk and partition shares now
 add up to 475 ps instead of 550 ps, and the margin for the other raster
 units grows from 45 ps to 90 ps. The flat clock check holds the partition's
-share as a target and fails above it. The top was placed again for the
-grid of section "Power grid and IR drop", and its trunk now reaches the
-partition pins in 192.1 to 195.0 ps, at the trunk's target with no room
-left. The block's insertion limit keeps 105.8 ps of room.
+share, and the spine's latest flip-flop against the partitions' latest,
+as targets and fails above them. The trunk now reaches the partition pins
+in 193.3 to 194.8 ps, at the trunk's target with 0.2 ps of room, and the
+block's insertion limit keeps 109.7 ps of room.
 
 The flat clock check reads the late arrivals from the ``clk`` port over all
 41,526 flip-flops of both levels, after extraction and with derates. A
 partition clock pin is hierarchical, so its arrival is read at the cells
 that its net reaches inside the partition. The partitions' flip-flops
-arrive between 429.0 and 459.1 ps and the spine's between 457.6 and
-486.0 ps. The clock tree stage of the partition reports its mean insertion
+arrive between 434.0 and 463.4 ps and the spine's between 448.7 and
+485.3 ps, the latest of them core flip-flops of ``u_flush``. The clock tree stage of the partition reports its mean insertion
 from placement parasitics as 265.0 ps. The insertion delay of the register
 files counts under 595 ps as well, but their clock pins are not flip-flops
 and are held to a separate budget (section 7.2).
@@ -587,23 +586,30 @@ Control clock
 
 The clock tree stage places the divider, its retiming register,
 ``u_divider_buffer`` and ``u_clock_mux`` beside the trunk's second buffer,
-whose output is the divider's tap of the core tree. In the layout at commit
-fcecd8b that buffer stands in the spine about 83 um above the south edge.
-The tap is well ahead of the mean arrival at the core flip-flops. That lead
-covers the divider's clock-to-output, ``u_divider_buffer``, ``u_clock_mux``
-and the control tree up to ``u_csr`` at the north end of the spine, so the
-control flip-flops land inside the skew window of the core flip-flops and
-well under 714 ps. Because the divider samples no port, it is free of the
-limit on the clock arrival at port registers.
+which stands in the spine about 83 um above the south edge, and sizes the
+divider (SDFHx4) and the inverter that synthesis puts after it (INVx4) up,
+so that their delay depends little on the routed load of their short nets.
+Once the trees are built, it aims the latest control flip-flop at the
+partitions' latest flip-flop, less an allowance of 35 ps for the
+parasitics: placement prices the core trees' long wires high and the
+control path's short nets low, so that the control flip-flops land about
+24 ps later against the partitions once the layout is extracted. Delay
+stages can only add to the divider's arrival, so the stage taps the
+divider from the latest trunk net that leaves it no later than its target
+(the second buffer's output, then the first buffer's, then the port's own
+net), adds delay stages ahead of the divider's buffer up to the target,
+and stops with an error if even the port's net arrives too late. The lead
+covers the divider's clock-to-output, ``u_divider_buffer``,
+``u_clock_mux`` and the control tree up to ``u_csr`` at the north end of
+the spine, so the control flip-flops land inside the skew window of the
+core flip-flops and well under 714 ps. Because the divider samples no
+port, it is free of the limit on the clock arrival at port registers.
 
-In the flat clock check of the layout of commit 28d2429 the divider's
-clock pin arrives at 133.6 ps, about 315 ps ahead of the mean arrival at
-the core flip-flops (about 445 ps). The control flip-flops arrive at
-521.3 ps at the latest, 58.3 ps after the core flip-flops' window of
-428.5 to 463.0 ps, so the spine's flip-flops miss their 30 ps target
-against the partitions' latest (62.4 ps) while the skew over both levels
-stays under its limit. The top laid out before the repair, with the same
-scripts, had them at 460.4 ps, inside the window.
+In the layout of commit 2955b18 the stage taps the divider from the
+trunk's first buffer and adds no delay stage. In the flat clock check the
+divider's clock pin arrives at 111.3 ps and the control flip-flops at
+450.1 ps at the latest, inside the core flip-flops' window of 434.0 to
+485.3 ps and 13.3 ps before the partitions' latest flip-flop.
 
 Power grid and IR drop
 ======================
@@ -709,7 +715,7 @@ reads copies of the views without their internal power groups, written
 by ``make macro-libs``. Each SRAM then draws its stated power, its
 Liberty leakage (0.13 mW for a register file) and the switching of its
 output nets. The partition draws 80.6 mW in its own run, of which 52.9 mW
-are the register files. The top draws 358.2 mW, of which 322.4 mW are the
+are the register files. The top draws 358.3 mW, of which 322.4 mW are the
 four partitions. Power and drop remain estimates, because the SRAMs have
 only a typical model.
 
@@ -804,8 +810,8 @@ Size and Vt mix
 
 At most 35% of the cells of each level may be SLVT, and LVT is free. The plan
 let the base revision go up to about 25% SLVT. It closed with 10.5% in the
-partition and 4.6% at the top (``make vt-check`` on the layout of commit
-28d2429). The ECO may touch at most 3% of each level's instances, so even if
+partition and 6.8% at the top (``make vt-check`` on the layout of commit
+2955b18). The ECO may touch at most 3% of each level's instances, so even if
 all touched instances became SLVT the share would stay under 14%. The sizes
 that the Vt and ECO figures rest on are given in the following table. Each
 figure counts standard-cell instances without macros, fillers and spare
@@ -816,7 +822,7 @@ Quantity                                 Partition    Top          Block
 =======================================  ===========  ===========  ===========
 Standard cells, first plan (estimate)    27,000       17,000       125,000
 Standard cells after synthesis           38,491       23,797       177,761
-Standard cells placed and routed         47,357       32,729       222,157
+Standard cells placed and routed         47,357       33,151       222,579
 Planned size of the sign-off limits      54,000       34,000
 SRAMs                                    20           4            84
 ECO changes at 3% of the routed cells    1,422
@@ -880,8 +886,8 @@ frozen, no cell may move at all, which is stricter than the 5 um allowed.
 ``make eco-checks`` counts the touched instances and the moves against the
 base layout, the Vt mix, and flat timing of the revision.
 
-On the top laid out from the repaired control registers (commit 28d2429)
-the top's round finds no path under 8 ps at 909 ps and swaps no cell, so
+On the base top of commit 2955b18 the top's round reads +25.4 ps at
+909 ps before any swap and swaps no cell, so
 the revision's top layout equals the base top's. The partition's round
 swaps 119 cells. The sign-off command's frozen check stops when the final
 layout equals its start, so the top's frozen check and the goal on its
@@ -965,26 +971,26 @@ its sign-off and the 1,100 MHz round read the final views. Both levels then
 keep every design cell of release 1.1 in place. The incremental router
 does change the wires of a few design nets near the new cells, and the
 stage lists them in ``spares_rerouted.rpt``. One of them is a clock leaf
-net of the spine (``clknet_leaf_31_clknet_spine``), none is one in the
+net of the spine (``clknet_leaf_1_u_flush__1986_``), none is one in the
 partition. The base is signed off whole on these wires, clock checks
 included.
 
 The plan asks for about 1% to 2% of each level's logic cells and a group
 within about 10 um of every point. The figures of the layout are given in
 the following table, from ``spares.rpt`` of the base layout, the top's
-from the layout of commit 28d2429.
+from the layout of commit 2955b18.
 
 =====================================  ===========  ===========
 Quantity                               Partition    Top
 =====================================  ===========  ===========
 Groups                                 89           69
 Spare cells, tie cells included        943          621
-Design logic cells, taps apart         47,357       32,729
-Spares over design logic cells         1.99%        1.90%
+Design logic cells, taps apart         47,357       33,151
+Spares over design logic cells         1.99%        1.87%
 Standard-cell area                     13,474 um2   11,615 um2
-Farthest point of the area to a group  11.6 um      11.5 um
+Farthest point of the area to a group  11.6 um      11.4 um
 Design cells moved                     0            0
-Design nets whose wires changed        26           13
+Design nets whose wires changed        26           11
 =====================================  ===========  ===========
 
 Every size, utilization and Vt figure of this document and of the project's
@@ -1178,8 +1184,8 @@ With the crossing's parts estimated at 350 ps, as for the base at
 taken, which leaves about 248 ps and 235 ps. The scan inputs are not
 registered in the spine. On the first build of the grade's top they
 crossed at least 44.2 ps of buffers and wires at FF (5.31% of the period),
-and on the top laid out from the repaired control registers 50.9 ps
-(6.11%, ``make fast-scan-route``), so their
+and on the grade's top of commit 2955b18 54.2 ps
+(6.50%, ``make fast-scan-route``), so their
 hold budget in mode ``func`` starts at 5.0% of the period (41.7 ps). The base's 37 ps, 4.1% of 938 ps, would be
 4.4% of 833 ps.
 
@@ -1202,7 +1208,7 @@ Quantity                                   Measured          Grade's bound
 Offset at SS                               82.9 to 105.1 ps
 Offset plus write setup slack at SS        306.2 ps least    at most 300 ps
 Offset at FF                               47.8 to 74.6 ps
-Hold time and uncertainty at FF            42.7 to 43.2 ps
+Hold time and uncertainty at FF            42.0 to 42.1 ps
 Launching register's clock-to-output       18.3 to 19.8 ps
 and route at FF, least
 Offset less hold slack at FF               34.7 ps most      at least 35 ps
@@ -1226,17 +1232,17 @@ Figure                          Base            Grade
 ==============================  ==============  ==============
 Partition power                 80.60 mW        92.26 mW
 Partition leakage               2.67 mW         2.71 mW
-Top power, four partitions      358.19 mW       409.66 mW
+Top power, four partitions      358.32 mW       409.43 mW
 Partition drop                  0.61%           0.64%
 Top drop                        1.71%           1.95%
 SLVT share, partition           10.5%           17.4%
-SLVT share, top                 4.6%            8.5%
+SLVT share, top                 6.8%            5.7%
 Hold buffers, partition         4,199           5,032
-Hold buffers, top               3,726           4,105
+Hold buffers, top               4,038           4,476
 Cells synthesized, partition    38,491          42,358
 Cells placed, partition         48,300          53,247
 Cells synthesized, top          23,797          23,890
-Cells placed, top               33,350          33,828
+Cells placed, top               33,772          34,061
 Spare cells, partition and top  943 and 621     943 and 621
 ==============================  ==============  ==============
 
