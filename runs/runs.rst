@@ -788,3 +788,33 @@ column.
      - 0
      - 4,890
      - interrupt-core-reset
+   * - 77
+     - top
+     - clock tree stage mended (commit 2955b18): divider sized up and tapped from the trunk's first buffer, no delay stage, control flip-flops -37.7 ps against the partitions' latest in the stage; every top laid out again (make finish-kbr_top eco-kbr_top metal-kbr_top fast-kbr_top), partitions byte-equal; flat clock check with the spine's 30 ps target (commit cd3167c): 62.4 ps on the layout of commit 57a133a fails, 21.9 ps passes, skew 51.3 ps, grade 8.2 ps; 1,100 MHz round swaps no top cell; metal-only round 4 spares, 9 changed nets
+     - +54.4 / +10.3 (flow, base / grade)
+     - 0
+     - +14.8 / +11.1 (flow, FF)
+     - --
+     - 0
+     - 4,918.6
+     - control-clock-tap
+   * - 78
+     - top
+     - whole runs in the working build with --record: kbr_top PASS 29, kbr_top_metal PASS 30, kbr_top_fast PASS 30, kbr_top_eco OPEN 28 passed (frozen and touched-share goal on their 'tool:' rows)
+     - +55.4 (base), +41.0 (1,100 MHz and metal-only), +17.9 ps (grade), top
+     - 0
+     - +12.7, +12.7, +12.7, +10.6 (top, FF)
+     - --
+     - 0
+     - 4,918.6 (base top)
+     - control-clock-tap
+   * - 79
+     - top
+     - kbr_top_eco again without --record, its 'tool:' rows' text brought to the layout of commit 2955b18: SIGNOFF OPEN, 29 passed, frozen and touched-share goal open on those rows alone, record check passed against the rows of run 78
+     - +41.0
+     - 0
+     - +12.7
+     - --
+     - 0
+     - 4,918.6
+     - control-clock-tap
