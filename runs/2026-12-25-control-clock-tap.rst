@@ -27,17 +27,17 @@ Arrivals along the control path at SS were read from the stage's database
 with placement parasitics and from the routed database with the extracted
 SPEF (late arrivals, ps):
 
-=============================================  ==============  ==========
-Point                                          Tree stage      Extracted
-=============================================  ==============  ==========
-``clkbuf_trunk_0`` output                      131.1           76.7
-``clkbuf_trunk_1`` output (the tap)            176.7           116.9
-Divider clock pin                              195.0           133.7
-Divider QN (SDFHx1)                            279.7           230.1
-``u_divider_buffer`` input (after INVx1)       302.8           264.7
-``u_clock_mux`` output                         396.2           365.3
-Control flip-flop ``u_csr/read_response_q[1]``  564.9           520.2
-=============================================  ==============  ==========
+================================================  ==============  ==========
+Point                                             Tree stage      Extracted
+================================================  ==============  ==========
+``clkbuf_trunk_0`` output                         131.1           76.7
+``clkbuf_trunk_1`` output (the tap)               176.7           116.9
+Divider clock pin                                 195.0           133.7
+Divider QN (SDFHx1)                               279.7           230.1
+``u_divider_buffer`` input (after INVx1)          302.8           264.7
+``u_clock_mux`` output                            396.2           365.3
+Control flip-flop ``u_csr/read_response_q[1]``    564.9           520.2
+================================================  ==============  ==========
 
 From the divider's clock pin to the control flip-flops the path grew by
 16.6 ps once extracted, while the core trees shrank: the partition's own
